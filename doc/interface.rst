@@ -401,8 +401,8 @@ Order
 
 The arbiter keeps these orders:
 
-* A port's request queue is first-in first-out, so requests from one cluster
-  reach a slice in the order in which the port took them.
+* Requests from one cluster to one slice reach the slice in the order in which
+  the port took them.
 * A slice processes its requests one at a time in arrival order. A replay goes
   ahead of the external requests that have not yet entered the pipeline.
 * An atomic flow is handed to its waiters in the order in which their switches
@@ -707,7 +707,7 @@ a write to the same register in a later frame returns the written value.
      - rw
      - 0x0001
      - A write of any value requests a snapshot. Read bit 0 is 1 when no
-       snapshot is in flight, bits [15:1] read 0.
+       snapshot is in flight or waiting. Bits [15:1] read 0.
    * - 0x03
      - ACTIVE_SEED_LO
      - r
@@ -778,9 +778,12 @@ snapshot are consistent with each other. Snapshots of different nodes are taken
 at different times.
 
 A read of a snapshot register while a snapshot is in flight returns the previous
-snapshot. A write to SNAPSHOT while a snapshot is in flight is ignored. A
-snapshot taken during a core reset completes and shows the cleared counts. A
-ring reset abandons a snapshot in flight.
+snapshot. A write to SNAPSHOT while a snapshot is in flight requests one more
+snapshot, which starts when the current one has landed. Further writes before
+that add nothing. Bit 0 reads 1 only when no snapshot is in flight or waiting.
+A snapshot taken during a core reset completes and shows the cleared counts. A
+ring reset abandons a snapshot in flight, and the snapshot registers then read
+zero until the next snapshot lands.
 
 
 Seed
