@@ -22,7 +22,7 @@ module cluster_port #(
     input  wire        grant_in_valid,
     input  wire [23:0] grant_in_data,
     output wire        grant_valid,
-    output reg  [23:0] grant_data,
+    output wire [23:0] grant_data,
     output reg         accepted
 );
 
@@ -30,6 +30,7 @@ module cluster_port #(
     reg        input_valid;
     reg [52:0] input_data;
     reg        grant_valid_register;
+    reg [23:0] grant_data_register;
 
     // transfer at the channel
     assign req_ready = ready & reset_now_n;
@@ -114,9 +115,11 @@ module cluster_port #(
     end
 
     always @(posedge clk) begin
-        grant_data <= grant_in_data;
+        grant_data_register <= grant_in_data;
     end
 
+    // Both outputs fall with the reset itself, so the data word also reads zero then.
     assign grant_valid = grant_valid_register & reset_now_n;
+    assign grant_data  = grant_data_register & {24{reset_now_n}};
 
 endmodule

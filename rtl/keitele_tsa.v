@@ -695,7 +695,7 @@ module keitele_tsa (
 
     // outputs of the ring
     assign ring_out_valid = link_valid[8] & ring_reset_now_n;
-    assign ring_out_data  = link_data[251:224];
+    assign ring_out_data  = link_data[251:224] & {28{ring_reset_now_n}};
 
     // scan chains through the slices
     assign scan_out = {

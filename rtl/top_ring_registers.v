@@ -106,23 +106,30 @@ module top_ring_registers (
 
     // snapshot request
     // A request written while another is in flight waits until that one has landed,
-    // so the core never changes its held snapshot while the ring copies it.
+    // so the core never changes its held snapshot while the ring copies it. A new
+    // request also waits until the answer toggle agrees with the request toggle,
+    // which after a ring reset may take a few cycles, and only the answer to a
+    // request in flight is copied.
     reg  snapshot_request;
     reg  snapshot_waiting;
+    reg  snapshot_in_flight;
     reg  snapshot_answer_seen;
     wire snapshot_answer_ring;
 
-    wire snapshot_idle  = (snapshot_request == snapshot_answer_seen);
-    wire snapshot_issue = (write_snapshot | snapshot_waiting) & snapshot_idle;
-    wire snapshot_copy  = (snapshot_answer_ring != snapshot_answer_seen);
+    wire snapshot_settled = (snapshot_request == snapshot_answer_seen);
+    wire snapshot_issue   = (write_snapshot | snapshot_waiting) & ~snapshot_in_flight & snapshot_settled;
+    wire snapshot_arrived = (snapshot_answer_ring != snapshot_answer_seen) & (snapshot_answer_ring == snapshot_request);
+    wire snapshot_copy    = snapshot_in_flight & snapshot_arrived;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            snapshot_request <= 1'b0;
-            snapshot_waiting <= 1'b0;
+            snapshot_request   <= 1'b0;
+            snapshot_waiting   <= 1'b0;
+            snapshot_in_flight <= 1'b0;
         end else begin
-            snapshot_request <= snapshot_request ^ snapshot_issue;
-            snapshot_waiting <= (snapshot_waiting | write_snapshot) & ~snapshot_issue;
+            snapshot_request   <= snapshot_request ^ snapshot_issue;
+            snapshot_waiting   <= (snapshot_waiting | write_snapshot) & ~snapshot_issue;
+            snapshot_in_flight <= (snapshot_in_flight & ~snapshot_copy) | snapshot_issue;
         end
     end
 
@@ -179,7 +186,7 @@ module top_ring_registers (
         case (reg_address)
             6'h00: reg_read_data = seed[15:0];
             6'h01: reg_read_data = seed[31:16];
-            6'h02: reg_read_data = {15'd0, snapshot_idle & ~snapshot_waiting};
+            6'h02: reg_read_data = {15'd0, ~snapshot_in_flight & ~snapshot_waiting};
             6'h03: reg_read_data = snapshot_seed[15:0];
             6'h04: reg_read_data = snapshot_seed[31:16];
             6'h05: reg_read_data = snapshot_count;
