@@ -1,0 +1,588 @@
+Keitele-TSA plan
+================
+
+Keitele-TSA is built as eight identical hardened tiles (``home_slice``) and a
+top (``keitele_tsa``) that holds the cluster ports, the hash and the two
+crossbars. The kit is ASAP7 and the core clock runs at 850 MHz at the SS corner
+(0.63 V, 100 C). The design has no macros, so all tables are built from
+flip-flops. The behaviour at the ports and ring registers is given in
+*Keitele-TSA interface*.
+
+Figures marked *estimate* are worked out in this plan. Measured figures
+are added in `Measured figures`_ with the run that made them.
+
+
+Block structure
+---------------
+
+A request enters at its cluster port, is hashed to its home slice and waits in
+the port's request queue. Each port drives one request bus along the spine, and
+the request allocator beside each tile picks one of the eight buses each cycle.
+The tile looks the tag up, updates the flow and writes the response into its
+grant queue. Each tile drives one grant bus along the spine, and the grant
+allocator beside each cluster port picks one of the eight buses each cycle.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Unit
+     - Instances
+     - Contents
+   * - ``cluster_port``
+     - ``u_port_0`` to ``u_port_7``
+     - Request input register, hash (``tag_hash``), four-entry request queue
+       (``request_queue``) whose ready comes from a register, grant output
+       register
+   * - ``request_allocator``
+     - ``u_request_allocator_0`` to ``_7``
+     - Round-robin arbiter over the eight request buses and a 56-bit
+       multiplexer into one tile, placed beside that tile
+   * - ``grant_allocator``
+     - ``u_grant_allocator_0`` to ``_7``
+     - Round-robin arbiter over the eight grant buses, placed beside its
+       cluster port
+   * - ``ring_node`` and top ring registers
+     - ``u_ring_node``
+     - First node of the ring, seed register, snapshot of the active seed and
+       the accepted count
+   * - ``reset_synchronizer``
+     - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - Two flops with asynchronous assert for each reset
+
+.. list-table:: Tile units (``FLOW_ENTRIES`` = 32)
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Contents
+     - Flops (estimate)
+   * - flow table
+     - Per entry valid, tag, type, atomic holder, waiter-list head and tail
+       (53 bits)
+     - 1,700
+   * - order window
+     - Per entry oldest position (14), positions out (5), early bitmap (16),
+       parked bitmap (16)
+     - 1,630
+   * - waiter table
+     - 64 entries, one for each core, each with a switch slot (valid, entry,
+       next waiter) and a release slot (valid, entry, position)
+     - 2,050
+   * - pipeline
+     - Input register, lookup stage with the registered match vector, update
+       stage with two response registers, replay record
+     - 250
+   * - grant queue
+     - Eight entries of 25 bits including the head register, two writes a
+       cycle, credit counters
+     - 210
+   * - ring node and status
+     - Ring node, snapshot registers, response and entry counters, held
+       snapshot and toggles
+     - 220
+   * - total
+     -
+     - about 6,000
+
+The tile's ports are listed below. The tile's resets arrive as synchronous
+signals from a register in the top, so the tile needs no ``test_mode`` pin.
+
+.. list-table:: ``home_slice`` ports
+   :header-rows: 1
+   :widths: 20 6 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``ring_clk``
+     - in
+     - 1
+     - Clocks
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - Synchronous resets, active low, registered in the top
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of the clock gates and, once stitched, scan enable
+   * - ``scan_in``
+     - in
+     - 9
+     - Core chains [7:0] and ring chain [8], unread in the RTL
+   * - ``scan_out``
+     - out
+     - 9
+     - Zero in the RTL, driven once the chains are stitched
+   * - ``req_valid``
+     - in
+     - 1
+     - From the tile's request allocator, only while ``req_ready`` is high
+   * - ``req_data``
+     - in
+     - 56
+     - Request word with the cluster bits already set
+   * - ``req_ready``
+     - out
+     - 1
+     - From a register, by the credit rule below
+   * - ``grant_valid``, ``grant_data``
+     - out
+     - 1, 24
+     - Straight from the grant queue head register
+   * - ``grant_pop``
+     - in
+     - 1
+     - The destination cluster's grant allocator took the head in this cycle
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 28
+     - Ring frame from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 28
+     - Ring frame to the next node, from registers
+
+
+Pipeline
+--------
+
+An uncontended request passes these registers on its round trip (see
+*Keitele-TSA interface*, section Latency and throughput). Edges are counted from
+the edge at which the port takes the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Edge
+     - Place
+     - Register loaded at this edge
+   * - 0
+     - cluster port
+     - Request input register (the transfer)
+   * - 1
+     - cluster port
+     - Hash result and request queue head
+   * - 2
+     - spine, tile
+     - Request allocator and crossbar, then the tile input register
+   * - 3
+     - tile
+     - Lookup. The tag is compared with all valid entries and the match vector
+       is registered.
+   * - 4
+     - tile
+     - Update. The matched entry is selected, updated and written back, and the
+       responses are registered.
+   * - 5
+     - tile
+     - Grant queue head, which is the tile output register
+   * - 6
+     - spine, port
+     - Grant allocator and crossbar, then the cluster grant output register
+
+The spare cycles are not a budget for spine pipeline registers. A register inside
+the accept loop would halve a port's issue rate, and keeping one request a cycle
+would then need credit buffers at each allocator (about 10,900 flops). Any such
+register comes with a credit scheme whose area is counted.
+
+Update finishes a request in one cycle, and back-to-back requests on one tag do
+not stall. Lookup compares against the table before update's write lands, so
+lookup also compares its tag with the request in update. If that request
+allocates an entry for the same tag, the younger request takes that entry, and if
+it frees the matched entry, the younger request is treated as a miss. The free
+entry for an allocation is chosen in update.
+
+When an ordered release moves the oldest pointer onto a parked position, update
+records the entry and position, the next stage finds the parked core in the
+waiter table, and the release is replayed into lookup ahead of the next external
+request.
+
+No response may be dropped, and the grant channel has no ready, so the
+grant queue is run on credits. The queue has eight entries including its head
+register, and update can write two of them in one cycle. Each request past the
+ready decision (input register, lookup, update) and each replay in flight
+reserves two entries. Ready for the next cycle is high when the free entries
+after this cycle's pop, less the reserved ones (counting a request taken in this
+cycle), are at least two. The entry popped in a cycle counts as free, so a slice
+sustains one request a cycle when each response is taken the cycle after it
+reaches the head. A replay is injected under the same condition, takes the lookup
+slot ahead of the external request, and ready is held so that the input register
+cannot overflow while a replay waits.
+
+
+Throughput
+----------
+
+A crossbar of 8 by 8 with one queue at each input serves about 62% of its ports
+under uniform traffic, or about 4.9 requests a cycle, because of head-of-line
+blocking. The throughput model measures this before the RTL, with the grant
+queue, the credits and eight cores of two outstanding requests each per cluster.
+If it shows less than 4.4, the request queue gets a two-entry lookahead in which
+a younger request to another slice may go first. The bench measures the grant
+rate in ``test=uniform``.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - 1.176 ns in func, 10 ns in shift
+     - All registers outside the ring nodes and ring registers
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - Ring nodes and ring registers
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps. Timing is checked at SS,
+TT and FF with 5% OCV derates, setup at SS and hold at FF as well as the others.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mode
+     - Setting
+   * - func
+     - ``core_clk`` 1.176 ns, ``ring_clk`` 10 ns, ``test_mode`` 0, ``scan_en`` 0
+   * - shift
+     - Both clocks 10 ns, ``test_mode`` 1 by case analysis, ``scan_en`` free so
+       that shift and capture paths are both timed
+
+Each reset is asserted asynchronously and released through
+``reset_synchronizer``, whose two flops are the only registers without scan
+and the only ones with an asynchronous reset (ASAP7 has no scan flop with one).
+In test mode the synchronizer output is the raw reset port. Behind the
+synchronizer the reset is distributed as a registered synchronous reset. The
+tiles get it after one register stage, and the ports, the allocators and the top
+ring node after two, so that no port takes a transfer before the tiles behind it
+have left reset. ``clusterN_req_ready``, ``clusterN_grant_valid`` and
+``ring_out_valid`` are ANDed with the synchronizer output, so they fall in the
+cycle the reset arrives.
+
+Each clock gate is the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with
+its test enable on ``scan_en`` and its enable ORed with the reset of its domain.
+A gate is therefore open during a reset, and a gated register cannot keep its
+state through one.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Signal
+     - Direction
+     - Method
+   * - Seed
+     - ring to core
+     - The 32-bit seed register is held and announced by a toggle through a
+       two-flop ``synchronizer``. The core side keeps a pending copy, which has
+       no reset, and loads the active seed from it during a core reset.
+   * - Snapshot request
+     - ring to core
+     - Toggle through a two-flop ``synchronizer``
+   * - Snapshot values
+     - core to ring
+     - Held values announced by a toggle through a two-flop ``synchronizer``
+   * - ``core_rst_n``, ``ring_rst_n``
+     - port to domain
+     - ``reset_synchronizer``, then the registered stages
+
+The held values stay unchanged until the receiver has loaded them. The seed
+register changes at most once a ring cycle, which is far longer than the core
+side needs to see the toggle and load the copy. A new snapshot is not started
+before the ring side has copied the last one. The constraints bound the held-value paths to one period of the
+receiving clock and give that reason. The core-side toggle receivers and the
+pending seed have no reset, so a core reset cannot lose a transfer.
+
+
+Test
+----
+
+The block is full scan. All registers except the reset synchronizers' flops are
+SDFH scan flops, and the chains are stitched after placement, at most 1,000
+flops long and kept within one clock domain. No chain ends on the first stage of
+a synchronizer.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 18 32 20
+
+   * - Chains
+     - Clock
+     - Registers
+     - Length (estimate)
+   * - Eight in each tile
+     - ``core_clk``
+     - The tile's core registers
+     - about 750
+   * - Four in the top
+     - ``core_clk``
+     - The top's core registers (about 2,800 flops)
+     - about 700
+   * - One ring chain
+     - ``ring_clk``
+     - Tiles 0 to 7 in ring order, then the top ring node and registers
+     - about 900
+
+Each tile's core chains run straight to top-level pins
+(``scan_in[8t+c]`` and ``scan_out[8t+c]``), so the tile's chains are stitched once
+and reused eight times.
+
+
+Floorplan
+---------
+
+The top is a rectangle with two rows of four tiles on either side of a horizontal
+spine. The spine carries the crossbars and the rest of the top's logic, and it is the
+top's placement region, not a channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Plan
+   * - Tile outline
+     - 62% utilization, 1.6:1, long edge along the spine
+   * - Tile placement
+     - Tiles 0 to 3 in the north row, west to east, mirrored about the x axis
+       (MX). Tiles 4 to 7 in the south row, west to east, unmirrored.
+   * - Channels
+     - 10 um between neighbouring tiles and from a tile to the die edge, the
+       specification's limit
+   * - Tile pins
+     - Crossbar port, ``core_clk``, resets and ``scan_en`` on the spine edge.
+       Scan chains on the far long edge. Ring in and ``ring_clk`` on the west
+       short edge, ring out on the east short edge.
+   * - Top pins
+     - Cluster ports 0 to 3 on the west edge and 4 to 7 on the east edge, within
+       the spine's height. Ring in, ``ring_clk`` and ``ring_rst_n`` on the west
+       edge, ring out on the east edge. Tile scan pins on the die edge nearest the
+       tile's far long edge, the top's chains 64 to 68 on the west edge.
+   * - Ring path
+     - In at the west edge, through the top node, tiles 0 to 3, back along the
+       spine to tiles 4 to 7, and out at the east edge
+   * - Routing layers
+     - Tiles M1 to M6. Top signals up to M7. M8 and M9 carry supply only.
+   * - Spine layers
+     - Buses on M2, M4 and M6. M6 is kept for the valids, slice selects and
+       accepts of the accept loop.
+
+Mirroring the north row makes each tile's crossbar port face the spine, so the
+tile is laid out once. Inside a tile the data flows away from the spine edge.
+The port registers and the grant queue sit at that edge, the flow table with the
+update logic at its centre comes next, and the waiter table lies along the far
+edge. The flow table is where the tile will congest, because each tag bit fans
+out to every entry and the select and write-back buses gather from all of them
+under the power straps.
+
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan (estimate)
+     - Basis
+   * - Tile cells
+     - about 24,000
+     - Planning estimate
+   * - Top cells of its own
+     - about 17,000
+     - Planning estimate
+   * - Unique cells
+     - about 41,000
+     - Tile and top
+   * - Placed cells
+     - about 209,000
+     - Eight tiles and the top
+   * - ``FLOW_ENTRIES``
+     - 32, allowed 24 to 48
+     - Set after the first synthesis
+
+The first synthesis counts both levels, and ``FLOW_ENTRIES`` is then set within
+24 to 48 to bring the tile nearest to 24,000 cells. The outline is fixed from
+that count at RTL freeze. SLVT cells are at most 32% of the cells of each level,
+and flops and clock buffers are RVT.
+
+
+Derived sizes
+~~~~~~~~~~~~~
+
+The tile outline follows from its flop count. An SDFHx1 scan flop is 1.35 by
+0.27 um (0.3645 um2), so about 6,000 flops take about 2,190 um2. The other
+18,000 cells take 0.058 um2 each if they are mostly two-input gates and
+inverters, and about 0.075 um2 in a more usual mix.
+
+.. list-table:: Derived outline (estimate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Small cells
+     - Usual mix
+   * - Tile cell area
+     - 3,230 um2
+     - 3,540 um2
+   * - Tile area at 62%
+     - 5,210 um2
+     - 5,710 um2
+   * - Tile outline at 1.6:1
+     - 91.3 x 57.1 um
+     - 95.5 x 59.7 um
+   * - Die width (four tiles, five 10 um channels)
+     - 415 um
+     - 432 um
+   * - Die height (two tiles, 30 um spine, two 10 um channels)
+     - 164 um
+     - 169 um
+
+The final outline is rounded to the 0.27 um row pitch and the placement site.
+
+The spine height is set by its wires. The sixteen buses carry about 810 wires
+(eight request buses of 56 bits with a valid and a three-bit slice number, eight
+grant buses of 25 bits, and 128 accepts and pops). The horizontal layers in the
+spine give 27.8 tracks per um on M2, 20.8 on M4 and 15.6 on M6. If a quarter of
+M2 and 60% of M4 and M6 are free for through wires, the spine carries about 29
+wires per um of height, so 810 wires need about 28 um. We plan 30 um, and the
+range allowed for is 30 to 40 um. The wires kept on M6 are the request valids,
+slice numbers and accepts and the grant valids and pops. These 168 wires need
+about 18 um of the spine's height. The top's cells (about 2,100 um2, estimate)
+fill less than a fifth of a 30 um spine, so the spine is limited by wires, not
+by cells.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Budget
+     - Estimate
+   * - Cluster port inputs and outputs
+     - 530 ps external, 611 ps inside
+     - Port registers at the die edge
+   * - Ring port inputs and outputs
+     - 4 ns of 10 ns
+     - One register from the pin
+   * - Accept loop (queue head, request bus, allocator, accept, queue pop)
+     - 1,141 ps
+     - about 890 ps at a 400 um die with M6 kept for it, about 960 ps at
+       432 um
+   * - Request bus into the tile (``req_valid``, ``req_data``)
+     - Tile input delay 650 ps
+     - 491 ps inside the tile
+   * - ``grant_pop`` into the tile
+     - Tile input delay 900 ps
+     - 241 ps inside the tile, a mux or two before the head register
+   * - Tile outputs (``req_ready``, ``grant_valid``, ``grant_data``)
+     - Tile output delay 900 ps
+     - Straight from flops
+   * - Tile ring ports
+     - 4 ns of 10 ns
+     - Straight from or into flops
+
+The 1,141 ps are the 1,176 ps period less 35 ps of setup uncertainty. The accept
+loop crosses the die twice. The 960 ps figure scales all of the 890 ps with the
+die width, which overstates it, and still leaves 180 ps of margin. The loop's
+figure is an estimate until placed timing reports it.
+
+
+Power grid
+----------
+
+Each rail has bumps on a 50 um array over the whole outline, with the VSS array
+offset from the VDD array by 25 um in x and in y. Each bump is modelled as a
+16 um square pad that feeds its rail's M9 straps wherever they pass under it. At
+a 432 by 169 um die each rail has about 29 bumps, and a tile lies under about two
+bumps of each rail (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Layer
+     - Use
+   * - top
+     - M9
+     - Vertical straps of each rail under its bump columns, so that each pad
+       covers at least one strap of its rail
+   * - top
+     - M8
+     - Horizontal straps of each rail under its bump rows
+   * - top
+     - M7
+     - Vertical straps over the whole die that land on the tiles' M6 straps
+       and feed the spine's grid
+   * - tile
+     - M6
+     - Horizontal straps, which are the tile's supply pins
+   * - tile
+     - M5
+     - Vertical straps
+   * - tile
+     - M1, M2
+     - Rails along the cell rows
+
+The static drop budget from bump to cell is 3% of the supply at 1.25 times peak
+power, with 1% in the top grid and 2% in the tile. Static drop is linear in load
+current, so at the peak workload itself the limits are 0.8% for the top and 1.6%
+for the tile. The two levels are analysed separately and their drops add.
+
+The peak workload is the bench run ``test=peak``. In it each port's tags hash to
+a different slice, all eight ports issue in each cycle, each tile does a lookup
+in each cycle and all lookups match. Uniform hashing would give only
+about 0.6 lookups a tile a cycle, which is why the peak is not taken from
+``test=uniform``. Power is taken between the run's ``peak_start_ns`` and
+``peak_end_ns`` figures.
+
+
+Measured figures
+----------------
+
+The figures below are filled in with the run that made them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Run
+   * - Tile and top cell counts, flops, ``FLOW_ENTRIES``
+     - not yet run
+     -
+   * - Tile and die outline
+     - not yet run
+     -
+   * - Accept loop slack at SS
+     - not yet run
+     -
+   * - SLVT share of each level
+     - not yet run
+     -
+   * - Static drop of top and tile at peak
+     - not yet run
+     -
+   * - Grants a cycle in ``test=uniform``
+     - not yet run
+     -
+   * - Round trip
+     - not yet run
+     -
