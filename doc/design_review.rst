@@ -1,0 +1,134 @@
+Keitele-TSA design review
+=========================
+
+The plan of Keitele-TSA was reviewed before design work by working concrete
+cases through it and recomputing its budgets. Each finding below comes with the
+case that fails. The plan was changed for each of them, and R5 was fixed in part
+for the reason given. The last column names the test or run that covers the
+finding. None of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A four-entry grant queue gave ready from its occupancy alone. With three
+       requests past ready, an atomic hand-over writes two responses while the
+       cluster's grant allocator serves other slices, and responses are lost.
+       Replays were not held back at all.
+     - serious
+     - Eight-entry grant queue run on credits. Each request past ready and each
+       replay reserves two entries, and ready and replay injection need at
+       least two entries free beyond the reserved ones.
+     - Bench run that keeps one cluster's grant channel busy while hand-overs
+       and replay chains hit one slice, with a count of one response for each
+       request. Throughput model with the credits. Not yet run.
+   * - R2
+     - Core 9 switches onto ordered flows in two slices at once and receives two
+       switch grants (positions 7 and 12) in either order. It cannot tell which
+       position belongs to which flow.
+     - serious
+     - A core has at most one switch and one release or early release
+       outstanding, and the grant echoes the operation.
+     - Bench check that the cluster model keeps the rule, and a directed case
+       with one switch and one release of a core outstanding in one slice and
+       in two. Not yet run.
+   * - R3
+     - Core 9's release of position 5 of ordered flow Y parks (oldest is 4), and
+       core 9 then switches onto a held atomic flow in the same slice. One waiter
+       entry cannot hold both, so either the switch is refused or the parked
+       release is lost.
+     - serious
+     - Each waiter entry has a switch slot and a release slot.
+     - Directed bench case of this sequence, and the slice pipeline model with
+       one core in both slots. Not yet run.
+   * - R4
+     - Ordered flow A has positions 0 (core a) and 1 (core b). Core b releases
+       1 and parks, then core a early-releases 0, which only marked it. The
+       oldest pointer stays at 0 and core b is never answered.
+     - serious
+     - An early release of the oldest position retires it as a release does.
+     - Directed bench case, and the protocol model with an early release of the
+       oldest position. Not yet run.
+   * - R5
+     - Cores at positions 0 and 1 of ordered flow A, in clusters 0 and 1, both
+       switch to atomic flow C after their release grants. The switch from
+       cluster 0 waits behind other requests in its queue, and the core at
+       position 1 enters C first.
+     - serious
+     - Fixed in part. The interface states the order exactly and leaves the
+       order of switches from different cores onto one flow free. Forwarding
+       switches through the old flow's slice was not taken, because each switch
+       would cost two slice operations, which misses four grants a cycle, and
+       the spine would need eight more buses.
+     - Bench check of the exit order within each ordered flow in every run, and
+       a directed case of switches from two clusters onto one flow taken in
+       arrival order. Not yet run.
+   * - R6
+     - ``core_rst_n`` falls shortly before an edge while the registered ready
+       is still high, and a request is taken and never answered. Tiles could
+       also leave reset after the ports, and the last tile's ring node kept
+       forwarding during a ring reset.
+     - moderate
+     - Ready, grant valid and ring output valid are gated by the asynchronously
+       asserted reset, and the ports and top ring node leave reset one stage
+       after the tiles.
+     - Bench runs with each reset alone in mid-traffic at random phases, and an
+       access in the first cycle after each reset. Not yet run.
+   * - R7
+     - Sampling the ring's seed register during a core reset is an unqualified
+       32-bit crossing and can tear. A ring reset alone cleared the seed that
+       the next core reset loaded. A hash of tag XOR seed only renames slices,
+       so colliding tags collide under every seed.
+     - moderate
+     - Pending copy in the core domain, updated through the toggle handshake,
+       loaded into the active seed during a core reset and readable. A ring
+       reset sends the default seed like a write. The seed chooses the hash
+       masks.
+     - Bench run with a seed written late in a core reset and after it, a model
+       check that a new seed splits colliding tags, and the sign-off crossing
+       check. Not yet run.
+   * - R8
+     - After scan shift or power-up, a flow-table entry whose clock gate stays
+       closed keeps its valid bit, tag and holder through a core reset. A later
+       switch onto that tag waits for a holder that does not exist.
+     - moderate
+     - Each clock gate is open while its domain is in reset.
+     - Bench and gate-level runs from a random start state with a core reset,
+       then switches onto each tag the start state could hold. Not yet run.
+   * - R9
+     - At least 5,200 scan flops (1,896 um2) and 18,800 other cells take at least
+       2,992 um2, or 4,826 um2 at 62%, which is a tile of 87.9 by 54.9 um. Four
+       tiles and their channels then need at least 401 um, not the 370 um
+       planned.
+     - moderate
+     - The outline is derived from the scan-flop count and fixed at RTL freeze.
+       The plan gives tiles of about 91 to 96 by 57 to 60 um and a die of about
+       415 to 432 by 164 to 169 um.
+     - Utilization and outline report of the first placement, in its run
+       record. Not yet run.
+   * - R10
+     - A pipeline register in the spine's accept loop means a port cannot offer
+       a new request until it knows the last one was taken, which halves its
+       issue rate. Keeping one request a cycle would need about 10,900 flops of
+       credit buffers.
+     - moderate
+     - No pipeline register in the spine. M6 is kept for the loop's wires so
+       that it closes (about 890 ps of 1,141 ps, estimate).
+     - Placed timing of the accept loop at SS with OCV, by path, in its run
+       record. Not yet run.
+   * - R11
+     - With uniform hashing the "all ports every cycle" workload gives each tile
+       only about 0.6 lookups a cycle, so the 1.25 factor on its power does not
+       cover the real peak current.
+     - moderate
+     - The power workload is ``test=peak``, in which each port's tags hash to a
+       different slice and all lookups match. Throughput is measured in
+       ``test=uniform``.
+     - ``test=peak`` asserts that each port issues in each cycle, and sign-off
+       power and IR drop run on it. Not yet run.
