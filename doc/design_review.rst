@@ -104,12 +104,12 @@ finding. None of them has been run yet.
    * - R9
      - At least 5,200 scan flops (1,896 um2) and 18,800 other cells take at least
        2,992 um2, or 4,826 um2 at 62%, which is a tile of 87.9 by 54.9 um. Four
-       tiles and their channels then need at least 401 um, not the 370 um
-       planned.
+       such tiles with 10 um channels need at least 401 um, more than the
+       370 um planned.
      - moderate
      - The outline is derived from the scan-flop count and fixed at RTL freeze.
        The plan gives tiles of about 91 to 96 by 57 to 60 um and a die of about
-       415 to 432 by 164 to 169 um.
+       391 to 408 by 155 to 160 um (estimates).
      - Utilization and outline report of the first placement, in its run
        record. Not yet run.
    * - R10

@@ -357,8 +357,9 @@ top's placement region, not a channel.
      - Tiles 0 to 3 in the north row, west to east, mirrored about the x axis
        (MX). Tiles 4 to 7 in the south row, west to east, unmirrored.
    * - Channels
-     - 10 um between neighbouring tiles and from a tile to the die edge, the
-       specification's limit
+     - About 5 um between neighbouring tiles and from a tile to the die edge,
+       within the specification's limit of 10 um. They hold the ring links and
+       pins, and no cells.
    * - Tile pins
      - Crossbar port, ``core_clk``, resets and ``scan_en`` on the spine edge.
        Scan chains on the far long edge. Ring in and ``ring_clk`` on the west
@@ -366,8 +367,10 @@ top's placement region, not a channel.
    * - Top pins
      - Cluster ports 0 to 3 on the west edge and 4 to 7 on the east edge, within
        the spine's height. Ring in, ``ring_clk`` and ``ring_rst_n`` on the west
-       edge, ring out on the east edge. Tile scan pins on the die edge nearest the
-       tile's far long edge, the top's chains 64 to 68 on the west edge.
+       edge, ring out on the east edge. Tile scan pins on the north or south
+       edge in line with the tile's scan pins. ``core_clk``, ``core_rst_n``,
+       ``test_mode``, ``scan_en`` and the top's chains in the channels between
+       tiles on the north and south edges.
    * - Ring path
      - In at the west edge, through the top node, tiles 0 to 3, back along the
        spine to tiles 4 to 7, and out at the east edge
@@ -378,7 +381,8 @@ top's placement region, not a channel.
        accepts of the accept loop.
 
 Mirroring the north row makes each tile's crossbar port face the spine, so the
-tile is laid out once. Inside a tile the data flows away from the spine edge.
+tile is laid out once. ``core_clk`` enters at the middle of the north edge, so
+its tree spreads evenly to both ends of the spine. Inside a tile the data flows away from the spine edge.
 The port registers and the grant queue sit at that edge, the flow table with the
 update logic at its centre comes next, and the waiter table lies along the far
 edge. The flow table is where the tile will congest, because each tag bit fans
@@ -442,12 +446,12 @@ inverters, and about 0.075 um2 in a more usual mix.
    * - Tile outline at 1.6:1
      - 91.3 x 57.1 um
      - 95.5 x 59.7 um
-   * - Die width (four tiles, five 10 um channels)
-     - 415 um
-     - 432 um
-   * - Die height (two tiles, 30 um spine, two 10 um channels)
-     - 164 um
-     - 169 um
+   * - Die width (four tiles, five 5.2 um channels)
+     - 391 um
+     - 408 um
+   * - Die height (two tiles, 30 um spine, two 5.4 um edge bands)
+     - 155 um
+     - 160 um
 
 The final outline is rounded to the 0.27 um row pitch and the placement site.
 
@@ -482,8 +486,8 @@ Timing budgets
      - One register from the pin
    * - Accept loop (queue head, request bus, allocator, accept, queue pop)
      - 1,141 ps
-     - about 890 ps at a 400 um die with M6 kept for it, about 960 ps at
-       432 um
+     - about 890 ps at a 400 um die with M6 kept for it, about 910 ps at
+       408 um
    * - Request bus into the tile (``req_valid``, ``req_data``)
      - Tile input delay 650 ps
      - 491 ps inside the tile
@@ -498,8 +502,8 @@ Timing budgets
      - Straight from or into flops
 
 The 1,141 ps are the 1,176 ps period less 35 ps of setup uncertainty. The accept
-loop crosses the die twice. The 960 ps figure scales all of the 890 ps with the
-die width, which overstates it, and still leaves 180 ps of margin. The loop's
+loop crosses the die twice. The 910 ps figure scales all of the 890 ps with the
+die width, which overstates it, and leaves 230 ps of margin. The loop's
 figure is an estimate until placed timing reports it.
 
 
@@ -509,7 +513,7 @@ Power grid
 Each rail has bumps on a 50 um array over the whole outline, with the VSS array
 offset from the VDD array by 25 um in x and in y. Each bump is modelled as a
 16 um square pad that feeds its rail's M9 straps wherever they pass under it. At
-a 432 by 169 um die each rail has about 29 bumps, and a tile lies under about two
+a 408 by 160 um die each rail has about 26 bumps, and a tile lies under about two
 bumps of each rail (estimate).
 
 .. list-table::
