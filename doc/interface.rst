@@ -817,6 +817,8 @@ port takes a transfer at any edge while the logic behind it is in reset. A reset
 is released through a two-flop synchronizer. The tiles leave reset one clock
 cycle after the synchronizer, and the ports, the allocators and the top ring node
 one cycle later, so the logic behind a port is out of reset before the port is.
+Because the reset reaches the logic through these registers, a reset must stay
+low for at least four rising edges of its clock, with the clock running.
 
 .. list-table::
    :header-rows: 1
