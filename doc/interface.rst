@@ -167,7 +167,8 @@ Request and grant words
    * - position
      - [13:0]
      - The assigned position on a granted ordered switch, otherwise the
-       request's position field
+       position field of the request answered, also when the response is
+       deferred
 
 
 Request and grant channels
@@ -202,10 +203,10 @@ Flows and operations
 Each slice processes one request a cycle, in the order in which the requests
 reach it. A request sees the effect of all requests that the same slice
 processed before it, including one processed in the cycle just before. An
-untagged request stores nothing. An atomic or ordered switch onto a tag that the slice does not hold
-allocates a flow-table entry, and the entry is freed when the flow has no holder
-left (atomic) or no position out (ordered). The flow table of each slice has
-``FLOW_ENTRIES`` entries, 32 by default.
+untagged request stores nothing. An atomic or ordered switch onto a tag that the
+slice does not hold allocates a flow-table entry, and the entry is freed when
+the flow has no holder left (atomic) or no position out (ordered). The flow
+table of each slice has ``FLOW_ENTRIES`` entries, 32 by default.
 
 The slice compares the request with the stored state in the order of the rows
 of the tables below and applies the first row whose condition holds. Two checks
@@ -830,8 +831,8 @@ low for at least four rising edges of its clock, with the clock running.
    * - ``core_rst_n`` alone
      - Flow tables, waiter tables, queues, allocator pointers and counts are
        cleared. Requests in flight are dropped without a response, so all flows
-       are left with no holder and no positions out. Ready and grant valid are low.
-       The active seed follows the pending copy. The ring goes on answering
+       are left with no holder and no positions out. Ready and grant valid are
+       low. The active seed follows the pending copy. The ring goes on answering
        frames.
      - Ready rises when the ports leave reset. The first request taken is
        processed like any other, against an empty flow table.
@@ -841,7 +842,7 @@ low for at least four rising edges of its clock, with the clock running.
        ``ring_out_valid`` is low. Cluster traffic goes on with the active seed.
      - The default seed is sent to the pending copy. The top node takes frames
        from the sixth ``ring_clk`` edge after ``ring_rst_n`` rises. A frame
-       offered earlier is dropped.
+       offered earlier may be dropped.
 
 The ring has no ready, so the ring's count of edges is part of the interface.
 The cluster ports signal the end of a core reset through ready instead, and a
@@ -907,11 +908,11 @@ Latency and throughput
 An uncontended request is answered six ``core_clk`` cycles after the edge at
 which its port takes it. If a request is taken at edge 0, the grant output
 register loads its response at edge 6, and the cluster takes it at edge 7. We
-count this as a round trip of six cycles. The specification's bound for this round trip is ten cycles,
-registered ports included. A request waits longer when it competes with other
-clusters for a slice, when its response competes with other slices for the
-cluster's grant channel, or when its slice holds ready low. Deferred responses
-have no bound.
+count this as a round trip of six cycles. The specification's bound for this
+round trip is ten cycles, registered ports included. A request waits longer when
+it competes with other clusters for a slice, when its response competes with
+other slices for the cluster's grant channel, or when its slice holds ready low.
+Deferred responses have no bound.
 
 Each port takes up to one request a cycle, each slice processes one a cycle and
 each cluster receives one grant word a cycle. With flows hashed uniformly the

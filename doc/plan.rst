@@ -299,9 +299,10 @@ state through one.
 The held values stay unchanged until the receiver has loaded them. The seed
 register changes at most once a ring cycle, which is far longer than the core
 side needs to see the toggle and load the copy. A new snapshot is not started
-before the ring side has copied the last one. The constraints bound the held-value paths to one period of the
-receiving clock and give that reason. The core-side toggle receivers and the
-pending seed have no reset, so a core reset cannot lose a transfer.
+before the ring side has copied the last one. The constraints bound the
+held-value paths to one period of the receiving clock and give that reason. The
+core-side toggle receivers and the pending seed have no reset, so a core reset
+cannot lose a transfer.
 
 
 Test
@@ -341,9 +342,9 @@ and reused eight times.
 Floorplan
 ---------
 
-The top is a rectangle with two rows of four tiles on either side of a horizontal
-spine. The spine carries the crossbars and the rest of the top's logic, and it is the
-top's placement region, not a channel.
+The top is a rectangle with two rows of four tiles on either side of a
+horizontal spine. The spine carries the crossbars and the rest of the top's
+logic, and it is the top's placement region, not a channel.
 
 .. list-table::
    :header-rows: 1
@@ -382,12 +383,12 @@ top's placement region, not a channel.
 
 Mirroring the north row makes each tile's crossbar port face the spine, so the
 tile is laid out once. ``core_clk`` enters at the middle of the north edge, so
-its tree spreads evenly to both ends of the spine. Inside a tile the data flows away from the spine edge.
-The port registers and the grant queue sit at that edge, the flow table with the
-update logic at its centre comes next, and the waiter table lies along the far
-edge. The flow table is where the tile will congest, because each tag bit fans
-out to every entry and the select and write-back buses gather from all of them
-under the power straps.
+its tree spreads evenly to both ends of the spine. Inside a tile the data flows
+away from the spine edge. The port registers and the grant queue sit at that
+edge, the flow table with the update logic at its centre comes next, and the
+waiter table lies along the far edge. The flow table is where the tile will
+congest, because each tag bit fans out to every entry and the select and
+write-back buses gather from all of them under the power straps.
 
 
 Size
