@@ -1,7 +1,7 @@
 // Cluster port: request input register, hash into the home slice number, the
 // four-entry request queue that drives this port's request bus, and the grant
-// output register. The cluster bits of the core number are not stored; the bus
-// carries the port's own cluster number in their place.
+// output register. The cluster bits of the core number are stored in neither
+// direction; the port puts its own cluster number in their place.
 module cluster_port #(
     parameter [2:0] CLUSTER = 3'd0
 ) (
@@ -20,7 +20,7 @@ module cluster_port #(
     output wire [7:0]  request_target,
     input  wire [7:0]  request_accept,
     input  wire        grant_in_valid,
-    input  wire [23:0] grant_in_data,
+    input  wire [20:0] grant_in_data,
     output wire        grant_valid,
     output wire [23:0] grant_data,
     output reg         accepted
@@ -30,7 +30,7 @@ module cluster_port #(
     reg        input_valid;
     reg [52:0] input_data;
     reg        grant_valid_register;
-    reg [23:0] grant_data_register;
+    reg [20:0] grant_data_register;
 
     // transfer at the channel
     assign req_ready = ready & reset_now_n;
@@ -120,6 +120,6 @@ module cluster_port #(
 
     // Both outputs fall with the reset itself, so the data word also reads zero then.
     assign grant_valid = grant_valid_register & reset_now_n;
-    assign grant_data  = grant_data_register & {24{reset_now_n}};
+    assign grant_data  = {CLUSTER & {3{grant_valid}}, grant_data_register & {21{reset_now_n}}};
 
 endmodule

@@ -1,6 +1,7 @@
 // Grant allocator of one cluster: picks one of the eight slices whose grant
 // queue head is addressed to this cluster and passes its word to the cluster's
 // grant output register. The accept pops that slice's head in the same cycle.
+// The cluster bits of the word are this cluster's number, so they are not passed.
 module grant_allocator #(
     parameter [2:0] CLUSTER = 3'd0
 ) (
@@ -10,7 +11,7 @@ module grant_allocator #(
     input  wire [191:0] slice_data,
     output wire [7:0]   accept,
     output wire         grant_valid,
-    output reg  [23:0]  grant_data
+    output reg  [20:0]  grant_data
 );
 
     // heads for this cluster
@@ -35,9 +36,9 @@ module grant_allocator #(
 
     // grant word of the winner
     always @(*) begin
-        grant_data = 24'd0;
+        grant_data = 21'd0;
         for (slice = 0; slice < 8; slice = slice + 1) begin
-            grant_data = grant_data | ({24{accept[slice]}} & slice_data[slice * 24 +: 24]);
+            grant_data = grant_data | ({21{accept[slice]}} & slice_data[slice * 24 +: 21]);
         end
     end
 

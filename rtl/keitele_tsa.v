@@ -115,7 +115,7 @@ module keitele_tsa (
     reg  [7:0]   slice_grant_pop;
     wire [63:0]  cluster_accept;
     wire [7:0]   cluster_grant_valid;
-    wire [191:0] cluster_grant_data;
+    wire [167:0] cluster_grant_data;
 
     integer slice;
     integer cluster;
@@ -152,7 +152,7 @@ module keitele_tsa (
         .request_target (port_target[7:0]),
         .request_accept (port_accept[7:0]),
         .grant_in_valid (cluster_grant_valid[0]),
-        .grant_in_data  (cluster_grant_data[23:0]),
+        .grant_in_data  (cluster_grant_data[20:0]),
         .grant_valid    (cluster0_grant_valid),
         .grant_data     (cluster0_grant_data),
         .accepted       (port_accepted[0])
@@ -173,7 +173,7 @@ module keitele_tsa (
         .request_target (port_target[15:8]),
         .request_accept (port_accept[15:8]),
         .grant_in_valid (cluster_grant_valid[1]),
-        .grant_in_data  (cluster_grant_data[47:24]),
+        .grant_in_data  (cluster_grant_data[41:21]),
         .grant_valid    (cluster1_grant_valid),
         .grant_data     (cluster1_grant_data),
         .accepted       (port_accepted[1])
@@ -194,7 +194,7 @@ module keitele_tsa (
         .request_target (port_target[23:16]),
         .request_accept (port_accept[23:16]),
         .grant_in_valid (cluster_grant_valid[2]),
-        .grant_in_data  (cluster_grant_data[71:48]),
+        .grant_in_data  (cluster_grant_data[62:42]),
         .grant_valid    (cluster2_grant_valid),
         .grant_data     (cluster2_grant_data),
         .accepted       (port_accepted[2])
@@ -215,7 +215,7 @@ module keitele_tsa (
         .request_target (port_target[31:24]),
         .request_accept (port_accept[31:24]),
         .grant_in_valid (cluster_grant_valid[3]),
-        .grant_in_data  (cluster_grant_data[95:72]),
+        .grant_in_data  (cluster_grant_data[83:63]),
         .grant_valid    (cluster3_grant_valid),
         .grant_data     (cluster3_grant_data),
         .accepted       (port_accepted[3])
@@ -236,7 +236,7 @@ module keitele_tsa (
         .request_target (port_target[39:32]),
         .request_accept (port_accept[39:32]),
         .grant_in_valid (cluster_grant_valid[4]),
-        .grant_in_data  (cluster_grant_data[119:96]),
+        .grant_in_data  (cluster_grant_data[104:84]),
         .grant_valid    (cluster4_grant_valid),
         .grant_data     (cluster4_grant_data),
         .accepted       (port_accepted[4])
@@ -257,7 +257,7 @@ module keitele_tsa (
         .request_target (port_target[47:40]),
         .request_accept (port_accept[47:40]),
         .grant_in_valid (cluster_grant_valid[5]),
-        .grant_in_data  (cluster_grant_data[143:120]),
+        .grant_in_data  (cluster_grant_data[125:105]),
         .grant_valid    (cluster5_grant_valid),
         .grant_data     (cluster5_grant_data),
         .accepted       (port_accepted[5])
@@ -278,7 +278,7 @@ module keitele_tsa (
         .request_target (port_target[55:48]),
         .request_accept (port_accept[55:48]),
         .grant_in_valid (cluster_grant_valid[6]),
-        .grant_in_data  (cluster_grant_data[167:144]),
+        .grant_in_data  (cluster_grant_data[146:126]),
         .grant_valid    (cluster6_grant_valid),
         .grant_data     (cluster6_grant_data),
         .accepted       (port_accepted[6])
@@ -299,7 +299,7 @@ module keitele_tsa (
         .request_target (port_target[63:56]),
         .request_accept (port_accept[63:56]),
         .grant_in_valid (cluster_grant_valid[7]),
-        .grant_in_data  (cluster_grant_data[191:168]),
+        .grant_in_data  (cluster_grant_data[167:147]),
         .grant_valid    (cluster7_grant_valid),
         .grant_data     (cluster7_grant_data),
         .accepted       (port_accepted[7])
@@ -404,7 +404,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[7:0]),
         .grant_valid (cluster_grant_valid[0]),
-        .grant_data  (cluster_grant_data[23:0])
+        .grant_data  (cluster_grant_data[20:0])
     );
 
     grant_allocator #(
@@ -416,7 +416,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[15:8]),
         .grant_valid (cluster_grant_valid[1]),
-        .grant_data  (cluster_grant_data[47:24])
+        .grant_data  (cluster_grant_data[41:21])
     );
 
     grant_allocator #(
@@ -428,7 +428,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[23:16]),
         .grant_valid (cluster_grant_valid[2]),
-        .grant_data  (cluster_grant_data[71:48])
+        .grant_data  (cluster_grant_data[62:42])
     );
 
     grant_allocator #(
@@ -440,7 +440,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[31:24]),
         .grant_valid (cluster_grant_valid[3]),
-        .grant_data  (cluster_grant_data[95:72])
+        .grant_data  (cluster_grant_data[83:63])
     );
 
     grant_allocator #(
@@ -452,7 +452,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[39:32]),
         .grant_valid (cluster_grant_valid[4]),
-        .grant_data  (cluster_grant_data[119:96])
+        .grant_data  (cluster_grant_data[104:84])
     );
 
     grant_allocator #(
@@ -464,7 +464,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[47:40]),
         .grant_valid (cluster_grant_valid[5]),
-        .grant_data  (cluster_grant_data[143:120])
+        .grant_data  (cluster_grant_data[125:105])
     );
 
     grant_allocator #(
@@ -476,7 +476,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[55:48]),
         .grant_valid (cluster_grant_valid[6]),
-        .grant_data  (cluster_grant_data[167:144])
+        .grant_data  (cluster_grant_data[146:126])
     );
 
     grant_allocator #(
@@ -488,7 +488,7 @@ module keitele_tsa (
         .slice_data  (slice_grant_data),
         .accept      (cluster_accept[63:56]),
         .grant_valid (cluster_grant_valid[7]),
-        .grant_data  (cluster_grant_data[191:168])
+        .grant_data  (cluster_grant_data[167:147])
     );
 
     // ring node and registers of the top
