@@ -1,0 +1,24 @@
+# Global routing and repair on routed estimates
+source [file join [file dirname [info script]] setup.tcl]
+
+load_top_stage 6_cts
+read_top_constraints 1
+
+# Each layer keeps a quarter of its tracks in hand for the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+run_hook keitele_tsa_global_route
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_top_stage 7_global_route
+save_top_stage 7_global_route

@@ -1,0 +1,117 @@
+# Top keitele_tsa: synthesis with the tile as a black box, layout stages with a database each,
+# final DEF, GDS merged with the tile's, and a picture.
+# A stage runs again when the content of its inputs changes (stamp files hold their sums).
+
+include flow/common/platform.mk
+
+TOP_DIR := $(abspath $(BUILD))/keitele_tsa
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_STAMP = tclsh flow/common/stamp.tcl
+TOP_TIME = /usr/bin/time -f "%e s %M kB" -o $(TOP_REPORTS)/$(1).time
+
+# The top runs on four threads, pinned, whatever the tile uses.
+TOP_THREADS ?= 4
+
+TOP_RTL := rtl/keitele_tsa.v rtl/cluster_port.v rtl/request_queue.v rtl/tag_hash.v \
+  rtl/request_allocator.v rtl/grant_allocator.v rtl/round_robin_arbiter.v rtl/ring_node.v \
+  rtl/top_ring_registers.v rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v
+TOP_SDC := constraints/keitele_tsa_func.sdc
+TOP_SHIFT_SDC := constraints/keitele_tsa_shift.sdc
+TOP_TCL := $(wildcard flow/keitele_tsa/*.tcl) $(wildcard flow/common/*.tcl)
+
+# Tile abstract and timing views from the tile's flow
+TILE_VIEWS ?= $(abspath $(BUILD))/home_slice/views
+TILE_LEF ?= $(TILE_VIEWS)/home_slice.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/home_slice_slow.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/home_slice_fast.lib
+TILE_GDS ?= $(TILE_VIEWS)/home_slice.gds
+
+# Floorplan and placement settings
+SPINE_ROWS ?= 130
+PLACE_DENSITY ?= 0.45
+
+export TOP_DIR TOP_REPORTS TOP_SDC TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST SPINE_ROWS PLACE_DENSITY
+export FLOW_COMMON := $(abspath flow/common)
+export PLATFORM_DIR
+
+.PHONY: FORCE keitele_tsa-synth keitele_tsa-floorplan keitele_tsa-place keitele_tsa-cts \
+  keitele_tsa-global-route keitele_tsa-route keitele_tsa-final views-keitele_tsa picture-keitele_tsa
+FORCE:
+
+$(TOP_DIR)/.dirs:
+	mkdir -p $(TOP_STAMPS) $(TOP_LOGS) $(TOP_REPORTS)
+	touch $@
+
+# Synthesis
+$(TOP_STAMPS)/synth.sum: $(TOP_DIR)/.dirs FORCE
+	@$(TOP_STAMP) $@ -text "$(SYNTH_VERSION) $(KIT_LIBS_SS) $(KIT_DONT_USE) $(TOP_THREADS)" \
+	  $(SYNTH_SCRIPT) $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SLOW)
+
+$(TOP_DIR)/synth.v: THREADS = $(TOP_THREADS)
+$(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sum
+	rm -rf $(TOP_DIR)/synth_stages
+	$(call TOP_TIME,synth) env SYNTH_TOP=keitele_tsa SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_REPORTS) \
+	  SYNTH_LIBS="$(KIT_LIBS_SS) $(TILE_LIB_SLOW)" SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_RTL="$(TOP_RTL)" \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(TOP_DIR)/synth_stages THREADS=$(TOP_THREADS) \
+	  $(SYNTH) > $(TOP_LOGS)/synth.log 2>&1 || (tail -30 $(TOP_LOGS)/synth.log; exit 1)
+
+keitele_tsa-synth: $(TOP_DIR)/synth.v
+
+# Layout stages: each reads the database before it and writes its own
+# top_stage NAME, INPUT FILES, SCRIPT
+define top_stage
+$(TOP_STAMPS)/$(1).sum: $(2) $(TOP_DIR)/.dirs FORCE
+	@$$(TOP_STAMP) $$@ -text "$$(PNR_VERSION) $$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(KIT_DONT_USE) $$(TOP_THREADS) $$(SPINE_ROWS) $$(PLACE_DENSITY)" \
+	  $(2) $(3) $$(TOP_TCL) $$(TOP_SDC) $$(TILE_LEF) $$(TILE_LIB_SLOW) $$(TILE_LIB_FAST) \
+	  $$(wildcard tools/hooks/keitele_tsa_*.tcl)
+
+$(TOP_DIR)/$(1).odb: THREADS = $$(TOP_THREADS)
+$(TOP_DIR)/$(1).odb: $(TOP_STAMPS)/$(1).sum
+	$$(call TOP_TIME,$(1)) $$(PNR) -log $$(TOP_LOGS)/$(1).log $(3) > /dev/null 2>&1 \
+	  || (tail -40 $$(TOP_LOGS)/$(1).log; exit 1)
+	@cat $$(TOP_REPORTS)/$(1).time
+endef
+
+$(eval $(call top_stage,2_floorplan,$(TOP_DIR)/synth.v,flow/keitele_tsa/floorplan.tcl))
+$(eval $(call top_stage,3_scan,$(TOP_DIR)/2_floorplan.odb,flow/keitele_tsa/scan.tcl))
+$(eval $(call top_stage,4_pdn,$(TOP_DIR)/3_scan.odb,flow/keitele_tsa/pdn.tcl))
+$(eval $(call top_stage,5_place,$(TOP_DIR)/4_pdn.odb,flow/keitele_tsa/place.tcl))
+$(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place.odb,flow/keitele_tsa/cts.tcl))
+$(eval $(call top_stage,7_global_route,$(TOP_DIR)/6_cts.odb,flow/keitele_tsa/global_route.tcl))
+$(eval $(call top_stage,8_detail_route,$(TOP_DIR)/7_global_route.odb,flow/keitele_tsa/detail_route.tcl))
+$(eval $(call top_stage,9_eco,$(TOP_DIR)/8_detail_route.odb,flow/keitele_tsa/eco.tcl))
+$(eval $(call top_stage,10_fill,$(TOP_DIR)/9_eco.odb,flow/keitele_tsa/fill.tcl))
+$(eval $(call top_stage,final,$(TOP_DIR)/10_fill.odb,flow/keitele_tsa/final.tcl))
+
+keitele_tsa-floorplan: $(TOP_DIR)/2_floorplan.odb
+keitele_tsa-place: $(TOP_DIR)/5_place.odb
+keitele_tsa-cts: $(TOP_DIR)/6_cts.odb
+keitele_tsa-global-route: $(TOP_DIR)/7_global_route.odb
+keitele_tsa-route: $(TOP_DIR)/8_detail_route.odb
+keitele_tsa-final: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/4_pdn.odb
+
+# GDS: the kit's cells and the tile's GDS merged under the routed DEF
+$(TOP_DIR)/klayout.lyt: $(TOP_DIR)/.dirs $(KIT_LYT)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) --output $@ \
+	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_LEF) --reference-dir $(TOP_DIR) \
+	  > $(TOP_LOGS)/klayout_tech.log 2>&1 || (tail -20 $(TOP_LOGS)/klayout_tech.log; exit 1)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TILE_GDS)
+	$(GDS_MERGE) $(FLOW_HOME)/util/def2stream.py -rd design_name=keitele_tsa -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files="$(KIT_GDS) $(TILE_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd layer_map="" > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; exit 1)
+
+# Picture of the routed top
+$(TOP_DIR)/layout.png: $(TOP_DIR)/final.def flow/keitele_tsa/picture.tcl
+	env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=1600 TILE_LEF=$(TILE_LEF) \
+	  $(PICTURE) flow/keitele_tsa/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/picture.log; exit 1)
+
+picture-keitele_tsa: $(TOP_DIR)/layout.png
+
+views-keitele_tsa: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/layout.png $(TOP_DIR)/power_sources.toml

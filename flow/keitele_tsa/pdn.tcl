@@ -1,0 +1,87 @@
+# Power grid from the bumps down to the tiles' M6 straps and the spine's rails
+source [file join [file dirname [info script]] setup.tcl]
+
+load_top_stage 3_scan
+read_top_constraints
+run_hook keitele_tsa_pdn
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# M9 and M8 carry each rail every 5 um, VDD on multiples of 5 um and VSS halfway between, so a 16 um
+# bump of either array sits over three or four straps of its own rail. M7 lands on the rails of the
+# spine and edge bands every 10.8 um per rail, sparse so that the spine's buses keep their tracks.
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.428 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 1.5 -pitch 5.0 -offset 5.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.5 -pitch 5.0 -offset 5.0 -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles
+# Over the tiles M7 is dense: it takes the current from M8 down to every M6 strap of the tile.
+define_pdn_grid -name tiles -macro -cells home_slice -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -pitch 2.7 -offset 1.078 -starts_with POWER
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Bump feed points
+# Each rail has 16 um bumps on a 50 um array, VSS offset by 25 um in x and y from VDD, every bump
+# wholly on the die; a bump feeds its rail at each M9 strap of that rail that passes under it.
+proc feed_points {net_name first} {
+    global block dbu
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    set points {}
+    for {set x $first} {$x + 8 <= $width} {set x [expr {$x + 50}]} {
+        for {set y $first} {$y + 8 <= $height} {set y [expr {$y + 50}]} {
+            foreach strap [lsort -real -index 0 $straps] {
+                lassign $strap strap_x low high
+                if {abs($strap_x - $x) <= 8 && $low <= $y - 8 && $high >= $y + 8} {
+                    lappend points [list $strap_x $y]
+                }
+            }
+        }
+    }
+    return $points
+}
+
+set sources [open $build/power_sources.toml w]
+puts $sources "# Bump feed points written by the power grid stage of the top's flow"
+puts $sources "\[power\]"
+set vsrc {}
+foreach {net first} {VDD 25.0 VSS 50.0} {
+    set points [feed_points $net $first]
+    puts "Power grid: $net is fed at [llength $points] points"
+    set items [lmap point $points { format {["M9", %.3f, %.3f]} {*}$point }]
+    puts $sources "sources.$net = \[[join $items {, }]\]"
+    set file [open $build/power_sources_$net.csv w]
+    foreach point $points {
+        puts $file [format "%.3f,%.3f,0.2,%s" {*}$point [expr {$net eq "VDD" ? 0.7 : 0.0}]]
+    }
+    close $file
+}
+close $sources
+
+save_top_stage 4_pdn
