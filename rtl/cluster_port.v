@@ -69,7 +69,7 @@ module cluster_port #(
     wire        pop = |request_accept;
     wire [52:0] head_data;
     wire        full;
-    wire        three_held;
+    wire        one_free;
 
     request_queue u_request_queue (
         .clk         (clk),
@@ -83,7 +83,7 @@ module cluster_port #(
         .head_data   (head_data),
         .head_target (request_target),
         .full        (full),
-        .three_held  (three_held)
+        .one_free    (one_free)
     );
 
     assign request_data = {head_data[52:17], CLUSTER, head_data[16:0]};
@@ -92,7 +92,7 @@ module cluster_port #(
     // Ready promises room for the next transfer: either the input register will be
     // empty, or the queue can take its entry. A pop always leaves that room.
     wire input_kept      = input_valid & full;
-    wire queue_busy_next = full | (three_held & push_taken);
+    wire queue_busy_next = full | (one_free & push_taken);
     wire input_free_next = ~transfer & ~input_kept;
 
     always @(posedge clk) begin

@@ -16,7 +16,7 @@ module request_queue (
     output reg  [52:0] head_data,
     output reg  [7:0]  head_target,
     output wire        full,
-    output wire        three_held
+    output wire        one_free
 );
 
     reg        head_valid;
@@ -29,10 +29,9 @@ module request_queue (
 
     // occupancy
     wire buffer_used = |slot_valid;
-    wire buffer_two  = (slot_valid == 3'b011) | (slot_valid == 3'b101) | (slot_valid == 3'b110);
 
     assign full       = &slot_valid;
-    assign three_held = buffer_two;
+    assign one_free   = (slot_valid == 3'b011) | (slot_valid == 3'b101) | (slot_valid == 3'b110);
     assign push_taken = push_valid & ~full;
 
     wire buffer_write  = push_taken & head_valid;
@@ -43,7 +42,9 @@ module request_queue (
     wire [7:0] push_target = {8{push_taken}} & (8'd1 << push_slice);
 
     // oldest buffered entry
-    wire [55:0] read_entry = ({56{read_pointer[0]}} & slot_0) | ({56{read_pointer[1]}} & slot_1) | ({56{read_pointer[2]}} & slot_2);
+    wire [55:0] read_entry = ({56{read_pointer[0]}} & slot_0)
+                           | ({56{read_pointer[1]}} & slot_1)
+                           | ({56{read_pointer[2]}} & slot_2);
 
     wire [7:0] read_target = 8'd1 << read_entry[55:53];
 
