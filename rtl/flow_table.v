@@ -1,6 +1,6 @@
 // Flow-table storage. Each entry is one clock-gated word of valid bit, tag and
-// body; the body holds the flow type, the atomic holder and waiter list, and
-// the order window of an ordered flow.
+// body. The body holds the flow type, the atomic holder and waiter list, and the
+// order window of an ordered flow (slice_update unpacks it).
 module flow_table #(
     parameter ENTRIES = 32
 ) (

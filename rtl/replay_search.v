@@ -1,6 +1,6 @@
 // Replay search. Update records the flow, entry and position of a parked release
-// whose position became the oldest; the records wait in a short queue, the head
-// record is matched against every parked release slot, and the found core's
+// whose position became the oldest, and the records wait in a short queue. The
+// head record is matched against every parked release slot, and the found core's
 // release is held in the replay register until it is injected into lookup.
 module replay_search #(
     parameter INDEX_BITS = 5
@@ -25,8 +25,8 @@ module replay_search #(
     output wire                     replay_pending_next
 );
 
-    // Three records cover the worst case: ready falls once a record waits, so at
-    // most the requests already in the input register, lookup and update (and
+    // Three records cover the worst case. Ready falls once a record waits, so
+    // only the requests already in the input register, lookup and update (and
     // the replays among them) can add records before the first is injected.
     localparam DEPTH       = 3;
     localparam RECORD_BITS = 32 + INDEX_BITS + 14;

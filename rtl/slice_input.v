@@ -1,9 +1,9 @@
 // Input register and request credits. Every request past ready and every
 // injected replay reserves two grant-queue entries until update has written its
-// responses; ready and the next injection need two entries beyond the queue's
-// occupancy and the reservations after this edge. The late inputs (grant_pop,
-// req_valid) and the response count only pick among conditions prepared from
-// registers.
+// responses. Ready and the next injection need two free entries beyond the
+// queue's occupancy and the reservations after this edge. The late inputs
+// (grant_pop, req_valid) and the response count only select among conditions
+// prepared from registers.
 module slice_input (
     input  wire        clk,
     input  wire        in_reset,
@@ -41,7 +41,7 @@ module slice_input (
         end
     endgenerate
 
-    // room for two more: committed + responses + 2 x accept - pop <= 6
+    // room for two more when committed + responses + 2 x accept - pop <= 6
     reg room_idle;
     reg room_pop;
     reg room_accept;

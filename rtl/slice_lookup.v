@@ -2,8 +2,8 @@
 // register) is compared with the tag of every valid entry, and the matched
 // entry's body is selected here so that update starts from registers. A request
 // on the tag that update is working on takes update's result instead of the
-// table: the entry it allocates, the state it writes back, or a miss where it
-// frees the entry.
+// table, which is the entry it allocates, the state it writes back, or a miss
+// where it frees the entry.
 module slice_lookup #(
     parameter ENTRIES = 32
 ) (

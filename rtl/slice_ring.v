@@ -1,6 +1,6 @@
 // Ring registers of the slice: SNAPSHOT (0x02) and the snapshot of the status
 // counts (0x03 to 0x06), reached through the tile's ring node. A snapshot
-// request crosses to the core clock as a toggle; the core holds the counts and
+// request crosses to the core clock as a toggle. The core holds the counts and
 // returns the toggle, and the ring then copies the held counts in one cycle.
 module slice_ring #(
     parameter INDEX_BITS = 5

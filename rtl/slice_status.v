@@ -1,5 +1,5 @@
 // Core-side status of the slice: entries in use and response counts by status.
-// A snapshot request arrives as a toggle from the ring clock; the counts are
+// A snapshot request arrives as a toggle from the ring clock. The counts are
 // copied into held registers and the toggle is returned as the answer.
 module slice_status #(
     parameter INDEX_BITS = 5
@@ -50,7 +50,7 @@ module slice_status #(
         .data_out (request_synchronized)
     );
 
-    // The receiver and the held counts ignore the core reset: the answer
+    // The receiver and the held counts ignore the core reset. The answer
     // follows the synchronized toggle, and the ring may be copying the counts.
     always @(posedge clk) begin
         snapshot_answer <= request_synchronized;

@@ -1,9 +1,8 @@
 // Update stage. It applies the request to the entry state that lookup selected,
-// writes the entry and the waiter table back, and produces up to two responses:
-// the request's own and, on an atomic hand-over, the new holder's switch grant.
-// The new entry state is built from early operation classes, while the error
-// checks only gate the writes; a retirement that lands on a parked position
-// records a replay.
+// writes the entry and the waiter table back, and writes up to two responses
+// (the request's own and, on an atomic hand-over, the new holder's switch
+// grant). The new state is built from operation classes that need no checks,
+// so the error checks only gate the writes.
 module slice_update #(
     parameter ENTRIES    = 32,
     parameter INDEX_BITS = 5
@@ -62,6 +61,7 @@ module slice_update #(
     integer i;
 
     // selected entry
+    // Bit k of early and parked stands for position oldest + k.
     wire        state_atomic  = look_body[70];
     wire [5:0]  state_holder  = look_body[69:64];
     wire [5:0]  state_head    = look_body[63:58];
@@ -114,7 +114,7 @@ module slice_update #(
 
     // retirement from the oldest position
     // The oldest position leaves with every early-released position right
-    // behind it; retired is a thermometer of the positions that leave.
+    // behind it, so retired is a thermometer of the positions that leave.
     wire [15:0] retired;
     wire [15:0] retired_last;
     reg  [4:0]  retired_count;
@@ -247,9 +247,9 @@ module slice_update #(
     wire [1:0]  first_status   = any_error ? STATUS_ERROR
                                : any_retry ? STATUS_RETRY
                                : STATUS_GRANTED;
-    wire [13:0] switch_position = look_hit ? state_oldest + {9'd0, state_count} : 14'd0;
-    wire [13:0] first_position = (ordered_switch & ~type_mismatch & ~any_retry) ? switch_position
-                               : look_position;
+    wire [13:0] assigned_position = look_hit ? state_oldest + {9'd0, state_count} : 14'd0;
+    wire [13:0] first_position    = (ordered_switch & ~type_mismatch & ~any_retry) ? assigned_position
+                                  : look_position;
 
     assign first_valid  = look_valid & ~atomic_queue & ~ordered_park;
     assign first_data   = {look_core, look_operation, first_status, first_position};

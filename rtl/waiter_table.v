@@ -1,6 +1,6 @@
 // Waiter table, one entry per core. The switch slot holds an atomic switch that
-// waits for its flow, with the link to the next waiter; the release slot holds a
-// parked ordered release. Each group of fields has its own clock gate.
+// waits for its flow, with the link to the next waiter, and the release slot
+// holds a parked ordered release. Each group of fields has its own clock gate.
 module waiter_table #(
     parameter INDEX_BITS = 5
 ) (
