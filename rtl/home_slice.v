@@ -100,47 +100,59 @@ module home_slice #(
     wire                    update_exists;
     wire [FLOW_ENTRIES-1:0] update_target;
     wire [70:0]             update_body;
+    wire [5:0]              lookup_core;
+    wire                    lookup_switch_waiting;
+    wire                    lookup_release_parked;
+    wire                    switch_set;
+    wire                    switch_clear;
+    wire                    release_set;
+    wire                    release_clear;
+    wire                    look_switch_waiting;
+    wire                    look_release_parked;
 
     slice_lookup #(
         .ENTRIES (FLOW_ENTRIES)
     ) u_lookup (
-        .clk             (core_clk),
-        .in_reset        (in_reset),
-        .in_valid        (in_valid),
-        .in_data         (in_data),
-        .inject          (inject),
-        .replay_tag      (replay_tag),
-        .replay_core     (replay_core),
-        .replay_position (replay_position),
-        .entry_valid     (entry_valid),
-        .entry_tag       (entry_tag),
-        .entry_body      (entry_body),
-        .update_exists   (update_exists),
-        .update_target   (update_target),
-        .update_body     (update_body),
-        .look_valid      (look_valid),
-        .look_replay     (look_replay),
-        .look_tag        (look_tag),
-        .look_type       (look_type),
-        .look_operation  (look_operation),
-        .look_core       (look_core),
-        .look_position   (look_position),
-        .look_hit        (look_hit),
-        .look_match      (look_match),
-        .look_body       (look_body)
+        .clk                  (core_clk),
+        .in_reset             (in_reset),
+        .in_valid             (in_valid),
+        .in_data              (in_data),
+        .inject               (inject),
+        .replay_tag           (replay_tag),
+        .replay_core          (replay_core),
+        .replay_position      (replay_position),
+        .entry_valid          (entry_valid),
+        .entry_tag            (entry_tag),
+        .entry_body           (entry_body),
+        .update_exists        (update_exists),
+        .update_target        (update_target),
+        .update_body          (update_body),
+        .request_core         (lookup_core),
+        .table_switch_waiting (lookup_switch_waiting),
+        .table_release_parked (lookup_release_parked),
+        .switch_set           (switch_set),
+        .switch_clear         (switch_clear),
+        .release_set          (release_set),
+        .release_clear        (release_clear),
+        .look_valid           (look_valid),
+        .look_replay          (look_replay),
+        .look_tag             (look_tag),
+        .look_type            (look_type),
+        .look_operation       (look_operation),
+        .look_core            (look_core),
+        .look_position        (look_position),
+        .look_hit             (look_hit),
+        .look_match           (look_match),
+        .look_body            (look_body),
+        .look_switch_waiting  (look_switch_waiting),
+        .look_release_parked  (look_release_parked)
     );
 
     // update
-    wire                    core_switch_waiting;
-    wire                    core_release_parked;
     wire [5:0]              head_link;
     wire [13:0]             head_position;
     wire [INDEX_BITS-1:0]   entry_index;
-    wire                    switch_set;
-    wire                    switch_clear;
     wire                    link_write;
-    wire                    release_set;
-    wire                    release_clear;
     wire [23:0]             first_data;
     wire [23:0]             second_data;
     wire                    replay_record;
@@ -165,8 +177,8 @@ module home_slice #(
         .look_match          (look_match),
         .look_body           (look_body),
         .entry_valid         (entry_valid),
-        .core_switch_waiting (core_switch_waiting),
-        .core_release_parked (core_release_parked),
+        .look_switch_waiting (look_switch_waiting),
+        .look_release_parked (look_release_parked),
         .head_link           (head_link),
         .head_position       (head_position),
         .table_write_enable  (table_write_enable),
@@ -202,26 +214,27 @@ module home_slice #(
     waiter_table #(
         .INDEX_BITS (INDEX_BITS)
     ) u_waiter_table (
-        .clk                 (core_clk),
-        .in_reset            (in_reset),
-        .scan_en             (scan_en),
-        .request_core        (look_core),
-        .head_core           (look_body[63:58]),
-        .tail_core           (look_body[57:52]),
-        .switch_set          (switch_set),
-        .switch_clear        (switch_clear),
-        .link_write          (link_write),
-        .release_set         (release_set),
-        .release_clear       (release_clear),
-        .write_index         (entry_index),
-        .write_position      (look_position),
-        .core_switch_waiting (core_switch_waiting),
-        .core_release_parked (core_release_parked),
-        .head_link           (head_link),
-        .head_position       (head_position),
-        .release_valid       (release_valid),
-        .release_index       (release_index),
-        .release_position    (release_position)
+        .clk                   (core_clk),
+        .in_reset              (in_reset),
+        .scan_en               (scan_en),
+        .lookup_core           (lookup_core),
+        .request_core          (look_core),
+        .head_core             (look_body[63:58]),
+        .tail_core             (look_body[57:52]),
+        .switch_set            (switch_set),
+        .switch_clear          (switch_clear),
+        .link_write            (link_write),
+        .release_set           (release_set),
+        .release_clear         (release_clear),
+        .write_index           (entry_index),
+        .write_position        (look_position),
+        .lookup_switch_waiting (lookup_switch_waiting),
+        .lookup_release_parked (lookup_release_parked),
+        .head_link             (head_link),
+        .head_position         (head_position),
+        .release_valid         (release_valid),
+        .release_index         (release_index),
+        .release_position      (release_position)
     );
 
     // replay

@@ -3,7 +3,8 @@
 // entry's body is selected here so that update starts from registers. A request
 // on the tag that update is working on takes update's result instead of the
 // table, which is the entry it allocates, the state it writes back, or a miss
-// where it frees the entry.
+// where it frees the entry. The core's waiter slots are read here as well, with
+// update's writes to them forwarded in the same way.
 module slice_lookup #(
     parameter ENTRIES = 32
 ) (
@@ -25,6 +26,14 @@ module slice_lookup #(
     input  wire [ENTRIES-1:0]    update_target,
     input  wire [70:0]           update_body,
 
+    output wire [5:0]            request_core,
+    input  wire                  table_switch_waiting,
+    input  wire                  table_release_parked,
+    input  wire                  switch_set,
+    input  wire                  switch_clear,
+    input  wire                  release_set,
+    input  wire                  release_clear,
+
     output reg                   look_valid,
     output reg                   look_replay,
     output reg  [31:0]           look_tag,
@@ -34,7 +43,9 @@ module slice_lookup #(
     output reg  [13:0]           look_position,
     output reg                   look_hit,
     output reg  [ENTRIES-1:0]    look_match,
-    output reg  [70:0]           look_body
+    output reg  [70:0]           look_body,
+    output reg                   look_switch_waiting,
+    output reg                   look_release_parked
 );
 
     localparam TYPE_ORDERED = 2'd1;
@@ -46,7 +57,7 @@ module slice_lookup #(
     wire [31:0] request_tag       = inject ? replay_tag      : in_data[55:24];
     wire [1:0]  request_type      = inject ? TYPE_ORDERED    : in_data[23:22];
     wire [1:0]  request_operation = inject ? OP_RELEASE      : in_data[21:20];
-    wire [5:0]  request_core      = inject ? replay_core     : in_data[19:14];
+    assign      request_core      = inject ? replay_core     : in_data[19:14];
     wire [13:0] request_position  = inject ? replay_position : in_data[13:0];
 
     // tag compare and entry select
@@ -64,6 +75,16 @@ module slice_lookup #(
     // same tag as the request in update
     wire follows_update = look_valid & (look_tag == request_tag);
 
+    // waiter slots of the core after update's writes
+    wire same_core_as_update = request_core == look_core;
+    wire same_core_as_head   = request_core == look_body[63:58];
+
+    wire switch_waiting = (switch_set & same_core_as_update) ? 1'b1
+                        : (switch_clear & same_core_as_head) ? 1'b0
+                        : table_switch_waiting;
+    wire release_parked = ((release_set | release_clear) & same_core_as_update) ? release_set
+                        : table_release_parked;
+
     always @(posedge clk) begin
         look_valid     <= ~in_reset & (inject | in_valid);
         look_replay    <= inject;
@@ -72,6 +93,9 @@ module slice_lookup #(
         look_operation <= request_operation;
         look_core      <= request_core;
         look_position  <= request_position;
+
+        look_switch_waiting <= switch_waiting;
+        look_release_parked <= release_parked;
 
         if (follows_update) begin
             look_hit   <= update_exists;

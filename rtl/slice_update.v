@@ -19,8 +19,8 @@ module slice_update #(
 
     input  wire [ENTRIES-1:0]    entry_valid,
 
-    input  wire                  core_switch_waiting,
-    input  wire                  core_release_parked,
+    input  wire                  look_switch_waiting,
+    input  wire                  look_release_parked,
     input  wire [5:0]            head_link,
     input  wire [13:0]           head_position,
 
@@ -157,7 +157,7 @@ module slice_update #(
 
     // atomic flows
     wire atomic_switch       = look_valid & type_atomic & op_switch;
-    wire atomic_switch_error = core_switch_waiting | (look_hit & (type_mismatch | holder_is_core));
+    wire atomic_switch_error = look_switch_waiting | (look_hit & (type_mismatch | holder_is_core));
     wire atomic_allocate     = atomic_switch & ~atomic_switch_error & ~look_hit & ~table_full;
     wire atomic_table_retry  = atomic_switch & ~atomic_switch_error & ~look_hit & table_full;
     wire atomic_queue        = atomic_switch & ~atomic_switch_error & look_hit;
@@ -177,7 +177,7 @@ module slice_update #(
     // expected to be set.
     wire ordered_release       = look_valid & type_ordered & (op_release | op_early);
     wire ordered_release_error = ~look_hit | type_mismatch | ~in_window | slot_early
-                               | (look_replay ? ~at_oldest : (slot_parked | (op_release & core_release_parked)));
+                               | (look_replay ? ~at_oldest : (slot_parked | (op_release & look_release_parked)));
     wire ordered_retire        = ordered_release & ~ordered_release_error & at_oldest;
     wire ordered_early         = ordered_release & ~ordered_release_error & ~at_oldest & op_early;
     wire ordered_park          = ordered_release & ~ordered_release_error & ~at_oldest & op_release;

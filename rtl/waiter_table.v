@@ -8,6 +8,7 @@ module waiter_table #(
     input  wire                     in_reset,
     input  wire                     scan_en,
 
+    input  wire [5:0]               lookup_core,
     input  wire [5:0]               request_core,
     input  wire [5:0]               head_core,
     input  wire [5:0]               tail_core,
@@ -19,8 +20,8 @@ module waiter_table #(
     input  wire [INDEX_BITS-1:0]    write_index,
     input  wire [13:0]              write_position,
 
-    output wire                     core_switch_waiting,
-    output wire                     core_release_parked,
+    output wire                     lookup_switch_waiting,
+    output wire                     lookup_release_parked,
     output wire [5:0]               head_link,
     output wire [13:0]              head_position,
 
@@ -102,10 +103,10 @@ module waiter_table #(
         end
     endgenerate
 
-    // reads by requesting core and by head waiter
-    assign core_switch_waiting = switch_valid[request_core];
-    assign core_release_parked = release_valid[request_core];
-    assign head_link           = link[head_core*6 +: 6];
-    assign head_position       = switch_position[head_core*14 +: 14];
+    // reads by the core in lookup and by the head waiter in update
+    assign lookup_switch_waiting = switch_valid[lookup_core];
+    assign lookup_release_parked = release_valid[lookup_core];
+    assign head_link             = link[head_core*6 +: 6];
+    assign head_position         = switch_position[head_core*14 +: 14];
 
 endmodule
