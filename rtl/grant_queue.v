@@ -60,30 +60,35 @@ module grant_queue (
     wire [2:0]  count_loaded      = count_written - {2'd0, body_waiting};
     wire        load_without_pop  = body_waiting & ~grant_valid;
 
-    wire [2:0]  read_pointer_pop  = body_waiting ? read_pointer_step : read_pointer;
-    wire [2:0]  read_pointer_hold = load_without_pop ? read_pointer_step : read_pointer;
-    wire [2:0]  count_pop         = count_loaded;
-    wire [2:0]  count_hold        = load_without_pop ? count_loaded : count_written;
+    // The reset is folded into both variants, so that grant_pop only selects.
+    wire [2:0]  read_pointer_pop  = in_reset ? 3'd0
+                                  : body_waiting ? read_pointer_step
+                                  : read_pointer;
+    wire [2:0]  read_pointer_hold = in_reset ? 3'd0
+                                  : load_without_pop ? read_pointer_step
+                                  : read_pointer;
+    wire [2:0]  count_pop         = in_reset ? 3'd0 : count_loaded;
+    wire [2:0]  count_hold        = in_reset ? 3'd0
+                                  : load_without_pop ? count_loaded
+                                  : count_written;
+    wire        valid_pop         = ~in_reset & body_waiting;
+    wire        valid_hold        = ~in_reset & (body_waiting | grant_valid);
     wire [23:0] head_hold         = grant_valid ? grant_data : candidate;
 
     always @(posedge clk) begin
-        if (in_reset) begin
+        if (in_reset)
             write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
-            body_count    <= 3'd0;
-            grant_valid   <= 1'b0;
-        end else begin
-            write_pointer <= (write_count == 2'd2) ? write_pointer_two
-                           : (write_count == 2'd1) ? write_pointer_one
-                           : write_pointer;
-            read_pointer  <= grant_pop ? read_pointer_pop : read_pointer_hold;
-            body_count    <= grant_pop ? count_pop : count_hold;
-            grant_valid   <= body_waiting | (grant_valid & ~grant_pop);
-        end
+        else if (write_count == 2'd2)
+            write_pointer <= write_pointer_two;
+        else if (write_count == 2'd1)
+            write_pointer <= write_pointer_one;
     end
 
     always @(posedge clk) begin
-        grant_data <= grant_pop ? candidate : head_hold;
+        read_pointer <= grant_pop ? read_pointer_pop : read_pointer_hold;
+        body_count   <= grant_pop ? count_pop : count_hold;
+        grant_valid  <= grant_pop ? valid_pop : valid_hold;
+        grant_data   <= grant_pop ? candidate : head_hold;
     end
 
     assign occupancy = {3'd0, grant_valid} + {1'b0, body_count};

@@ -74,11 +74,14 @@ module slice_input (
     wire room_if_accept = queue_head_valid ? room_accept_pop : room_accept;
     wire room_popped    = accept ? room_if_accept : room_if_pop;
     wire room_kept      = accept ? room_accept : room_idle;
-    wire room           = grant_pop ? room_popped : room_kept;
+
+    // reset and replay terms ahead of the late selects
+    wire ready_allowed  = ~in_reset & ~replay_pending_next;
+    wire inject_allowed = ~in_reset & replay_valid_next;
 
     always @(posedge clk) begin
-        req_ready <= ~in_reset & ~replay_pending_next & room;
-        inject    <= ~in_reset & replay_valid_next & room;
+        req_ready <= grant_pop ? (ready_allowed & room_popped) : (ready_allowed & room_kept);
+        inject    <= grant_pop ? (inject_allowed & room_popped) : (inject_allowed & room_kept);
         in_valid  <= ~in_reset & (accept | hold);
         in_data   <= hold ? in_data : req_data;
     end
