@@ -1,0 +1,134 @@
+# Scan insertion by database edits: flops become scan flops after the floorplan, and chains are
+# stitched by place after a first global placement.
+
+# Each plain flop becomes the scan flop of the same drive; the names stay, so that equivalence
+# pairs registers. The scan input stays open until stitching.
+proc swap_scan_flops {scan_enable} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [$block findNet $scan_enable]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} continue
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+        set name [$inst getName]
+        set pins {}
+        foreach pin {CLK D QN} {
+            lappend pins $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        foreach {pin net} $pins {
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SE] connect $enable_net
+        incr swapped
+    }
+    return $swapped
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Serpentine through a strip of flops: columns from left to right, up the first, down the next.
+# An even number of columns brings the chain back to the edge where it began.
+proc order_strip {flops columns} {
+    set xs [lmap inst $flops { lindex [inst_center $inst] 0 }]
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [expr {[tcl::mathfunc::max {*}$xs] + 1}]
+    set width [expr {double($high - $low) / $columns}]
+    set bins [lrepeat $columns {}]
+    foreach inst $flops x $xs {
+        set column [expr {min($columns - 1, int(($x - $low) / $width))}]
+        lset bins $column [concat [lindex $bins $column] [list $inst]]
+    }
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set keyed [lmap inst [lindex $bins $column] { list [lindex [inst_center $inst] 1] $inst }]
+        set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+        foreach pair [lsort -integer -index 0 $direction $keyed] {
+            lappend order [lindex $pair 1]
+        }
+    }
+    return $order
+}
+
+# A synchronizer's first stage is followed by its own second stage, so that it never ends a
+# chain and its output reaches no other flop.
+proc keep_synchronizers_together {order} {
+    set names [lmap inst $order { $inst getName }]
+    foreach inst $order name $names {
+        if {![regexp {^(.*)\.first_stage(.*)$} $name -> prefix suffix]} continue
+        set second [lsearch -exact $names "$prefix.second_stage$suffix"]
+        if {$second < 0} continue
+        set second_inst [lindex $order $second]
+        set order [lreplace $order $second $second]
+        set names [lreplace $names $second $second]
+        set first [lsearch -exact $names $name]
+        set order [linsert $order [expr {$first + 1}] $second_inst]
+        set names [linsert $names [expr {$first + 1}] "$prefix.second_stage$suffix"]
+    }
+    return $order
+}
+
+# The RTL ties each scan output low: the tie goes, and the port takes the chain's last output.
+proc connect_chain {order scan_in scan_out} {
+    set block [ord::get_db_block]
+    set previous [[$block findBTerm $scan_in] getNet]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set port [$block findBTerm $scan_out]
+    set tie_net [$port getNet]
+    foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    $port disconnect
+    odb::dbNet_destroy $tie_net
+    $port connect $previous
+}
+
+# Flops of one clock, cut into strips of equal count from left to right, one chain a strip
+proc stitch_chains {clock first_chain chains columns} {
+    set flops {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    # a second stage sorts with its first stage, so that both fall in one strip
+    set place {}
+    foreach inst $flops {
+        dict set place [$inst getName] [lindex [inst_center $inst] 0]
+    }
+    set keyed {}
+    foreach inst $flops {
+        set name [$inst getName]
+        set x [dict get $place $name]
+        if {[regexp {^(.*)\.second_stage(.*)$} $name -> prefix suffix] && [dict exists $place "$prefix.first_stage$suffix"]} {
+            set x [dict get $place "$prefix.first_stage$suffix"]
+        }
+        lappend keyed [list $x $name $inst]
+    }
+    set keyed [lsort -integer -index 0 [lsort -index 1 $keyed]]
+    set count [llength $keyed]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set start [expr {$chain * $count / $chains}]
+        set end [expr {($chain + 1) * $count / $chains - 1}]
+        set strip [lmap entry [lrange $keyed $start $end] { lindex $entry 2 }]
+        set order [keep_synchronizers_together [order_strip $strip $columns]]
+        if {[string match *.first_stage* [[lindex $order end] getName]]} {
+            error "scan chain [expr {$first_chain + $chain}] would end on a synchronizer's first stage"
+        }
+        set port [expr {$first_chain + $chain}]
+        connect_chain $order "scan_in\[$port\]" "scan_out\[$port\]"
+        lappend lengths [llength $order]
+    }
+    return $lengths
+}
