@@ -1,0 +1,27 @@
+# Fill, checks and the final layout, netlist and parasitics
+
+source $::env(FLOW_COMMON)/platform.tcl
+
+load_stage $::env(HS_DIR)/9_eco.odb
+read_flow_constraints 1
+run_hook final
+
+# Fillers of each threshold, no decaps: those beside routed wires could break spacing
+filler_placement $::env(KIT_FILL_CELLS)
+global_connect
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+drt::check_drc -output_file $::env(HS_REPORTS)/final_drc.rpt
+
+extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+write_spef $::env(HS_DIR)/final.spef
+read_spef $::env(HS_DIR)/final.spef
+report_stage final
+report_clock_skew > $::env(HS_REPORTS)/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(HS_REPORTS)/final_limits.rpt
+
+write_def $::env(HS_DIR)/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(HS_DIR)/final.v
+write_sdc $::env(HS_DIR)/final.sdc
+save_stage final

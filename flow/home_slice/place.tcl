@@ -1,0 +1,24 @@
+# Timing-driven placement, port buffers and design repair
+
+source $::env(FLOW_COMMON)/platform.tcl
+
+load_stage $::env(HS_DIR)/4_scan.odb
+read_flow_constraints
+run_hook place
+
+# Each switching port gets a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+global_placement -timing_driven -routability_driven -density 0.70
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_stage 5_place
+save_stage 5_place
+write_verilog -remove_cells {TAPCELL*} $::env(HS_DIR)/5_place.v
