@@ -15,16 +15,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top grid
 # M9 and M8 carry each rail every 5 um, VDD on multiples of 5 um and VSS halfway between, so a 16 um
-# bump of either array sits over three or four straps of its own rail. M7 lands on the rails of the
-# spine and edge bands every 10.8 um per rail, sparse so that the spine's buses keep their tracks.
+# bump of either array sits over three or four straps of its own rail. M7 lands on the tiles (below)
+# and, every 10.8 um per rail, on the bars of the rows.
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.428 -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width 1.5 -pitch 5.0 -offset 5.0 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 1.5 -pitch 5.0 -offset 5.0 -starts_with POWER
+
+# Rows: the rails reach M7 through M3 straps, every 5.4 um per rail, and a few pairs of M6 bars
+# across the rows. Stacked vias from every rail straight up to M7 cut a track of M4 and of M6 in
+# every row at each M7 strap, which overflowed the spine's buses at global routing. The bars repeat
+# so that a pair lies in the middle of each edge band and about every 9 um in the spine. Closer M3
+# straps leave the flops no place clear of them.
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set edge_band [expr {[[[$block findInst u_slice_4] getBBox] yMin] / double($dbu)}]
+set bar_span [expr {$die_height - $edge_band}]
+set bar_pitch [expr {round($bar_span / round($bar_span / 9.0) * 1000) / 1000.0}]
+add_pdn_stripe -grid top -layer M3 -width 0.090 -pitch 5.4 -offset 0.54 -starts_with POWER
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $bar_pitch \
+    -offset [expr {$edge_band / 2 - 0.288}] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

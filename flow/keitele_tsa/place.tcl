@@ -12,6 +12,104 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_por
 
 run_hook keitele_tsa_place
 
+# Placement regions
+# Each request allocator stays beside its tile. Synthesis keeps module names on registers only, so a
+# region holds the allocator's registers and its multiplexer follows them to the tile's pins.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "home_slice"} {
+        regexp {(\d+)$} [$inst getName] -> index
+        dict set tile_boxes $index [$inst getBBox]
+    }
+}
+set spine_bottom [[dict get $tile_boxes 4] yMax]
+set spine_top [[dict get $tile_boxes 0] yMin]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+proc fence {name x1 y1 x2 y2 patterns} {
+    global block
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $region addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    return $members
+}
+
+# A port's input and grant output registers stay at its pins, in the band the pins span, with room
+# for five times their area; the queue and hash between them go where the buses want them.
+for {set cluster 0} {$cluster < 8} {incr cluster} {
+    set low [$die yMax]
+    set high [$die yMin]
+    foreach bterm [$block getBTerms] {
+        if {![string match "cluster${cluster}_*" [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+    }
+    set members {}
+    foreach register {input_data input_valid ready grant_data_register grant_valid_register u_input_gate} {
+        lappend members "u_port_${cluster}.${register}*"
+    }
+    set area 0.0
+    foreach inst [$block getInsts] {
+        foreach pattern $members {
+            if {[string match $pattern [$inst getName]]} {
+                set master [$inst getMaster]
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+                break
+            }
+        }
+    }
+    set depth [expr {round(5 * $area / ($high - $low))}]
+    if {$cluster < 4} {
+        set x1 [$die xMin]
+        set x2 [expr {$x1 + $depth}]
+    } else {
+        set x2 [$die xMax]
+        set x1 [expr {$x2 - $depth}]
+    }
+    set count [fence port_$cluster $x1 $low $x2 $high $members]
+    puts [format "region port_%d: %d cells in %.1f x %.1f um" $cluster $count \
+              [expr {double($x2 - $x1) / $dbu}] [expr {double($high - $low) / $dbu}]]
+}
+
+# An allocator's own registers are few; its box sits at the middle of its tile's crossbar pins.
+for {set slice 0} {$slice < 8} {incr slice} {
+    set tile [$block findInst u_slice_$slice]
+    set xs {}
+    foreach iterm [$tile getITerms] {
+        if {[string match "req_*" [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set middle [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set half_width [expr {10 * $dbu}]
+    set height [expr {4 * $dbu}]
+    if {$slice < 4} {
+        set y2 $spine_top
+        set y1 [expr {$y2 - $height}]
+    } else {
+        set y1 $spine_bottom
+        set y2 [expr {$y1 + $height}]
+    }
+    set count [fence request_allocator_$slice [expr {$middle - $half_width}] $y1 [expr {$middle + $half_width}] $y2 \
+                   [list "u_request_allocator_${slice}.*"]]
+    puts "region request_allocator_$slice: $count registers"
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -skip_io
 
 estimate_parasitics -placement
