@@ -1,0 +1,81 @@
+# Flat timing of the top with every tile by its own netlist and parasitics, mission mode, slow and fast corners
+
+set report_dir $::env(FLAT_REPORT_DIR)
+file mkdir $report_dir
+
+proc fail {message} {
+    puts "flat timing: FAIL, $message"
+    exit 1
+}
+
+# Inputs
+set missing {}
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SDC KIT_LIBS_SS KIT_LIBS_FF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        lappend missing "$name not set"
+        continue
+    }
+    foreach path $::env($name) {
+        if {![file exists $path]} {
+            lappend missing $path
+        }
+    }
+}
+if {[llength $missing]} {
+    fail "missing inputs (both levels must be routed first): [join $missing {, }]"
+}
+
+# Libraries and netlists
+define_corners slow fast
+foreach lib $::env(KIT_LIBS_SS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(KIT_LIBS_FF) {
+    read_liberty -corner fast $lib
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier keitele_tsa
+
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == home_slice" *] { get_full_name $cell }]]
+if {[llength $tiles] != 8} {
+    fail "expected eight home_slice instances, found [llength $tiles]"
+}
+
+# Mission mode as signed off, with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# One extraction serves both corners, as the kit has one set of rules.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+
+# Slack by corner
+set results {}
+set failed 0
+foreach corner {slow fast} {
+    foreach {side path_delay} {setup max hold min} {
+        set slack [worst_slack -$path_delay -corner $corner]
+        set negative [total_negative_slack -$path_delay -corner $corner]
+        set verdict [expr {$slack < 0 ? "FAIL" : "ok"}]
+        if {$slack < 0} {
+            incr failed
+        }
+        lappend results [format "%-5s %-5s worst %9.1f ps  total negative %11.1f ps  %s" $corner $side $slack $negative $verdict]
+        report_checks -corner $corner -path_delay $path_delay -group_path_count 10 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 > $report_dir/${corner}_${side}.rpt
+    }
+}
+
+set summary [open $report_dir/summary.txt w]
+foreach line $results {
+    puts $line
+    puts $summary $line
+}
+set verdict [expr {$failed ? "FAIL ($failed of 4 checks negative)" : "PASS"}]
+puts "flat timing: $verdict"
+puts $summary "flat timing: $verdict"
+close $summary
+exit [expr {$failed ? 1 : 0}]
