@@ -30,7 +30,7 @@ TILE_GDS ?= $(TILE_VIEWS)/home_slice.gds
 
 # Floorplan and placement settings
 SPINE_ROWS ?= 130
-PLACE_DENSITY ?= 0.45
+PLACE_DENSITY ?= 0.35
 
 export TOP_DIR TOP_REPORTS TOP_SDC TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST SPINE_ROWS PLACE_DENSITY
 export FLOW_COMMON := $(abspath flow/common)
