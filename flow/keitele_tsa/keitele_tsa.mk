@@ -26,7 +26,7 @@ TILE_VIEWS ?= $(abspath $(BUILD))/home_slice/views
 TILE_LEF ?= $(TILE_VIEWS)/home_slice.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/home_slice_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/home_slice_fast.lib
-TILE_GDS ?= $(TILE_VIEWS)/home_slice.gds
+TILE_GDS ?= $(abspath $(BUILD))/home_slice/final.gds
 
 # Floorplan and placement settings
 SPINE_ROWS ?= 130
@@ -96,15 +96,10 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/4_pdn.odb
 
 # GDS: the kit's cells and the tile's GDS merged under the routed DEF
-$(TOP_DIR)/klayout.lyt: $(TOP_DIR)/.dirs $(KIT_LYT)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) --output $@ \
-	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_LEF) --reference-dir $(TOP_DIR) \
-	  > $(TOP_LOGS)/klayout_tech.log 2>&1 || (tail -20 $(TOP_LOGS)/klayout_tech.log; exit 1)
-
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TILE_GDS)
-	$(GDS_MERGE) $(FLOW_HOME)/util/def2stream.py -rd design_name=keitele_tsa -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files="$(KIT_GDS) $(TILE_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
-	  -rd layer_map="" > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; exit 1)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_GDS) flow/common/merge_gds.py
+	$(call TOP_TIME,gds) $(GDS_MERGE) flow/common/merge_gds.py -rd def_file=$(TOP_DIR)/final.def \
+	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_LEF)" -rd gds="$(KIT_GDS) $(TILE_GDS)" -rd lyt=$(KIT_LYT) \
+	  -rd out=$@ > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; exit 1)
 
 # Picture of the routed top
 $(TOP_DIR)/layout.png: $(TOP_DIR)/final.def flow/keitele_tsa/picture.tcl
