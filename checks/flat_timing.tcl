@@ -1,4 +1,4 @@
-# Flat timing of the top with every tile by its own netlist and parasitics, mission mode, slow and fast corners
+# Flat timing between the registers of the top and its tiles, each tile by its own netlist and parasitics
 
 set report_dir $::env(FLAT_REPORT_DIR)
 file mkdir $report_dir
@@ -45,6 +45,11 @@ if {[llength $tiles] != 8} {
 # Mission mode as signed off, with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+
+# Port paths are left to each level's sign-off. Their budgets count from the register nearest the mean
+# clock arrival, which in this linked design would be picked among the tiles' registers as well.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
 
 # One extraction serves both corners, as the kit has one set of rules.
 read_spef $::env(FLAT_TOP_SPEF)
