@@ -16,7 +16,7 @@ detailed_placement
 read_flow_constraints 1
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 4
 detailed_placement
 check_placement
 

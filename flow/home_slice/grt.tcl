@@ -15,7 +15,7 @@ global_route -congestion_report_file $::env(HS_REPORTS)/7_grt_congestion.rpt -ve
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 4
 detailed_placement
 check_placement
 global_route -start_incremental
