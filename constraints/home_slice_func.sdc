@@ -21,16 +21,6 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Scan enable
-# Held low in this mode. The layout flow sets flow_scan_free, so that repair also sees the
-# shift paths through the scan multiplexers.
-if {[info exists ::flow_scan_free] && $::flow_scan_free} {
-    set_input_delay -clock core_clk -max 300 [get_ports scan_en]
-    set_input_delay -clock core_clk -min 0 [get_ports scan_en]
-} else {
-    set_case_analysis 0 [get_ports scan_en]
-}
-
 # Crossbar port and core reset
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 650 [get_ports {req_valid req_data[*]}]
@@ -45,6 +35,16 @@ set_input_delay {*}$core_outside -max 650 [get_ports {scan_in[0] scan_in[1] scan
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_outside -max 900 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+# Scan enable
+# Held low in this mode. The layout flow sets flow_scan_free, so that repair also sees the
+# shift paths through the scan multiplexers.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    set_input_delay {*}$core_outside -max 300 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Configuration ring, ring reset and ring scan chain
 set ring_outside [at_mean_arrival ring_clk]
