@@ -91,7 +91,7 @@ check-flat-timing:
 	  FLAT_TILE_NETLIST=$(CHECK_TILE_DIR)/final.v FLAT_TILE_SPEF=$(CHECK_TILE_DIR)/final.spef \
 	  FLAT_SDC=$(abspath constraints/keitele_tsa_func.sdc) FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_timing \
 	  $(CHECK_PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/run.log 2>&1; \
-	  status=$$?; grep "^flat timing\|worst" $(CHECKS_DIR)/flat_timing/run.log || tail -20 $(CHECKS_DIR)/flat_timing/run.log; \
+	  status=$$?; grep "^flat timing\|^parasitics\|worst" $(CHECKS_DIR)/flat_timing/run.log || tail -20 $(CHECKS_DIR)/flat_timing/run.log; \
 	  exit $$status
 
 # Floorplan, threshold, pin, layer and scan targets

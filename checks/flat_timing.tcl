@@ -57,6 +57,15 @@ foreach tile $tiles {
     read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
+# A level whose parasitics missed would leave a large share of the drivers bare; tie cells have none.
+with_output_to_variable annotation { report_parasitic_annotation }
+regexp {Found (\d+) unannotated} $annotation -> bare
+set nets [llength [get_nets -hierarchical *]]
+set annotation_line [format "parasitics: %d of %d nets without, at most 1%%" $bare $nets]
+if {$bare > 0.01 * $nets} {
+    fail $annotation_line
+}
+
 # Slack by corner
 set results {}
 set failed 0
@@ -75,6 +84,8 @@ foreach corner {slow fast} {
 }
 
 set summary [open $report_dir/summary.txt w]
+puts $annotation_line
+puts $summary $annotation_line
 foreach line $results {
     puts $line
     puts $summary $line
