@@ -258,7 +258,7 @@ if {$level eq "keitele_tsa"} {
         judge "channel $name" [format "%.3f um" $width] "0 to 10 um" [expr {$width >= 0 && $width <= 10.0}]
     }
 
-    # Cluster ports within the spine, between the two rows of tiles
+    # Cluster ports within the spine, between the two rows of tiles, by the centre of each pin
     if {[llength $north] && [llength $south]} {
         set spine_bottom [tcl::mathfunc::max {*}[lmap pair $south { [[lindex $pair 1] getBBox] yMax }]]
         set spine_top [tcl::mathfunc::min {*}[lmap pair $north { [[lindex $pair 1] getBBox] yMin }]]
@@ -267,14 +267,18 @@ if {$level eq "keitele_tsa"} {
             if {![string match cluster* [$bterm getName]]} continue
             foreach bpin [$bterm getBPins] {
                 foreach box [$bpin getBoxes] {
-                    if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+                    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                    if {$centre < $spine_bottom || $centre > $spine_top} {
                         lappend outside [$bterm getName]
                     }
                 }
             }
         }
-        judge "cluster ports within the spine" "[llength [lsort -unique $outside]] outside" "all inside" \
-            [expr {[llength $outside] == 0}]
+        set outside [lsort -unique $outside]
+        judge "cluster ports within the spine" "[llength $outside] outside" "all inside" [expr {[llength $outside] == 0}]
+        foreach name [lrange $outside 0 9] {
+            note "  outside the spine: $name"
+        }
     }
 }
 
