@@ -33,6 +33,7 @@ proc load_top_netlist {netlist} {
     link_design keitele_tsa
     set_parasitics
     set_dont_use $::env(KIT_DONT_USE)
+    run_hook keitele_tsa_settings
 }
 
 proc load_top_stage {name} {
@@ -41,6 +42,7 @@ proc load_top_stage {name} {
     set_parasitics
     set_top_routing_layers
     set_dont_use $::env(KIT_DONT_USE)
+    run_hook keitele_tsa_settings
 }
 
 proc read_top_constraints {{tree_built 0}} {
