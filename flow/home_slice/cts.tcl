@@ -15,8 +15,10 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers once the tree stands
 read_flow_constraints 1
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 4
+# hold cells on shared input nets take setup slack; a second setup pass wins it back
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 

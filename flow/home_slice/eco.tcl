@@ -9,8 +9,10 @@ run_hook eco
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 4
+# hold cells on shared input nets take setup slack; a second setup pass wins it back
+repair_timing -setup -setup_margin 20
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(HS_REPORTS)/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1

@@ -14,8 +14,10 @@ global_route -congestion_report_file $::env(HS_REPORTS)/7_grt_congestion.rpt -ve
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 4
+# hold cells on shared input nets take setup slack; a second setup pass wins it back
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 global_route -start_incremental

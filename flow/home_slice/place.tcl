@@ -22,3 +22,4 @@ estimate_parasitics -placement
 report_stage 5_place
 save_stage 5_place
 write_verilog -remove_cells {TAPCELL*} $::env(HS_DIR)/5_place.v
+write_def $::env(HS_DIR)/5_place.def
