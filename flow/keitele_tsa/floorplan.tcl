@@ -89,8 +89,11 @@ set spine_top [expr {$spine_bottom + $spine_height}]
 puts [format "Floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, spine %.3f um (%d rows) from y %.3f, channels %.3f um" \
           $die_width $die_height $tile_width $tile_height $spine_height $spine_rows $spine_bottom $channel]
 
+# The core stops 20 sites short of the west and east edges, so that the straps of the grid end
+# clear of the cluster pins there.
+set core_inset [expr {20 * $site_width}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+    -core_area [list $core_inset 0 [expr {$die_width - $core_inset}] $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_top_routing_layers
 
