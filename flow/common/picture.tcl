@@ -6,6 +6,7 @@ foreach lef $::env(KIT_CELL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+# Supply straps and fillers hidden, so that cells and signal wires show
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/Fill\ cell false} $::env(PICTURE_FILE)

@@ -11,8 +11,20 @@ global_placement -density 0.68 -skip_routability
 
 # Eight core chains in strips across the tile, one ring chain; four columns a strip bring
 # each chain back to the scan edge
-puts "scan: core chains [stitch_chains core_clk 0 8 4]"
-puts "scan: ring chain [stitch_chains ring_clk 8 1 4]"
+set lengths [concat [stitch_chains core_clk 0 8 4] [stitch_chains ring_clk 8 1 4]]
+
+# Chain lengths against the plan's limit; a longer chain is reported, not cut, since the
+# scan ports are frozen and the count of flops is the RTL's
+set report [open $::env(HS_REPORTS)/4_scan_chains.txt w]
+set longest_allowed 1000
+foreach length $lengths chain {0 1 2 3 4 5 6 7 8} {
+    set verdict [expr {$length > $longest_allowed ? "over the limit of $longest_allowed" : "within the limit"}]
+    puts $report "chain $chain flops $length $verdict"
+    if {$length > $longest_allowed} {
+        puts "WARNING: scan chain $chain holds $length flops, over the limit of $longest_allowed"
+    }
+}
+close $report
 
 # Scan enable reaches every flop: a buffer tree, sized by the design repair later
 set_io_pin_constraint -region top:* -pin_names [get_ports {req_* grant_* core_clk core_rst_n scan_en}]
