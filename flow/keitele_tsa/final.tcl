@@ -11,9 +11,12 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 write_spef $build/final.spef
+read_spef $build/final.spef
 
 run_hook keitele_tsa_final
 
 report_clock_skew
 report_design_area
 report_top_stage final
+check_placement
+drt::check_drc -output_file $reports/final_drc.rpt
