@@ -48,6 +48,12 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
+# Reset synchronizers
+# In test mode the raw reset ports drive the resets and the synchronizers' own flops drive nothing,
+# so the removal checks of those flops against the raw ports are void.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.*]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.*]
+
 # Clock domain crossings
 # Seed and snapshot words cross as held data behind a synchronized toggle; with both clocks at the
 # shift period, one period bounds the skew between the word and its toggle.
