@@ -32,7 +32,7 @@ TILE_GDS ?= $(abspath $(BUILD))/home_slice/final.gds
 SPINE_ROWS ?= 130
 PLACE_DENSITY ?= 0.35
 
-export TOP_DIR TOP_REPORTS TOP_SDC TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST SPINE_ROWS PLACE_DENSITY
+export TOP_DIR TOP_REPORTS TOP_SDC TOP_SHIFT_SDC TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST SPINE_ROWS PLACE_DENSITY
 export FLOW_COMMON := $(abspath flow/common)
 export PLATFORM_DIR
 
@@ -92,6 +92,12 @@ keitele_tsa-global-route: $(TOP_DIR)/7_global_route.odb
 keitele_tsa-route: $(TOP_DIR)/8_detail_route.odb
 keitele_tsa-final: $(TOP_DIR)/final.odb
 
+# Shift-mode timing of the final layout
+$(TOP_REPORTS)/final_shift.summary: THREADS = $(TOP_THREADS)
+$(TOP_REPORTS)/final_shift.summary: $(TOP_DIR)/final.odb $(TOP_SHIFT_SDC) flow/keitele_tsa/shift_timing.tcl
+	$(PNR) -log $(TOP_LOGS)/shift_timing.log flow/keitele_tsa/shift_timing.tcl > /dev/null 2>&1 \
+	  || (tail -40 $(TOP_LOGS)/shift_timing.log; exit 1)
+
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/4_pdn.odb
 
@@ -109,4 +115,5 @@ $(TOP_DIR)/layout.png: $(TOP_DIR)/final.def flow/keitele_tsa/picture.tcl
 
 picture-keitele_tsa: $(TOP_DIR)/layout.png
 
-views-keitele_tsa: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/layout.png $(TOP_DIR)/power_sources.toml
+views-keitele_tsa: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/layout.png $(TOP_DIR)/power_sources.toml \
+  $(TOP_REPORTS)/final_shift.summary
