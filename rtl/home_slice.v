@@ -3,7 +3,7 @@
 // request a cycle. Parked ordered releases come back as replays through lookup,
 // and the ring node gives the slice's status counts on ring_clk.
 module home_slice #(
-    parameter FLOW_ENTRIES = 48
+    parameter FLOW_ENTRIES = 43
 ) (
     input  wire        core_clk,
     input  wire        ring_clk,
