@@ -44,18 +44,29 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports
+# Bits 0 to 67 are the tiles' and the top's core chains, bit 68 the ring chain. With scan_en low
+# they carry no mission data; they get the cluster and ring ports' budgets, and shift mode times
+# the chains.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 68} {incr bit} {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max 530 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 530 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[68]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[68]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[68]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[68]}]
 if {[info exists ::flow_scan_free]} {
-    # The layout flow times scan_en and the chain ports so that shift paths get hold repair.
-    set_input_delay {*}$core -max 0 [get_ports {scan_en scan_in*}]
-    set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-    set_input_delay {*}$ring -max 0 -add_delay [get_ports {scan_en scan_in[68]}]
-    set_input_delay {*}$ring -min 0 -add_delay [get_ports {scan_en scan_in[68]}]
-    set_output_delay {*}$core -max 0 [get_ports scan_out*]
-    set_output_delay {*}$core -min 0 [get_ports scan_out*]
-} else {
-    # With scan_en low the chain ports carry no mission data; shift mode times them.
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+    # The layout flow leaves scan_en free, so that shift paths get hold repair too.
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_input_delay {*}$ring -max 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 }
 
 # Asynchronous resets
