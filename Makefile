@@ -12,8 +12,9 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/home_slice/home_slice.mk
 -include flow/keitele_tsa/keitele_tsa.mk
+-include checks/checks.mk
 
-.PHONY: all views signoff signoff-home_slice signoff-keitele_tsa ci-checks
+.PHONY: all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets
 
 all: views
 
@@ -28,3 +29,20 @@ signoff-home_slice: views-home_slice
 
 signoff-keitele_tsa: views-keitele_tsa
 	signoff run signoff/keitele_tsa.toml
+
+# Continuous integration
+CI_OUT := $(BUILD)/signoff/ci
+
+ci: ci-function ci-flow ci-early ci-targets
+
+ci-function:
+	signoff run signoff/keitele_tsa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
+
+ci-flow: home_slice-ci
+
+ci-early: ci-flow home_slice-synth keitele_tsa-synth
+	signoff run signoff/home_slice.toml --early $(BUILD)/home_slice/5_place.def -j $(THREADS) --out $(CI_OUT)/early_home_slice
+	signoff run signoff/keitele_tsa.toml --early $(BUILD)/keitele_tsa/synth.v -j $(THREADS) --out $(CI_OUT)/early_keitele_tsa
+
+ci-targets: ci-flow
+	$(MAKE) check-targets-ci
