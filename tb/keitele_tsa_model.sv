@@ -1,0 +1,528 @@
+// Reference model of the arbiter's flow rules, judged in each slice's response order
+package keitele_tsa_model;
+
+  localparam int CLUSTERS = 8;
+  localparam int SLICES = 8;
+  localparam int CORES = 64;
+  localparam int WINDOW = 16;
+  localparam bit [31:0] DEFAULT_SEED = 32'h9E37_79B9;
+
+  // The design's default, which the bench never overrides: a change of the
+  // default has to be made here too.
+  localparam int FLOW_ENTRIES = 43;
+
+  // flow types
+  localparam bit [1:0] UNTAGGED = 2'd0;
+  localparam bit [1:0] ORDERED = 2'd1;
+  localparam bit [1:0] ATOMIC = 2'd2;
+  localparam bit [1:0] RESERVED_TYPE = 2'd3;
+
+  // operations
+  localparam bit [1:0] SWITCH = 2'd0;
+  localparam bit [1:0] RELEASE = 2'd1;
+  localparam bit [1:0] EARLY_RELEASE = 2'd2;
+  localparam bit [1:0] RESERVED_OP = 2'd3;
+
+  // response status
+  localparam bit [1:0] GRANTED = 2'd0;
+  localparam bit [1:0] RETRY = 2'd1;
+  localparam bit [1:0] ERROR = 2'd2;
+
+  typedef struct packed {
+    bit [31:0] tag;
+    bit [1:0] flow_type;
+    bit [1:0] op;
+    bit [5:0] core;
+    bit [13:0] position;
+  } request_t;
+
+  typedef struct packed {
+    bit [5:0] core;
+    bit [1:0] op;
+    bit [1:0] status;
+    bit [13:0] position;
+  } grant_t;
+
+  typedef struct {
+    bit [1:0] flow_type;
+    bit [5:0] holder;
+    bit [13:0] oldest;
+    int count;
+    bit [15:0] early;
+  } flow_t;
+
+  // a request taken by a port and not yet answered
+  typedef struct {
+    request_t request;
+    int slice;
+    longint serial;
+    longint accept_cycle;
+  } pending_t;
+
+  typedef struct {
+    bit deferred;
+    bit [1:0] status;
+    bit [13:0] position;
+    string rule;
+  } outcome_t;
+
+  function automatic string status_name(bit [1:0] status);
+    case (status)
+      GRANTED: return "granted";
+      RETRY: return "retry";
+      ERROR: return "error";
+      default: return "status 3";
+    endcase
+  endfunction
+
+  function automatic string op_name(bit [1:0] op);
+    case (op)
+      SWITCH: return "switch";
+      RELEASE: return "release";
+      EARLY_RELEASE: return "early release";
+      default: return "operation 3";
+    endcase
+  endfunction
+
+  function automatic string type_name(bit [1:0] flow_type);
+    case (flow_type)
+      UNTAGGED: return "untagged";
+      ORDERED: return "ordered";
+      ATOMIC: return "atomic";
+      default: return "type 3";
+    endcase
+  endfunction
+
+  function automatic string describe(request_t request);
+    return $sformatf("core %0d %s %s tag %08h position %0d", request.core, type_name(request.flow_type),
+                     op_name(request.op), request.tag, request.position);
+  endfunction
+
+  // hash
+
+  function automatic bit [31:0] rotate_left(bit [31:0] value, int amount);
+    return (value << amount) | (value >> (32 - amount));
+  endfunction
+
+  function automatic bit [2:0] slice_of(bit [31:0] tag, bit [31:0] seed);
+    bit [31:0] rotated_11;
+    bit [31:0] rotated_22;
+    bit [31:0] mask_0;
+    bit [31:0] mask_1;
+    bit [31:0] mask_2;
+    rotated_11 = rotate_left(seed, 11);
+    rotated_22 = rotate_left(seed, 22);
+    mask_0 = {seed[31:3], 3'b001};
+    mask_1 = {rotated_11[31:3], 3'b010};
+    mask_2 = {rotated_22[31:3], 3'b100};
+    return {^(tag & mask_2), ^(tag & mask_1), ^(tag & mask_0)};
+  endfunction
+
+  class arbiter_model;
+
+    flow_t flows[bit [34:0]];
+    int entries[SLICES];
+    int allocations[SLICES];
+    pending_t pending[CORES][$];
+    longint next_serial;
+
+    // hand-over whose switch grant left the slice before the release grant
+    bit pair_open[SLICES];
+    bit [5:0] pair_releaser[SLICES];
+    bit [31:0] pair_tag[SLICES];
+
+    // atomic holders as the ports see them: from the switch grant until the
+    // holder's release is taken
+    bit [5:0] holding[bit [31:0]];
+
+    // response counts of each slice, and requests taken by all ports
+    int grants[SLICES];
+    int retries[SLICES];
+    int errors[SLICES];
+    int accepted;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      flows.delete();
+      holding.delete();
+      for (int core = 0; core < CORES; core++) begin
+        pending[core].delete();
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        entries[slice] = 0;
+        allocations[slice] = 0;
+        pair_open[slice] = 0;
+        pair_releaser[slice] = 0;
+        pair_tag[slice] = 0;
+        grants[slice] = 0;
+        retries[slice] = 0;
+        errors[slice] = 0;
+      end
+      next_serial = 0;
+      accepted = 0;
+    endfunction
+
+    function int outstanding();
+      int total = 0;
+      for (int core = 0; core < CORES; core++) begin
+        total += pending[core].size();
+      end
+      return total;
+    endfunction
+
+    // The port forces the cluster bits, so the effective core is returned.
+    function bit [5:0] accept(request_t request, int cluster, int slice, longint cycle);
+      pending_t entry;
+      request.core[5:3] = cluster[2:0];
+      entry.request = request;
+      entry.slice = slice;
+      entry.serial = next_serial;
+      entry.accept_cycle = cycle;
+      next_serial++;
+      pending[request.core].push_back(entry);
+      accepted++;
+      if (request.flow_type == ATOMIC && request.op == RELEASE && holding.exists(request.tag)) begin
+        if (holding[request.tag] == request.core) begin
+          holding.delete(request.tag);
+        end
+      end
+      return request.core;
+    endfunction
+
+    // Only an older request of one core into one slice can explain a busy
+    // waiter slot: it was processed first and is still unanswered, so it waits.
+    function bit older_waiting(pending_t entry, bit [1:0] op, bit [1:0] flow_type);
+      foreach (pending[entry.request.core][index]) begin
+        pending_t other;
+        other = pending[entry.request.core][index];
+        if (other.serial < entry.serial && other.slice == entry.slice && other.request.op == op
+            && other.request.flow_type == flow_type) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A release of the same position taken earlier and still unanswered is
+    // parked. This holds for requests of one cluster and for serialised ones.
+    function bit parked_earlier(pending_t entry);
+      for (int core = 0; core < CORES; core++) begin
+        foreach (pending[core][index]) begin
+          pending_t other;
+          other = pending[core][index];
+          if (other.serial < entry.serial && other.slice == entry.slice && other.request.op == RELEASE
+              && other.request.flow_type == ORDERED && other.request.tag == entry.request.tag
+              && other.request.position == entry.request.position) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    function outcome_t evaluate(pending_t entry);
+      outcome_t result;
+      request_t request;
+      bit [34:0] key;
+      bit present;
+      flow_t flow;
+      bit [13:0] offset;
+
+      request = entry.request;
+      key = {entry.slice[2:0], request.tag};
+      result.deferred = 0;
+      result.status = ERROR;
+      result.position = request.position;
+      result.rule = "";
+      flow = '{default: 0};
+
+      // common checks
+      if (request.flow_type == RESERVED_TYPE || request.op == RESERVED_OP) begin
+        result.rule = "reserved type or operation";
+        return result;
+      end
+      if (request.flow_type == UNTAGGED) begin
+        if (request.op == EARLY_RELEASE) begin
+          result.rule = "untagged early release";
+        end else begin
+          result.status = GRANTED;
+          result.rule = "untagged";
+        end
+        return result;
+      end
+      present = flows.exists(key);
+      if (present) begin
+        flow = flows[key];
+      end
+      if (present && flow.flow_type != request.flow_type) begin
+        result.rule = "type differs from the held flow";
+        return result;
+      end
+
+      // atomic
+      if (request.flow_type == ATOMIC) begin
+        if (request.op == SWITCH) begin
+          if (older_waiting(entry, SWITCH, ATOMIC)) begin
+            result.rule = "core already waits in this slice";
+          end else if (present && flow.holder == request.core) begin
+            result.rule = "holder switches onto its own flow";
+          end else if (present) begin
+            result.deferred = 1;
+            result.rule = "waits for the holder";
+          end else if (entries[entry.slice] >= FLOW_ENTRIES) begin
+            result.status = RETRY;
+            result.rule = "table full";
+          end else begin
+            result.status = GRANTED;
+            result.rule = "allocates";
+          end
+        end else if (request.op == RELEASE) begin
+          if (!present) begin
+            result.rule = "release of a flow not held";
+          end else if (flow.holder != request.core) begin
+            result.rule = "release by a core that is not the holder";
+          end else begin
+            result.status = GRANTED;
+            result.rule = "holder releases";
+          end
+        end else begin
+          result.rule = "atomic early release";
+        end
+        return result;
+      end
+
+      // ordered
+      if (request.op == SWITCH) begin
+        if (!present && entries[entry.slice] >= FLOW_ENTRIES) begin
+          result.status = RETRY;
+          result.rule = "table full";
+        end else if (present && flow.count >= WINDOW) begin
+          result.status = RETRY;
+          result.rule = "16 positions out";
+        end else begin
+          result.status = GRANTED;
+          result.position = present ? flow.oldest + 14'(flow.count) : 14'd0;
+          result.rule = present ? "next position" : "allocates";
+        end
+        return result;
+      end
+      if (!present) begin
+        result.rule = "release of a flow not held";
+        return result;
+      end
+      if (request.op == RELEASE && older_waiting(entry, RELEASE, ORDERED)) begin
+        result.rule = "core already has a parked release in this slice";
+        return result;
+      end
+      offset = request.position - flow.oldest;
+      if (int'(offset) >= flow.count) begin
+        result.rule = "position outside the window";
+        return result;
+      end
+      if (flow.early[request.position[3:0]] || parked_earlier(entry)) begin
+        result.rule = "position already released early or parked";
+        return result;
+      end
+      if (offset == 0) begin
+        result.status = GRANTED;
+        result.rule = "oldest retires";
+      end else if (request.op == EARLY_RELEASE) begin
+        result.status = GRANTED;
+        result.rule = "marked early";
+      end else begin
+        result.deferred = 1;
+        result.rule = "parks until its turn";
+      end
+      return result;
+    endfunction
+
+    function void retire_oldest(bit [34:0] key, int slice);
+      flow_t flow;
+      flow = flows[key];
+      flow.early[flow.oldest[3:0]] = 0;
+      flow.oldest++;
+      flow.count--;
+      while (flow.count > 0 && flow.early[flow.oldest[3:0]]) begin
+        flow.early[flow.oldest[3:0]] = 0;
+        flow.oldest++;
+        flow.count--;
+      end
+      if (flow.count == 0) begin
+        flows.delete(key);
+        entries[slice]--;
+      end else begin
+        flows[key] = flow;
+      end
+    endfunction
+
+    function void allocate(bit [34:0] key, int slice, bit [1:0] flow_type, bit [5:0] holder);
+      flow_t flow;
+      flow = '{default: 0};
+      flow.flow_type = flow_type;
+      flow.holder = holder;
+      flows[key] = flow;
+      entries[slice]++;
+      allocations[slice]++;
+    endfunction
+
+    function void commit(pending_t entry);
+      request_t request;
+      bit [34:0] key;
+      request = entry.request;
+      key = {entry.slice[2:0], request.tag};
+      if (request.flow_type == ATOMIC) begin
+        if (request.op == SWITCH) begin
+          allocate(key, entry.slice, ATOMIC, request.core);
+        end else begin
+          // a hand-over's switch grant that follows allocates the entry again
+          flows.delete(key);
+          entries[entry.slice]--;
+        end
+      end else if (request.flow_type == ORDERED) begin
+        if (request.op == SWITCH) begin
+          if (!flows.exists(key)) begin
+            allocate(key, entry.slice, ORDERED, 0);
+          end
+          flows[key].count++;
+        end else if (request.position == flows[key].oldest) begin
+          retire_oldest(key, entry.slice);
+        end else begin
+          flows[key].early[request.position[3:0]] = 1;
+        end
+      end
+    endfunction
+
+    function bit releasing(bit [5:0] core, bit [31:0] tag);
+      foreach (pending[core][index]) begin
+        if (pending[core][index].request.op == RELEASE && pending[core][index].request.flow_type == ATOMIC
+            && pending[core][index].request.tag == tag) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Judges one response against one candidate request; commit applies it.
+    function string judge(pending_t entry, grant_t grant, bit apply);
+      outcome_t outcome;
+      request_t request;
+      bit [34:0] key;
+      string text;
+
+      request = entry.request;
+      key = {entry.slice[2:0], request.tag};
+      text = $sformatf("slice %0d answered %s with %s position %0d", entry.slice, describe(request),
+                       status_name(grant.status), grant.position);
+
+      // the second half of a hand-over
+      if (pair_open[entry.slice]) begin
+        if (request.op == RELEASE && request.flow_type == ATOMIC && request.core == pair_releaser[entry.slice]
+            && request.tag == pair_tag[entry.slice] && grant.status == GRANTED
+            && grant.position == request.position) begin
+          if (apply) begin
+            pair_open[entry.slice] = 0;
+          end
+          return "";
+        end
+        return $sformatf("%s, but the slice owed core %0d's release grant of atomic tag %08h from the same hand-over",
+                         text, pair_releaser[entry.slice], pair_tag[entry.slice]);
+      end
+
+      outcome = evaluate(entry);
+      if (outcome.deferred) begin
+        bit [5:0] holder;
+        if (request.flow_type == ATOMIC && grant.status == GRANTED && grant.position == request.position) begin
+          holder = flows[key].holder;
+          if (releasing(holder, request.tag)) begin
+            if (apply) begin
+              pair_open[entry.slice] = 1;
+              pair_releaser[entry.slice] = holder;
+              pair_tag[entry.slice] = request.tag;
+              flows[key].holder = request.core;
+            end
+            return "";
+          end
+          return $sformatf("%s while core %0d holds the flow and has not released it (atomic holder exclusivity)",
+                           text, holder);
+        end
+        if (request.flow_type == ORDERED && request.op == RELEASE && grant.status == GRANTED) begin
+          return $sformatf("%s while older positions from %0d are still out (ordered exit order)", text,
+                           flows[key].oldest);
+        end
+        return $sformatf("%s, expected no response yet (%s)", text, outcome.rule);
+      end
+      if (grant.status != outcome.status || grant.position != outcome.position) begin
+        return $sformatf("%s, expected %s position %0d (%s)", text, status_name(outcome.status),
+                         outcome.position, outcome.rule);
+      end
+      if (apply && outcome.status == GRANTED) begin
+        commit(entry);
+      end
+      return "";
+    endfunction
+
+    // Finds the request that a response answers and judges it. A core that
+    // keeps the one-switch-one-release rule has one candidate; for a breach the
+    // first candidate that the rules explain is taken.
+    function string respond(grant_t grant, int cluster, output pending_t matched, output bit found);
+      int chosen;
+      int first;
+      bit [5:0] core;
+      string message;
+
+      found = 0;
+      matched.request = '0;
+      matched.slice = 0;
+      matched.serial = 0;
+      matched.accept_cycle = 0;
+      core = grant.core;
+      if (int'(core[5:3]) != cluster) begin
+        return $sformatf("cluster %0d received a grant for core %0d", cluster, core);
+      end
+      chosen = -1;
+      first = -1;
+      foreach (pending[core][index]) begin
+        if (pending[core][index].request.op == grant.op) begin
+          if (first < 0) begin
+            first = index;
+          end
+          if (chosen < 0 && judge(pending[core][index], grant, 0) == "") begin
+            chosen = index;
+          end
+        end
+      end
+      if (first < 0) begin
+        return $sformatf("core %0d received %s %s position %0d with no such request outstanding", core,
+                         op_name(grant.op), status_name(grant.status), grant.position);
+      end
+      if (chosen < 0) begin
+        chosen = first;
+      end
+      matched = pending[core][chosen];
+      found = 1;
+      message = judge(matched, grant, 1);
+      pending[core].delete(chosen);
+      case (grant.status)
+        GRANTED: grants[matched.slice]++;
+        RETRY: retries[matched.slice]++;
+        default: errors[matched.slice]++;
+      endcase
+
+      // holder exclusivity as the ports see it
+      if (message == "" && matched.request.flow_type == ATOMIC && matched.request.op == SWITCH
+          && grant.status == GRANTED) begin
+        if (holding.exists(matched.request.tag)) begin
+          message = $sformatf("core %0d granted atomic tag %08h while core %0d holds it (atomic holder exclusivity)",
+                              core, matched.request.tag, holding[matched.request.tag]);
+        end
+        holding[matched.request.tag] = core;
+      end
+      return message;
+    endfunction
+
+  endclass
+
+endpackage

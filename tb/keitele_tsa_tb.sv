@@ -1,0 +1,2392 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the tag-switch arbiter
+module keitele_tsa_tb;
+
+  import keitele_tsa_model::*;
+  import keitele_tsa_support::*;
+
+  typedef struct packed {
+    bit write;
+    bit done;
+    bit [3:0] hops;
+    bit [5:0] address;
+    bit [15:0] data;
+  } frame_t;
+
+  // ring registers
+  localparam bit [5:0] SEED_LO = 6'h00;
+  localparam bit [5:0] SEED_HI = 6'h01;
+  localparam bit [5:0] SNAPSHOT = 6'h02;
+  localparam bit [5:0] ACTIVE_SEED_LO = 6'h03;
+  localparam bit [5:0] ACTIVE_SEED_HI = 6'h04;
+  localparam bit [5:0] ACCEPTED = 6'h05;
+  localparam bit [5:0] ENTRIES = 6'h03;
+  localparam bit [5:0] GRANTS = 6'h04;
+  localparam bit [5:0] RETRIES = 6'h05;
+  localparam bit [5:0] ERRORS = 6'h06;
+  localparam int RING_NODES = 9;
+  // synchronizer, then two register stages: the top node takes frames from the fifth edge
+  localparam int RING_FIRST_EDGE = 5;
+
+  localparam int ROUND_TRIP = 6;
+  localparam int ROUND_TRIP_BOUND = 10;
+
+  // workloads of the automatic cores
+  localparam int WORKLOAD_NONE = 0;
+  localparam int WORKLOAD_UNIFORM = 1;
+  localparam int WORKLOAD_MIXED = 2;
+  localparam int WORKLOAD_HANDOVER = 3;
+  localparam int WORKLOAD_PEAK = 4;
+
+  // tag families
+  localparam int FAMILY_DIRECTED = 1;
+  localparam int FAMILY_PEAK = 2;
+  localparam int FAMILY_POOL = 3;
+  localparam int FAMILY_ROUND_TRIP = 4;
+  localparam int FAMILY_SEED = 5;
+  localparam int FAMILY_HANDOVER = 6;
+  localparam int FAMILY_RESET = 7;
+
+  // run options
+  string test_name = "random";
+  int unsigned run_seed = 1;
+  real period_ns = 1.176;
+  real ring_period_ns = 10.0;
+  longint watchdog_cycles = 200000;
+
+  longint cycle = 0;
+  longint ring_edge = 0;
+  bit checking = 0;
+  event core_tick;
+  event ring_tick;
+
+  // ports
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [68:0] scan_in = '0;
+  wire [68:0] scan_out;
+  logic request_valid[CLUSTERS] = '{default: 0};
+  logic [55:0] request_data[CLUSTERS] = '{default: '0};
+  wire request_ready[CLUSTERS];
+  wire grant_valid[CLUSTERS];
+  wire [23:0] grant_data[CLUSTERS];
+  logic ring_in_valid = 0;
+  logic [27:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [27:0] ring_out_data;
+
+  keitele_tsa dut (
+      .core_clk           (core_clk),
+      .ring_clk           (ring_clk),
+      .core_rst_n         (core_rst_n),
+      .ring_rst_n         (ring_rst_n),
+      .scan_en            (scan_en),
+      .test_mode          (test_mode),
+      .scan_in            (scan_in),
+      .scan_out           (scan_out),
+      .cluster0_req_valid (request_valid[0]),
+      .cluster0_req_ready (request_ready[0]),
+      .cluster0_req_data  (request_data[0]),
+      .cluster0_grant_valid(grant_valid[0]),
+      .cluster0_grant_data(grant_data[0]),
+      .cluster1_req_valid (request_valid[1]),
+      .cluster1_req_ready (request_ready[1]),
+      .cluster1_req_data  (request_data[1]),
+      .cluster1_grant_valid(grant_valid[1]),
+      .cluster1_grant_data(grant_data[1]),
+      .cluster2_req_valid (request_valid[2]),
+      .cluster2_req_ready (request_ready[2]),
+      .cluster2_req_data  (request_data[2]),
+      .cluster2_grant_valid(grant_valid[2]),
+      .cluster2_grant_data(grant_data[2]),
+      .cluster3_req_valid (request_valid[3]),
+      .cluster3_req_ready (request_ready[3]),
+      .cluster3_req_data  (request_data[3]),
+      .cluster3_grant_valid(grant_valid[3]),
+      .cluster3_grant_data(grant_data[3]),
+      .cluster4_req_valid (request_valid[4]),
+      .cluster4_req_ready (request_ready[4]),
+      .cluster4_req_data  (request_data[4]),
+      .cluster4_grant_valid(grant_valid[4]),
+      .cluster4_grant_data(grant_data[4]),
+      .cluster5_req_valid (request_valid[5]),
+      .cluster5_req_ready (request_ready[5]),
+      .cluster5_req_data  (request_data[5]),
+      .cluster5_grant_valid(grant_valid[5]),
+      .cluster5_grant_data(grant_data[5]),
+      .cluster6_req_valid (request_valid[6]),
+      .cluster6_req_ready (request_ready[6]),
+      .cluster6_req_data  (request_data[6]),
+      .cluster6_grant_valid(grant_valid[6]),
+      .cluster6_grant_data(grant_data[6]),
+      .cluster7_req_valid (request_valid[7]),
+      .cluster7_req_ready (request_ready[7]),
+      .cluster7_req_data  (request_data[7]),
+      .cluster7_grant_valid(grant_valid[7]),
+      .cluster7_grant_data(grant_data[7]),
+      .ring_in_valid      (ring_in_valid),
+      .ring_in_data       (ring_in_data),
+      .ring_out_valid     (ring_out_valid),
+      .ring_out_data      (ring_out_data)
+  );
+
+  arbiter_model model = new();
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+
+  bench_support support = new();
+
+  function automatic bit [31:0] random32();
+    return support.random32();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return support.random_below(limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return support.chance(percent);
+  endfunction
+
+  function automatic bit [31:0] mix32(bit [31:0] value);
+    return support.mix32(value);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string message);
+    support.fail(message, cycle);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s", message);
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (support.error_count == 0) begin
+      $display("test %s seed %0d: no mismatch", test_name, run_seed);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s seed %0d: %0d mismatches", test_name, run_seed, support.error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Seed as the bench knows it
+
+  bit [31:0] seed_register = DEFAULT_SEED;
+  bit [31:0] pending_seed = DEFAULT_SEED;
+  bit [31:0] active_seed = DEFAULT_SEED;
+
+  function automatic bit [31:0] tag_in_slice(int family, int index, int slice, bit [31:0] seed);
+    return support.tag_in_slice(family, index, slice, seed);
+  endfunction
+
+  function automatic bit [31:0] family_tag(int family, int index);
+    return support.family_tag(family, index);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cluster model: send queues, ports and cores
+
+  request_t send_queue[CLUSTERS][$];
+  bit port_valid[CLUSTERS] = '{default: 0};
+  request_t port_request[CLUSTERS] = '{default: '0};
+  bit port_taken[CLUSTERS] = '{default: 0};
+  int idle_percent = 0;
+  int withdraw_percent = 0;
+
+  // requests outstanding per core: switch, release or early release, operation 3
+  int out_count[CORES][3];
+  bit core_auto[CORES] = '{default: 0};
+  bit core_holding[CORES] = '{default: 0};
+  request_t core_held[CORES] = '{default: '0};
+  longint hold_until[CORES] = '{default: 0};
+  longint next_action[CORES] = '{default: 0};
+  bit switch_injected[CORES] = '{default: 0};
+  bit release_injected[CORES] = '{default: 0};
+  bit other_injected[CORES] = '{default: 0};
+  bit [31:0] switch_target[CORES] = '{default: 0};
+  bit core_nested[CORES] = '{default: 0};
+  request_t core_outer[CORES] = '{default: '0};
+  grant_t received[CORES][$];
+
+  int workload = WORKLOAD_NONE;
+  bit draining = 0;
+  int think_max = 0;
+  int hold_max = 0;
+  int error_percent = 0;
+  int early_percent = 0;
+  int hot_percent = 0;
+  int warm_percent = 0;
+  int crowd_percent = 0;
+  int untagged_percent = 0;
+  int window_percent = 0;
+  int nest_percent = 0;
+
+  bit [31:0] hot_tags[$];
+  bit [31:0] warm_tags[$];
+  bit [31:0] crowd_tags[$];
+  bit [31:0] untagged_tags[$];
+  bit [31:0] ghost_tags[$];
+  bit [31:0] handover_tags[$];
+  bit [31:0] busy_tags[$];
+  bit [31:0] window_tag = 0;
+  bit [1:0] tag_type[bit [31:0]];
+
+  function automatic int slot_of(bit [1:0] op);
+    if (op == SWITCH) begin
+      return 0;
+    end
+    if (op == RESERVED_OP) begin
+      return 2;
+    end
+    return 1;
+  endfunction
+
+  function automatic request_t make_request(bit [31:0] tag, bit [1:0] flow_type, bit [1:0] op, int core,
+                                            bit [13:0] position);
+    request_t request;
+    request.tag = tag;
+    request.flow_type = flow_type;
+    request.op = op;
+    request.core = core[5:0];
+    request.position = position;
+    return request;
+  endfunction
+
+  // Hands a request to its cluster. The cores' rule is asserted here, on the
+  // bench's own cores; a directed breach says so.
+  function automatic void issue(int cluster, request_t request, bit breach = 0);
+    int core;
+    int slot;
+    core = cluster * 8 + int'(request.core[2:0]);
+    slot = slot_of(request.op);
+    if (out_count[core][slot] != 0 && !breach) begin
+      fail($sformatf("cores' rule: core %0d issued a second outstanding %s", core, op_name(request.op)));
+    end
+    out_count[core][slot]++;
+    send_queue[cluster].push_back(request);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Figures and windows
+
+  int max_round_trip = 0;
+  bit measure_round_trip = 0;
+  int round_trip_count = 0;
+  bit window_open = 0;
+  longint window_grants = 0;
+  bit peak_window = 0;
+  int peak_entries_allocations[SLICES];
+  longint late_responses = 0;
+  longint ready_low_cycles[CLUSTERS] = '{default: 0};
+  longint first_ready_cycle[CLUSTERS] = '{default: -1};
+  bit watch_first_ready = 0;
+  longint core_release_cycle = 0;
+
+  // ---------------------------------------------------------------------------
+  // Automatic cores
+
+  function automatic bit [1:0] fresh_type();
+    return chance(50) ? ORDERED : ATOMIC;
+  endfunction
+
+  function automatic request_t choose_flow(int core);
+    bit [31:0] tag;
+    bit [1:0] flow_type;
+    int draw;
+    tag = 0;
+    flow_type = ORDERED;
+    if (workload == WORKLOAD_UNIFORM) begin
+      tag = random32();
+      flow_type = fresh_type();
+    end else if (workload == WORKLOAD_HANDOVER) begin
+      if (core < 8 && core >= 2) begin
+        tag = busy_tags[random_below(busy_tags.size())];
+        flow_type = UNTAGGED;
+      end else begin
+        tag = handover_tags[random_below(handover_tags.size())];
+        flow_type = tag_type[tag];
+      end
+    end else begin
+      draw = random_below(100);
+      if (draw < hot_percent) begin
+        tag = hot_tags[random_below(hot_tags.size())];
+        flow_type = tag_type[tag];
+      end else if (draw < hot_percent + warm_percent) begin
+        tag = warm_tags[random_below(warm_tags.size())];
+        flow_type = tag_type[tag];
+      end else if (draw < hot_percent + warm_percent + crowd_percent) begin
+        tag = crowd_tags[random_below(crowd_tags.size())];
+        flow_type = tag_type[tag];
+      end else if (draw < hot_percent + warm_percent + crowd_percent + untagged_percent) begin
+        tag = untagged_tags[random_below(untagged_tags.size())];
+        flow_type = UNTAGGED;
+      end else if (draw < hot_percent + warm_percent + crowd_percent + untagged_percent + window_percent) begin
+        tag = window_tag;
+        flow_type = ORDERED;
+      end else begin
+        tag = random32();
+        flow_type = fresh_type();
+      end
+    end
+    return make_request(tag, flow_type, SWITCH, core, 14'(random32()));
+  endfunction
+
+  // One request that the rules answer error whatever else is in flight.
+  function automatic bit inject_error(int core);
+    request_t request;
+    int kind;
+    bit [1:0] other_type;
+    bit [31:0] tag;
+    kind = random_below(10);
+    request = make_request(random32(), 2'(random_below(3)), 2'(random_below(3)), core, 14'(random32()));
+    other_type = core_held[core].flow_type == ORDERED ? ATOMIC : ORDERED;
+    case (kind)
+      0: begin
+        request.flow_type = RESERVED_TYPE;
+      end
+      1: begin
+        request.op = RESERVED_OP;
+      end
+      2: begin
+        request.flow_type = UNTAGGED;
+        request.op = EARLY_RELEASE;
+      end
+      3: begin
+        if (!core_holding[core] || core_held[core].flow_type != ATOMIC) begin
+          return 0;
+        end
+        request = core_held[core];
+        request.op = EARLY_RELEASE;
+      end
+      4: begin
+        request.tag = ghost_tags[random_below(ghost_tags.size())];
+        request.flow_type = chance(50) ? ORDERED : ATOMIC;
+        request.op = chance(50) ? RELEASE : EARLY_RELEASE;
+      end
+      5: begin
+        tag = hot_tags[random_below(hot_tags.size())];
+        if (tag_type[tag] != ATOMIC || (core_holding[core] && core_held[core].tag == tag)
+            || (core_nested[core] && core_outer[core].tag == tag)
+            || (out_count[core][0] != 0 && switch_target[core] == tag)) begin
+          return 0;
+        end
+        request.tag = tag;
+        request.flow_type = ATOMIC;
+        request.op = RELEASE;
+      end
+      6: begin
+        if (!core_holding[core] || core_held[core].flow_type == UNTAGGED) begin
+          return 0;
+        end
+        request.tag = core_held[core].tag;
+        request.flow_type = other_type;
+        request.op = SWITCH;
+      end
+      7: begin
+        if (!core_holding[core] || core_held[core].flow_type == UNTAGGED) begin
+          return 0;
+        end
+        request.tag = core_held[core].tag;
+        request.flow_type = other_type;
+        request.op = RELEASE;
+      end
+      8: begin
+        if (!core_holding[core] || core_held[core].flow_type != ORDERED) begin
+          return 0;
+        end
+        request = core_held[core];
+        request.op = chance(50) ? RELEASE : EARLY_RELEASE;
+        request.position = core_held[core].position + 14'd16 + 14'(random_below(200));
+      end
+      default: begin
+        if (!core_holding[core] || core_held[core].flow_type != ATOMIC) begin
+          return 0;
+        end
+        request = core_held[core];
+        request.op = SWITCH;
+      end
+    endcase
+    if (out_count[core][slot_of(request.op)] != 0) begin
+      return 0;
+    end
+    case (slot_of(request.op))
+      0: switch_injected[core] = 1;
+      1: release_injected[core] = 1;
+      default: other_injected[core] = 1;
+    endcase
+    issue(core / 8, request);
+    return 1;
+  endfunction
+
+  function automatic void core_step(int core);
+    request_t leave;
+    request_t next;
+    if (!core_auto[core] || cycle < next_action[core]) begin
+      return;
+    end
+    if (!draining && error_percent > 0 && chance(error_percent)) begin
+      if (inject_error(core)) begin
+        next_action[core] = cycle + 1 + random_below(think_max + 1);
+        return;
+      end
+    end
+    if (core_holding[core]) begin
+      if (!draining && cycle < hold_until[core]) begin
+        return;
+      end
+      if (out_count[core][1] != 0 || (!draining && out_count[core][0] != 0)) begin
+        return;
+      end
+
+      // Enter an ordered flow inside the one held. Only ordered flows are
+      // nested: they never wait, so no cycle of waiting holders can form.
+      if (!draining && !core_nested[core] && out_count[core][0] == 0 && chance(nest_percent)) begin
+        next = choose_flow(core);
+        if (next.flow_type != ORDERED) begin
+          next.tag = window_tag;
+          next.flow_type = ORDERED;
+        end
+        core_outer[core] = core_held[core];
+        core_nested[core] = 1;
+        core_holding[core] = 0;
+        switch_target[core] = next.tag;
+        issue(core / 8, next);
+        next_action[core] = cycle + 1 + random_below(think_max + 1);
+        return;
+      end
+
+      // A nested flow is left by early release, which never parks: a parked
+      // inner release would keep the outer flow's positions from retiring.
+      leave = core_held[core];
+      leave.op = RELEASE;
+      if (leave.flow_type == ORDERED && (core_nested[core] || chance(early_percent))) begin
+        leave.op = EARLY_RELEASE;
+      end
+      if (leave.flow_type != ORDERED) begin
+        leave.position = 14'(random32());
+      end
+      core_holding[core] = 0;
+      if (core_nested[core]) begin
+        // back to the outer flow
+        issue(core / 8, leave);
+        core_held[core] = core_outer[core];
+        core_holding[core] = 1;
+        core_nested[core] = 0;
+        hold_until[core] = cycle + random_below(hold_max + 1);
+      end else if (draining) begin
+        issue(core / 8, leave);
+      end else begin
+        next = choose_flow(core);
+        switch_target[core] = next.tag;
+        if (chance(50)) begin
+          issue(core / 8, leave);
+          issue(core / 8, next);
+        end else begin
+          issue(core / 8, next);
+          issue(core / 8, leave);
+        end
+      end
+    end else if (!draining && out_count[core][0] == 0) begin
+      next = choose_flow(core);
+      switch_target[core] = next.tag;
+      issue(core / 8, next);
+    end
+    next_action[core] = cycle + 1 + random_below(think_max + 1);
+  endfunction
+
+  function automatic void automatic_response(int core, grant_t grant, request_t request);
+    case (slot_of(grant.op))
+      0: begin
+        if (switch_injected[core]) begin
+          switch_injected[core] = 0;
+        end else if (grant.status == GRANTED) begin
+          core_holding[core] = 1;
+          core_held[core] = request;
+          core_held[core].position = grant.position;
+          hold_until[core] = cycle + random_below(hold_max + 1);
+        end else if (core_nested[core]) begin
+          core_holding[core] = 1;
+          core_held[core] = core_outer[core];
+          core_nested[core] = 0;
+        end else begin
+          next_action[core] = cycle + 2 + random_below(8);
+        end
+      end
+      1: begin
+        release_injected[core] = 0;
+      end
+      default: begin
+        other_injected[core] = 0;
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Peak stream: each cluster keeps one ordered flow of its own slice alive
+
+  bit [31:0] peak_tag[CLUSTERS];
+  int peak_switches[CLUSTERS] = '{default: 0};
+  int peak_released[CLUSTERS] = '{default: 0};
+  bit peak_release_next[CLUSTERS] = '{default: 0};
+  bit peak_running = 0;
+
+  function automatic void peak_step(int cluster);
+    int core;
+    request_t request;
+    if (send_queue[cluster].size() != 0 || port_valid[cluster]) begin
+      return;
+    end
+    if (peak_switches[cluster] < 8 || (!peak_release_next[cluster] && peak_running)) begin
+      if (!peak_running) begin
+        return;
+      end
+      core = cluster * 8 + peak_switches[cluster] % 8;
+      if (out_count[core][0] != 0 || core_holding[core]) begin
+        return;
+      end
+      issue(cluster, make_request(peak_tag[cluster], ORDERED, SWITCH, core, 14'd0));
+      peak_switches[cluster]++;
+      peak_release_next[cluster] = peak_switches[cluster] >= 8;
+    end else begin
+      if (peak_released[cluster] >= peak_switches[cluster]) begin
+        return;
+      end
+      core = cluster * 8 + peak_released[cluster] % 8;
+      if (out_count[core][1] != 0 || !core_holding[core]
+          || core_held[core].position != 14'(peak_released[cluster])) begin
+        return;
+      end
+      request = core_held[core];
+      request.op = RELEASE;
+      core_holding[core] = 0;
+      issue(cluster, request);
+      peak_released[cluster]++;
+      peak_release_next[cluster] = 0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock edge: judge outputs, take requests, run the cores
+
+  function automatic void take(int cluster);
+    request_t request;
+    int slice;
+    bit [5:0] core;
+    request = port_request[cluster];
+    slice = int'(slice_of(request.tag, active_seed));
+    core = model.accept(request, cluster, slice, cycle);
+    port_valid[cluster] = 0;
+    port_taken[cluster] = 1;
+  endfunction
+
+  bit slice_seen[SLICES] = '{default: 0};
+
+  function automatic void deliver(int cluster, grant_t grant);
+    pending_t matched;
+    bit found;
+    string message;
+    int latency;
+    message = model.respond(grant, cluster, matched, found);
+    if (message != "") begin
+      fail(message);
+    end
+    if (!found) begin
+      return;
+    end
+    if (slice_seen[matched.slice]) begin
+      fail($sformatf("slice %0d delivered two responses in one cycle (second: %s)", matched.slice,
+                     describe(matched.request)));
+    end
+    slice_seen[matched.slice] = 1;
+    latency = int'(cycle - 1 - matched.accept_cycle);
+    if (latency < ROUND_TRIP) begin
+      fail($sformatf("response to %s after %0d cycles, sooner than the pipeline allows", describe(matched.request),
+                     latency));
+    end
+    if (latency > 40) begin
+      late_responses++;
+    end
+    if (measure_round_trip) begin
+      round_trip_count++;
+      if (latency > max_round_trip) begin
+        max_round_trip = latency;
+      end
+      if (latency != ROUND_TRIP) begin
+        fail($sformatf("uncontended round trip of %s took %0d cycles, specified %0d", describe(matched.request),
+                       latency, ROUND_TRIP));
+      end
+    end
+    if (window_open && grant.status == GRANTED) begin
+      window_grants++;
+    end
+    if (out_count[grant.core][slot_of(grant.op)] > 0) begin
+      out_count[grant.core][slot_of(grant.op)]--;
+    end
+    if (core_auto[grant.core]) begin
+      automatic_response(grant.core, grant, matched.request);
+    end else begin
+      received[grant.core].push_back(grant);
+    end
+  endfunction
+
+  function automatic void core_edge();
+    cycle++;
+    if (!checking) begin
+      return;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s ran past %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+      return;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_seen[slice] = 0;
+    end
+
+    // outputs during a core reset
+    if (core_rst_n !== 1'b1) begin
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        if (request_ready[cluster] !== 1'b0 || grant_valid[cluster] !== 1'b0 || grant_data[cluster] !== 24'd0) begin
+          fail($sformatf("cluster %0d: ready %b, grant valid %b, grant data %h during core reset", cluster,
+                         request_ready[cluster], grant_valid[cluster], grant_data[cluster]));
+        end
+      end
+      return;
+    end
+
+    // responses
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if ($isunknown(grant_valid[cluster]) || $isunknown(request_ready[cluster])) begin
+        fail($sformatf("cluster %0d: ready %b, grant valid %b unknown", cluster, request_ready[cluster],
+                       grant_valid[cluster]));
+      end else if (grant_valid[cluster]) begin
+        if ($isunknown(grant_data[cluster])) begin
+          fail($sformatf("cluster %0d: grant data %h unknown", cluster, grant_data[cluster]));
+        end
+        deliver(cluster, grant_t'(grant_data[cluster]));
+      end else if (grant_data[cluster] !== 24'd0) begin
+        fail($sformatf("cluster %0d: grant data %h while grant valid is low", cluster, grant_data[cluster]));
+      end
+    end
+
+    // transfers
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      port_taken[cluster] = 0;
+      if (request_ready[cluster] !== 1'b1) begin
+        ready_low_cycles[cluster]++;
+      end else if (watch_first_ready && first_ready_cycle[cluster] < 0) begin
+        first_ready_cycle[cluster] = cycle;
+        if (!port_valid[cluster]) begin
+          fail($sformatf("cluster %0d had no request in the first cycle of ready", cluster));
+        end
+      end
+      if (port_valid[cluster] && request_ready[cluster] === 1'b1) begin
+        take(cluster);
+      end
+      if (peak_window && !port_taken[cluster]) begin
+        fail($sformatf("peak: cluster %0d's request was not taken in cycle %0d of the window", cluster,
+                       cycle));
+      end
+    end
+    if (peak_window) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (model.allocations[slice] != peak_entries_allocations[slice] || model.entries[slice] != 1) begin
+          fail($sformatf("peak: slice %0d allocated an entry inside the window, so a lookup missed", slice));
+        end
+      end
+    end
+
+    // cores
+    if (workload == WORKLOAD_PEAK) begin
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        peak_step(cluster);
+      end
+    end else if (workload != WORKLOAD_NONE) begin
+      for (int index = 0; index < CORES; index++) begin
+        core_step((index + int'(cycle)) % CORES);
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edge();
+    ->core_tick;
+  end
+
+  // Requests change half a cycle after the edge, clear of the edge that takes them.
+  always @(negedge core_clk) begin
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (core_rst_n === 1'b1 && port_valid[cluster] && withdraw_percent > 0 && chance(withdraw_percent)) begin
+        send_queue[cluster].push_front(port_request[cluster]);
+        port_valid[cluster] = 0;
+      end else if (!port_valid[cluster] && send_queue[cluster].size() != 0 && !chance(idle_percent)) begin
+        port_request[cluster] = send_queue[cluster].pop_front();
+        port_valid[cluster] = 1;
+      end
+      request_valid[cluster] = port_valid[cluster];
+      request_data[cluster] = port_valid[cluster] ? 56'(port_request[cluster]) :
+                              (idle_percent > 0 ? {random32(), random32()} : 56'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring
+
+  frame_t ring_queue[$];
+  frame_t ring_flight[$];
+  longint ring_flight_edge[$];
+  frame_t ring_results[$];
+  longint ring_release_edge = 0;
+  int ring_dropped = 0;
+  longint ring_dropped_edge[$];
+  frame_t ring_dropped_frame[$];
+  bit ring_busy = 0;
+  bit background_running = 0;
+
+  function automatic frame_t make_frame(bit write, int hops, bit [5:0] address, bit [15:0] data);
+    frame_t frame;
+    frame.write = write;
+    frame.done = 0;
+    frame.hops = 4'(hops);
+    frame.address = address;
+    frame.data = data;
+    return frame;
+  endfunction
+
+  // the bench's copy of the top node's seed register
+  function automatic void ring_taken(frame_t frame);
+    if (frame.done || frame.hops != 0 || !frame.write) begin
+      return;
+    end
+    if (frame.address == SEED_LO) begin
+      seed_register[15:0] = frame.data;
+      pending_seed = seed_register;
+    end else if (frame.address == SEED_HI) begin
+      seed_register[31:16] = frame.data;
+      pending_seed = seed_register;
+    end
+  endfunction
+
+  function automatic void ring_edge_step();
+    frame_t sent;
+    frame_t output_frame;
+    frame_t expected;
+    longint sent_edge;
+    ring_edge++;
+    if (!checking) begin
+      return;
+    end
+    if (ring_rst_n !== 1'b1) begin
+      if (ring_out_valid !== 1'b0 || ring_out_data !== 28'd0) begin
+        fail($sformatf("ring output valid %b data %h during ring reset", ring_out_valid, ring_out_data));
+      end
+      return;
+    end
+
+    // output
+    if ($isunknown(ring_out_valid)) begin
+      fail("ring output valid unknown");
+    end else if (ring_out_valid) begin
+      output_frame = frame_t'(ring_out_data);
+      if (ring_flight.size() != 0 && ring_flight_edge[0] + RING_NODES == ring_edge) begin
+        sent = ring_flight.pop_front();
+        sent_edge = ring_flight_edge.pop_front();
+        expected = sent;
+        if (!sent.done) begin
+          if (sent.hops >= RING_NODES) begin
+            expected.hops = sent.hops - 4'(RING_NODES);
+          end else begin
+            expected.done = 1;
+            expected.hops = 0;
+            if (!sent.write) begin
+              expected.data = output_frame.data;
+            end
+          end
+        end
+        if (output_frame !== expected) begin
+          fail($sformatf("ring frame %h came out as %h, expected %h", sent, ring_out_data, expected));
+        end
+        ring_results.push_back(output_frame);
+      end else if (ring_dropped_edge.size() != 0 && ring_dropped_edge[0] + RING_NODES == ring_edge) begin
+        fail($sformatf("ring frame %h offered at edge %0d after the ring reset rose was taken; frames before edge %0d are dropped",
+                       ring_dropped_frame[0], ring_dropped_edge[0] - ring_release_edge, RING_FIRST_EDGE));
+      end else begin
+        fail($sformatf("ring output frame %h with no frame taken %0d edges before", ring_out_data, RING_NODES));
+      end
+    end else if (ring_out_data !== 28'd0) begin
+      fail($sformatf("ring output data %h while valid is low", ring_out_data));
+    end
+    if (ring_flight.size() != 0 && ring_flight_edge[0] + RING_NODES <= ring_edge
+        && !(ring_out_valid === 1'b1 && ring_flight_edge[0] + RING_NODES == ring_edge)) begin
+      fail($sformatf("ring frame %h taken at edge %0d never came out", ring_flight[0], ring_flight_edge[0]));
+      void'(ring_flight.pop_front());
+      void'(ring_flight_edge.pop_front());
+    end
+    while (ring_dropped_edge.size() != 0 && ring_dropped_edge[0] + RING_NODES <= ring_edge) begin
+      void'(ring_dropped_edge.pop_front());
+      void'(ring_dropped_frame.pop_front());
+    end
+
+    // input
+    if (ring_in_valid === 1'b1) begin
+      if (ring_edge >= ring_release_edge + RING_FIRST_EDGE) begin
+        ring_flight.push_back(frame_t'(ring_in_data));
+        ring_flight_edge.push_back(ring_edge);
+        ring_taken(frame_t'(ring_in_data));
+      end else begin
+        ring_dropped++;
+        ring_dropped_edge.push_back(ring_edge);
+        ring_dropped_frame.push_back(frame_t'(ring_in_data));
+      end
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_edge_step();
+    ->ring_tick;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_queue.size() != 0) begin
+      ring_in_valid = 1;
+      ring_in_data = 28'(ring_queue.pop_front());
+    end else begin
+      ring_in_valid = 0;
+      ring_in_data = idle_percent > 0 ? 28'(random32()) : 28'd0;
+    end
+  end
+
+  // Sends frames back to back and collects what comes out.
+  task automatic ring_run(input frame_t frames[$], output frame_t results[$]);
+    int waited;
+    while (ring_busy || ring_queue.size() != 0 || ring_flight.size() != 0) begin
+      @(ring_tick);
+    end
+    ring_busy = 1;
+    ring_results.delete();
+    foreach (frames[index]) begin
+      ring_queue.push_back(frames[index]);
+    end
+    waited = 0;
+    while (ring_results.size() < frames.size() && waited < frames.size() + 3 * RING_NODES) begin
+      @(ring_tick);
+      waited++;
+    end
+    if (ring_results.size() < frames.size()) begin
+      fail($sformatf("ring returned %0d of %0d frames", ring_results.size(), frames.size()));
+    end
+    results = ring_results;
+    ring_results.delete();
+    ring_busy = 0;
+  endtask
+
+  // One batch of reads and writes, each read checked against its expected value
+  task automatic expect_batch(input frame_t frames[$], input bit [15:0] expected[$], string label);
+    frame_t results[$];
+    ring_run(frames, results);
+    foreach (results[index]) begin
+      if (!frames[index].write && !frames[index].done && frames[index].hops < RING_NODES
+          && results[index].data !== expected[index]) begin
+        fail($sformatf("%s: node %0d register %02h read %04h, expected %04h", label, frames[index].hops,
+                       frames[index].address, results[index].data, expected[index]));
+      end
+    end
+  endtask
+
+  task automatic ring_read(int hops, bit [5:0] address, output bit [15:0] value);
+    frame_t frames[$];
+    frame_t results[$];
+    frames.push_back(make_frame(0, hops, address, 16'd0));
+    ring_run(frames, results);
+    value = results.size() != 0 ? results[0].data : 16'hDEAD;
+  endtask
+
+  task automatic ring_write(int hops, bit [5:0] address, bit [15:0] value);
+    frame_t frames[$];
+    frame_t results[$];
+    frames.push_back(make_frame(1, hops, address, value));
+    ring_run(frames, results);
+  endtask
+
+  task automatic expect_register(int hops, bit [5:0] address, bit [15:0] expected, string label);
+    bit [15:0] value;
+    ring_read(hops, address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: node %0d register %02h read %04h, expected %04h", label, hops, address, value, expected));
+    end
+  endtask
+
+  task automatic write_seed(bit [31:0] seed);
+    frame_t frames[$];
+    frame_t results[$];
+    frames.push_back(make_frame(1, 0, SEED_LO, seed[15:0]));
+    frames.push_back(make_frame(1, 0, SEED_HI, seed[31:16]));
+    ring_run(frames, results);
+  endtask
+
+  // Snapshot of every node, read once all have landed.
+  task automatic snapshot_all(output bit [15:0] values[RING_NODES][8]);
+    frame_t frames[$];
+    frame_t results[$];
+    bit landed;
+    for (int node = 0; node < RING_NODES; node++) begin
+      frames.push_back(make_frame(1, node, SNAPSHOT, 16'(random32())));
+    end
+    ring_run(frames, results);
+    landed = 0;
+    for (int poll = 0; poll < 20 && !landed; poll++) begin
+      frames.delete();
+      for (int node = 0; node < RING_NODES; node++) begin
+        frames.push_back(make_frame(0, node, SNAPSHOT, 16'd0));
+      end
+      ring_run(frames, results);
+      landed = results.size() == RING_NODES;
+      foreach (results[index]) begin
+        if (results[index].data[15:1] != 0) begin
+          fail($sformatf("node %0d SNAPSHOT read %04h, bits 15:1 must be 0", index, results[index].data));
+        end
+        if (!results[index].data[0]) begin
+          landed = 0;
+        end
+      end
+    end
+    if (!landed) begin
+      fail("snapshot did not land within 20 polls");
+    end
+    frames.delete();
+    for (int node = 0; node < RING_NODES; node++) begin
+      for (int address = 0; address < 8; address++) begin
+        frames.push_back(make_frame(0, node, 6'(address), 16'd0));
+      end
+    end
+    ring_run(frames, results);
+    for (int node = 0; node < RING_NODES; node++) begin
+      for (int address = 0; address < 8; address++) begin
+        values[node][address] = results.size() == RING_NODES * 8 ? results[node * 8 + address].data : 16'hDEAD;
+      end
+    end
+  endtask
+
+  // At quiescence the snapshot registers must equal the model's counts.
+  task automatic check_status_now(string label);
+    bit [15:0] values[RING_NODES][8];
+    bit [15:0] expected[8];
+    int accepted_before;
+    accepted_before = model.accepted;
+    if (model.outstanding() != 0) begin
+      fail($sformatf("%s: bench took a snapshot with %0d requests in flight", label, model.outstanding()));
+    end
+    snapshot_all(values);
+    if (model.accepted != accepted_before) begin
+      fail($sformatf("%s: bench sent requests while the snapshot was taken", label));
+    end
+    for (int node = 0; node < RING_NODES; node++) begin
+      for (int address = 0; address < 8; address++) begin
+        expected[address] = 0;
+      end
+      expected[SNAPSHOT] = 16'd1;
+      if (node == 0) begin
+        expected[SEED_LO] = seed_register[15:0];
+        expected[SEED_HI] = seed_register[31:16];
+        expected[ACTIVE_SEED_LO] = active_seed[15:0];
+        expected[ACTIVE_SEED_HI] = active_seed[31:16];
+        expected[ACCEPTED] = 16'(model.accepted);
+      end else begin
+        expected[ENTRIES] = 16'(model.entries[node - 1]);
+        expected[GRANTS] = 16'(model.grants[node - 1]);
+        expected[RETRIES] = 16'(model.retries[node - 1]);
+        expected[ERRORS] = 16'(model.errors[node - 1]);
+      end
+      for (int address = 0; address < 8; address++) begin
+        if (values[node][address] !== expected[address]) begin
+          fail($sformatf("%s: node %0d register %02h read %0d (%04h), expected %0d (%04h)", label, node, address,
+                         values[node][address], values[node][address], expected[address], expected[address]));
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  function automatic void core_reset_taken();
+    model.clear();
+    for (int core = 0; core < CORES; core++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        out_count[core][slot] = 0;
+      end
+      core_holding[core] = 0;
+      core_nested[core] = 0;
+      received[core].delete();
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      send_queue[cluster].delete();
+      if (port_valid[cluster]) begin
+        out_count[cluster * 8 + int'(port_request[cluster].core[2:0])][slot_of(port_request[cluster].op)]++;
+      end
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (out_count[core][0] == 0) begin
+        switch_injected[core] = 0;
+      end
+      if (out_count[core][1] == 0) begin
+        release_injected[core] = 0;
+      end
+      if (out_count[core][2] == 0) begin
+        other_injected[core] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void check_core_outputs_low(string label);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (request_ready[cluster] !== 1'b0 || grant_valid[cluster] !== 1'b0 || grant_data[cluster] !== 24'd0) begin
+        fail($sformatf("%s: cluster %0d ready %b, grant valid %b, grant data %h right after the reset fell", label,
+                       cluster, request_ready[cluster], grant_valid[cluster], grant_data[cluster]));
+      end
+    end
+  endfunction
+
+  // The reset falls phase_in after a core edge and rises phase_out after a
+  // later one. The active seed follows the pending copy throughout.
+  task automatic pulse_core_reset(int low_cycles, real phase_in, real phase_out);
+    @(core_tick);
+    #(phase_in);
+    core_rst_n = 0;
+    core_reset_taken();
+    #0.001;
+    check_core_outputs_low("core reset");
+    repeat (low_cycles) @(core_tick);
+    #(phase_out);
+    active_seed = pending_seed;
+    core_rst_n = 1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic pulse_ring_reset(int low_edges, real phase_in, real phase_out);
+    @(ring_tick);
+    #(phase_in);
+    ring_rst_n = 0;
+    ring_flight.delete();
+    ring_flight_edge.delete();
+    ring_dropped_edge.delete();
+    ring_dropped_frame.delete();
+    #0.001;
+    if (ring_out_valid !== 1'b0 || ring_out_data !== 28'd0) begin
+      fail($sformatf("ring output valid %b data %h right after the ring reset fell", ring_out_valid, ring_out_data));
+    end
+    repeat (low_edges) @(ring_tick);
+    #(phase_out);
+    ring_rst_n = 1;
+    ring_release_edge = ring_edge;
+    seed_register = DEFAULT_SEED;
+    pending_seed = DEFAULT_SEED;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  // Stops new work, lets every core leave its flow and waits for every response.
+  task automatic drain_now(string label, int limit);
+    int waited;
+    bit quiet;
+    draining = 1;
+    waited = 0;
+    quiet = 0;
+    while (!quiet && waited < limit) begin
+      @(core_tick);
+      waited++;
+      quiet = model.outstanding() == 0;
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        if (port_valid[cluster] || send_queue[cluster].size() != 0) begin
+          quiet = 0;
+        end
+      end
+      for (int core = 0; core < CORES; core++) begin
+        if (core_auto[core] && core_holding[core]) begin
+          quiet = 0;
+        end
+      end
+    end
+    if (!quiet) begin
+      fail($sformatf("%s: %0d requests still unanswered after %0d cycles", label, model.outstanding(), limit));
+      for (int core = 0; core < CORES; core++) begin
+        foreach (model.pending[core][index]) begin
+          if (support.error_count < 40) begin
+            $display("  unanswered: %s taken at cycle %0d in slice %0d", describe(model.pending[core][index].request),
+                     model.pending[core][index].accept_cycle, model.pending[core][index].slice);
+          end
+        end
+      end
+    end
+    // the cores stay idle until they are started again
+    wait_cycles(12);
+  endtask
+
+  task automatic stop_cores();
+    for (int core = 0; core < CORES; core++) begin
+      core_auto[core] = 0;
+    end
+    workload = WORKLOAD_NONE;
+  endtask
+
+  task automatic start_cores(int kind);
+    workload = kind;
+    draining = 0;
+    for (int core = 0; core < CORES; core++) begin
+      core_auto[core] = 1;
+      core_holding[core] = 0;
+      core_nested[core] = 0;
+      next_action[core] = cycle + random_below(8);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed requests
+
+  function automatic int core_of(int cluster, int local_core);
+    return cluster * 8 + local_core;
+  endfunction
+
+  task automatic send(int core, bit [31:0] tag, bit [1:0] flow_type, bit [1:0] op, bit [13:0] position,
+                      bit breach = 0);
+    issue(core / 8, make_request(tag, flow_type, op, core, position), breach);
+  endtask
+
+  task automatic expect_grant(int core, bit [1:0] op, bit [1:0] status, bit [13:0] position, string label,
+                              int limit = 60);
+    int waited;
+    int found;
+    grant_t grant;
+    waited = 0;
+    found = -1;
+    while (found < 0 && waited < limit) begin
+      foreach (received[core][index]) begin
+        if (found < 0 && received[core][index].op == op) begin
+          found = index;
+        end
+      end
+      if (found < 0) begin
+        @(core_tick);
+        waited++;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: core %0d got no %s response within %0d cycles", label, core, op_name(op), limit));
+      return;
+    end
+    grant = received[core][found];
+    received[core].delete(found);
+    if (grant.status != status || grant.position != position) begin
+      fail($sformatf("%s: core %0d %s answered %s position %0d, expected %s position %0d", label, core, op_name(op),
+                     status_name(grant.status), grant.position, status_name(status), position));
+    end
+  endtask
+
+  task automatic expect_silence(int core, bit [1:0] op, int cycles, string label);
+    repeat (cycles) @(core_tick);
+    foreach (received[core][index]) begin
+      if (received[core][index].op == op) begin
+        fail($sformatf("%s: core %0d got a %s response (%s) that should still be held back", label, core, op_name(op),
+                       status_name(received[core][index].status)));
+      end
+    end
+  endtask
+
+  function automatic bit [13:0] pop_position(int core, bit [1:0] op, string label);
+    bit [13:0] position;
+    foreach (received[core][index]) begin
+      if (received[core][index].op == op) begin
+        position = received[core][index].position;
+        if (received[core][index].status != GRANTED) begin
+          fail($sformatf("%s: core %0d answered %s", label, core, status_name(received[core][index].status)));
+        end
+        received[core].delete(index);
+        return position;
+      end
+    end
+    fail($sformatf("%s: core %0d got no %s response", label, core, op_name(op)));
+    return 14'h3FFF;
+  endfunction
+
+  task automatic exchange(int core, bit [31:0] tag, bit [1:0] flow_type, bit [1:0] op, bit [13:0] position,
+                          bit [1:0] status, bit [13:0] expected_position, string label);
+    send(core, tag, flow_type, op, position);
+    expect_grant(core, op, status, expected_position, label);
+  endtask
+
+  task automatic expect_no_leftovers(string label);
+    wait_cycles(20);
+    for (int core = 0; core < CORES; core++) begin
+      foreach (received[core][index]) begin
+        fail($sformatf("%s: core %0d got an extra %s %s", label, core, op_name(received[core][index].op),
+                       status_name(received[core][index].status)));
+      end
+      received[core].delete();
+    end
+    if (model.outstanding() != 0) begin
+      fail($sformatf("%s: %0d requests unanswered", label, model.outstanding()));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Services: each long check runs in one process of its own, so that it is
+  // compiled once however many places ask for it.
+
+  bit status_wanted = 0;
+  string status_label = "";
+  bit drain_wanted = 0;
+  string drain_label = "";
+  int drain_limit = 20000;
+
+  task automatic check_status(string label);
+    status_label = label;
+    status_wanted = 1;
+    wait (!status_wanted);
+  endtask
+
+  task automatic drain(string label, int limit = 20000);
+    drain_label = label;
+    drain_limit = limit;
+    drain_wanted = 1;
+    wait (!drain_wanted);
+  endtask
+
+  initial begin
+    forever begin
+      wait (status_wanted);
+      check_status_now(status_label);
+      status_wanted = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (drain_wanted);
+      drain_now(drain_label, drain_limit);
+      drain_wanted = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Directed steps: the cases queue them and one loop runs them
+
+  step_plan plan = new();
+
+  task automatic run_steps();
+    step_t step;
+    while (plan.steps.size() != 0) begin
+      step = plan.steps.pop_front();
+      case (step.kind)
+        STEP_SEND: issue(step.core / 8, step.request, step.breach);
+        STEP_ISSUE: issue(step.core, step.request);
+        STEP_EXPECT: expect_grant(step.core, step.op, step.status, step.position, step.label);
+        STEP_SILENCE: expect_silence(step.core, step.op, step.cycles, step.label);
+        STEP_WAIT: wait_cycles(step.cycles);
+        STEP_STATUS: check_status(step.label);
+        default: expect_no_leftovers(step.label);
+      endcase
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed cases
+
+  function automatic bit [31:0] directed_tag(int index, int slice);
+    return tag_in_slice(FAMILY_DIRECTED, index, slice, active_seed);
+  endfunction
+
+  task automatic case_untagged_and_reserved();
+    bit [31:0] tag;
+    tag = directed_tag(0, 4);
+    plan.exchange(core_of(0, 1), tag, UNTAGGED, SWITCH, 14'h1234, GRANTED, 14'h1234, "untagged switch");
+    plan.exchange(core_of(0, 1), tag, UNTAGGED, RELEASE, 14'h0055, GRANTED, 14'h0055, "untagged release");
+    plan.exchange(core_of(0, 1), tag, UNTAGGED, EARLY_RELEASE, 14'd7, ERROR, 14'd7, "untagged early release");
+    plan.exchange(core_of(1, 2), tag, RESERVED_TYPE, SWITCH, 14'd9, ERROR, 14'd9, "reserved type switch");
+    plan.exchange(core_of(1, 2), tag, RESERVED_TYPE, RELEASE, 14'd10, ERROR, 14'd10, "reserved type release");
+    plan.exchange(core_of(1, 2), tag, ORDERED, RESERVED_OP, 14'd11, ERROR, 14'd11, "reserved operation");
+    plan.exchange(core_of(1, 2), tag, ATOMIC, RESERVED_OP, 14'd12, ERROR, 14'd12, "reserved operation, atomic");
+    plan.exchange(core_of(1, 2), tag, RESERVED_TYPE, RESERVED_OP, 14'd13, ERROR, 14'd13, "reserved type and operation");
+    // the tag is still free for an ordered flow
+    plan.exchange(core_of(1, 2), tag, ORDERED, SWITCH, 14'd99, GRANTED, 14'd0, "ordered switch after reserved requests");
+    plan.exchange(core_of(1, 2), tag, RESERVED_TYPE, SWITCH, 14'd1, ERROR, 14'd1, "reserved type on a held tag");
+    // untagged requests do not look at the table
+    plan.exchange(core_of(2, 2), tag, UNTAGGED, SWITCH, 14'd3, GRANTED, 14'd3, "untagged switch on an ordered tag");
+    plan.exchange(core_of(1, 2), tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "ordered release");
+    plan.leftovers("untagged and reserved");
+    run_steps();
+  endtask
+
+  task automatic case_forced_cluster();
+    bit [31:0] tag;
+    request_t request;
+    tag = directed_tag(1, 6);
+    // cluster 3 sends for core 5.4; the port makes it core 3.4
+    request = make_request(tag, ATOMIC, SWITCH, core_of(5, 4), 14'd77);
+    plan.issue(3, request);
+    plan.expect_grant(core_of(3, 4), SWITCH, GRANTED, 14'd77, "cluster bits forced by the port");
+    request.op = RELEASE;
+    plan.issue(3, request);
+    plan.expect_grant(core_of(3, 4), RELEASE, GRANTED, 14'd77, "release with forced cluster bits");
+    plan.leftovers("forced cluster bits");
+    run_steps();
+  endtask
+
+  // The four-core example of the ordered flow rules, step by step
+  task automatic case_ordered_example();
+    bit [31:0] tag;
+    tag = directed_tag(2, 2);
+    plan.exchange(5, tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "ordered example step 1");
+    plan.exchange(12, tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, "ordered example step 2");
+    plan.exchange(20, tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd2, "ordered example step 3");
+    plan.exchange(33, tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd3, "ordered example step 4");
+    plan.exchange(20, tag, ORDERED, EARLY_RELEASE, 14'd2, GRANTED, 14'd2, "ordered example step 5");
+    plan.send(33, tag, ORDERED, RELEASE, 14'd3);
+    plan.silence(33, RELEASE, 20, "ordered example step 6");
+    plan.send(12, tag, ORDERED, RELEASE, 14'd1);
+    plan.silence(12, RELEASE, 20, "ordered example step 7");
+    plan.exchange(20, tag, ORDERED, RELEASE, 14'd2, ERROR, 14'd2, "ordered example step 8");
+    plan.exchange(44, tag, ORDERED, RELEASE, 14'd4, ERROR, 14'd4, "ordered example, position 4 outside");
+    plan.exchange(5, tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "ordered example step 9");
+    plan.expect_grant(12, RELEASE, GRANTED, 14'd1, "ordered example step 10");
+    plan.expect_grant(33, RELEASE, GRANTED, 14'd3, "ordered example step 11");
+    plan.exchange(5, tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "ordered flow freed, position 0 again");
+    plan.exchange(5, tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "ordered flow freed again");
+    plan.leftovers("ordered example");
+    run_steps();
+  endtask
+
+  // The three-core example of the atomic hand-over
+  task automatic case_atomic_example();
+    bit [31:0] tag;
+    tag = directed_tag(3, 5);
+    plan.exchange(3, tag, ATOMIC, SWITCH, 14'd1, GRANTED, 14'd1, "atomic example step 1");
+    plan.send(17, tag, ATOMIC, SWITCH, 14'd2);
+    plan.silence(17, SWITCH, 20, "atomic example step 2");
+    plan.send(40, tag, ATOMIC, SWITCH, 14'd3);
+    plan.silence(40, SWITCH, 20, "atomic example step 3");
+    plan.exchange(17, tag, ATOMIC, RELEASE, 14'd4, ERROR, 14'd4, "atomic example step 4");
+    plan.exchange(3, tag, ATOMIC, RELEASE, 14'd5, GRANTED, 14'd5, "atomic example step 5");
+    plan.expect_grant(17, SWITCH, GRANTED, 14'd2, "atomic example step 5, hand-over");
+    plan.silence(40, SWITCH, 10, "atomic example step 5, 40 still waits");
+    plan.exchange(17, tag, ATOMIC, RELEASE, 14'd6, GRANTED, 14'd6, "atomic example step 6");
+    plan.expect_grant(40, SWITCH, GRANTED, 14'd3, "atomic example step 6, hand-over");
+    plan.exchange(40, tag, ATOMIC, RELEASE, 14'd7, GRANTED, 14'd7, "atomic example step 7");
+    plan.exchange(3, tag, ATOMIC, SWITCH, 14'd8, GRANTED, 14'd8, "atomic flow freed, new holder");
+    plan.exchange(3, tag, ATOMIC, SWITCH, 14'd8, ERROR, 14'd8, "holder switches onto its own flow");
+    plan.exchange(3, tag, ATOMIC, EARLY_RELEASE, 14'd9, ERROR, 14'd9, "atomic early release");
+    plan.exchange(3, tag, ATOMIC, RELEASE, 14'd8, GRANTED, 14'd8, "atomic flow freed again");
+    plan.leftovers("atomic example");
+    run_steps();
+  endtask
+
+  // An early release of the oldest retires it and replays a parked younger release.
+  task automatic case_early_oldest();
+    bit [31:0] tag;
+    tag = directed_tag(4, 1);
+    plan.exchange(core_of(0, 2), tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "early oldest: position 0");
+    plan.exchange(core_of(6, 1), tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, "early oldest: position 1");
+    plan.send(core_of(6, 1), tag, ORDERED, RELEASE, 14'd1);
+    plan.silence(core_of(6, 1), RELEASE, 20, "early oldest: position 1 parks");
+    plan.exchange(core_of(0, 2), tag, ORDERED, EARLY_RELEASE, 14'd0, GRANTED, 14'd0, "early release of the oldest");
+    plan.expect_grant(core_of(6, 1), RELEASE, GRANTED, 14'd1, "parked release replayed after the early release");
+    plan.exchange(core_of(0, 2), tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "early oldest: flow freed");
+    plan.exchange(core_of(0, 2), tag, ORDERED, EARLY_RELEASE, 14'd0, GRANTED, 14'd0, "early release frees the flow");
+    plan.leftovers("early release of the oldest");
+    run_steps();
+  endtask
+
+  // One switch and one release of one core outstanding, in one slice or two
+  task automatic case_two_outstanding(int atomic_slice, string label);
+    bit [31:0] ordered_tag;
+    bit [31:0] atomic_tag;
+    ordered_tag = directed_tag(5 + atomic_slice, 2);
+    atomic_tag = directed_tag(20 + atomic_slice, atomic_slice);
+    plan.exchange(core_of(2, 0), ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, label);
+    plan.exchange(9, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, label);
+    plan.exchange(core_of(4, 0), atomic_tag, ATOMIC, SWITCH, 14'd21, GRANTED, 14'd21, label);
+    plan.send(9, ordered_tag, ORDERED, RELEASE, 14'd1);
+    plan.send(9, atomic_tag, ATOMIC, SWITCH, 14'd22);
+    plan.silence(9, RELEASE, 20, {label, ": release parks"});
+    plan.silence(9, SWITCH, 0, {label, ": switch waits"});
+    plan.exchange(core_of(4, 0), atomic_tag, ATOMIC, RELEASE, 14'd23, GRANTED, 14'd23, label);
+    plan.expect_grant(9, SWITCH, GRANTED, 14'd22, {label, ": switch answered by the hand-over"});
+    plan.silence(9, RELEASE, 10, {label, ": release still parked"});
+    plan.exchange(core_of(2, 0), ordered_tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, label);
+    plan.expect_grant(9, RELEASE, GRANTED, 14'd1, {label, ": release answered by the replay"});
+    plan.exchange(9, atomic_tag, ATOMIC, RELEASE, 14'd24, GRANTED, 14'd24, label);
+    plan.leftovers(label);
+    run_steps();
+  endtask
+
+  // A parked release and an atomic wait of one core in one slice
+  task automatic case_parked_and_waiting();
+    bit [31:0] ordered_tag;
+    bit [31:0] atomic_tag;
+    int first;
+    int second;
+    ordered_tag = directed_tag(30, 3);
+    atomic_tag = directed_tag(31, 3);
+    first = core_of(3, 0);
+    second = core_of(3, 1);
+    // bring the window to oldest 4 with position 4 out
+    plan.exchange(first, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "parked and waiting setup");
+    plan.exchange(second, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, "parked and waiting setup");
+    plan.exchange(first, ordered_tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "parked and waiting setup");
+    plan.exchange(first, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd2, "parked and waiting setup");
+    plan.exchange(second, ordered_tag, ORDERED, RELEASE, 14'd1, GRANTED, 14'd1, "parked and waiting setup");
+    plan.exchange(second, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd3, "parked and waiting setup");
+    plan.exchange(first, ordered_tag, ORDERED, RELEASE, 14'd2, GRANTED, 14'd2, "parked and waiting setup");
+    plan.exchange(first, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd4, "parked and waiting setup");
+    plan.exchange(second, ordered_tag, ORDERED, RELEASE, 14'd3, GRANTED, 14'd3, "parked and waiting setup");
+    plan.exchange(9, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd5, "parked and waiting: core 9 gets 5");
+    plan.exchange(core_of(5, 0), atomic_tag, ATOMIC, SWITCH, 14'd50, GRANTED, 14'd50, "parked and waiting: holder");
+    plan.send(9, ordered_tag, ORDERED, RELEASE, 14'd5);
+    plan.silence(9, RELEASE, 20, "parked and waiting: release of 5 parks");
+    plan.send(9, atomic_tag, ATOMIC, SWITCH, 14'd51);
+    plan.silence(9, SWITCH, 20, "parked and waiting: atomic switch waits beside the parked release");
+    plan.exchange(core_of(5, 0), atomic_tag, ATOMIC, RELEASE, 14'd52, GRANTED, 14'd52, "parked and waiting: holder leaves");
+    plan.expect_grant(9, SWITCH, GRANTED, 14'd51, "parked and waiting: core 9 becomes holder");
+    plan.exchange(first, ordered_tag, ORDERED, RELEASE, 14'd4, GRANTED, 14'd4, "parked and waiting: oldest retires");
+    plan.expect_grant(9, RELEASE, GRANTED, 14'd5, "parked and waiting: parked release replayed");
+    plan.exchange(9, atomic_tag, ATOMIC, RELEASE, 14'd53, GRANTED, 14'd53, "parked and waiting: core 9 leaves");
+    plan.leftovers("parked release and atomic wait");
+    run_steps();
+  endtask
+
+  // Switches from two clusters onto one flow are served in arrival order.
+  task automatic case_arrival_order();
+    bit [31:0] ordered_tag;
+    bit [31:0] atomic_tag;
+    int early_core;
+    int late_core;
+    bit [13:0] first_position;
+    bit [13:0] second_position;
+    ordered_tag = directed_tag(40, 6);
+    atomic_tag = directed_tag(41, 6);
+    early_core = core_of(2, 3);
+    late_core = core_of(5, 3);
+    plan.send(early_core, ordered_tag, ORDERED, SWITCH, 14'd0);
+    plan.wait_cycles(15);
+    plan.send(late_core, ordered_tag, ORDERED, SWITCH, 14'd0);
+    plan.expect_grant(early_core, SWITCH, GRANTED, 14'd0, "arrival order: first switch gets position 0");
+    plan.expect_grant(late_core, SWITCH, GRANTED, 14'd1, "arrival order: second switch gets position 1");
+    // both in one cycle: either order, positions 2 and 3
+    plan.send(core_of(1, 6), ordered_tag, ORDERED, SWITCH, 14'd0);
+    plan.send(core_of(7, 6), ordered_tag, ORDERED, SWITCH, 14'd0);
+    plan.wait_cycles(30);
+    run_steps();
+    first_position = pop_position(core_of(1, 6), SWITCH, "arrival order: same-cycle switch");
+    second_position = pop_position(core_of(7, 6), SWITCH, "arrival order: same-cycle switch");
+    if (!((first_position == 14'd2 && second_position == 14'd3) || (first_position == 14'd3 && second_position == 14'd2))) begin
+      fail($sformatf("arrival order: same-cycle switches got positions %0d and %0d", first_position, second_position));
+    end
+    plan.exchange(core_of(0, 5), atomic_tag, ATOMIC, SWITCH, 14'd60, GRANTED, 14'd60, "arrival order: atomic holder");
+    plan.send(early_core, atomic_tag, ATOMIC, SWITCH, 14'd61);
+    plan.wait_cycles(15);
+    plan.send(late_core, atomic_tag, ATOMIC, SWITCH, 14'd62);
+    plan.silence(late_core, SWITCH, 20, "arrival order: both wait");
+    plan.exchange(core_of(0, 5), atomic_tag, ATOMIC, RELEASE, 14'd63, GRANTED, 14'd63, "arrival order: holder leaves");
+    plan.expect_grant(early_core, SWITCH, GRANTED, 14'd61, "arrival order: first waiter served first");
+    plan.silence(late_core, SWITCH, 10, "arrival order: second waiter still waits");
+    plan.exchange(early_core, atomic_tag, ATOMIC, RELEASE, 14'd64, GRANTED, 14'd64, "arrival order: first waiter leaves");
+    plan.expect_grant(late_core, SWITCH, GRANTED, 14'd62, "arrival order: second waiter served");
+    plan.exchange(late_core, atomic_tag, ATOMIC, RELEASE, 14'd65, GRANTED, 14'd65, "arrival order: second waiter leaves");
+    // leave the ordered flow in position order
+    plan.exchange(early_core, ordered_tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "arrival order: release 0");
+    plan.exchange(late_core, ordered_tag, ORDERED, RELEASE, 14'd1, GRANTED, 14'd1, "arrival order: release 1");
+    if (first_position < second_position) begin
+      plan.exchange(core_of(1, 6), ordered_tag, ORDERED, RELEASE, first_position, GRANTED, first_position, "arrival order: release");
+      plan.exchange(core_of(7, 6), ordered_tag, ORDERED, RELEASE, second_position, GRANTED, second_position, "arrival order: release");
+    end else begin
+      plan.exchange(core_of(7, 6), ordered_tag, ORDERED, RELEASE, second_position, GRANTED, second_position, "arrival order: release");
+      plan.exchange(core_of(1, 6), ordered_tag, ORDERED, RELEASE, first_position, GRANTED, first_position, "arrival order: release");
+    end
+    plan.leftovers("arrival order");
+    run_steps();
+  endtask
+
+  task automatic case_errors();
+    bit [31:0] ordered_tag;
+    bit [31:0] atomic_tag;
+    bit [31:0] second_atomic;
+    bit [31:0] third_atomic;
+    bit [31:0] other_ordered;
+    bit [31:0] ghost;
+    int a;
+    int b;
+    int c;
+    int d;
+    ordered_tag = directed_tag(50, 7);
+    atomic_tag = directed_tag(51, 7);
+    second_atomic = directed_tag(52, 7);
+    third_atomic = directed_tag(53, 7);
+    other_ordered = directed_tag(54, 7);
+    ghost = directed_tag(55, 7);
+    a = core_of(0, 7);
+    b = core_of(1, 7);
+    c = core_of(4, 7);
+    d = core_of(6, 7);
+
+    // type differs from the held flow
+    plan.exchange(a, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "errors: ordered flow");
+    plan.exchange(b, ordered_tag, ATOMIC, SWITCH, 14'd5, ERROR, 14'd5, "atomic switch onto an ordered flow");
+    plan.exchange(b, ordered_tag, ATOMIC, RELEASE, 14'd0, ERROR, 14'd0, "atomic release of an ordered flow");
+    plan.exchange(c, atomic_tag, ATOMIC, SWITCH, 14'd6, GRANTED, 14'd6, "errors: atomic flow");
+    plan.exchange(b, atomic_tag, ORDERED, SWITCH, 14'd7, ERROR, 14'd7, "ordered switch onto an atomic flow");
+    plan.exchange(c, atomic_tag, ORDERED, RELEASE, 14'd0, ERROR, 14'd0, "ordered release of an atomic flow");
+    plan.exchange(c, atomic_tag, ORDERED, EARLY_RELEASE, 14'd0, ERROR, 14'd0, "ordered early release of an atomic flow");
+
+    // flows not held, holders
+    plan.exchange(b, ghost, ORDERED, RELEASE, 14'd0, ERROR, 14'd0, "ordered release of a flow not held");
+    plan.exchange(b, ghost, ORDERED, EARLY_RELEASE, 14'd0, ERROR, 14'd0, "ordered early release of a flow not held");
+    plan.exchange(b, ghost, ATOMIC, RELEASE, 14'd8, ERROR, 14'd8, "atomic release of a flow not held");
+    plan.exchange(b, atomic_tag, ATOMIC, RELEASE, 14'd9, ERROR, 14'd9, "atomic release by a core that is not the holder");
+    plan.exchange(b, atomic_tag, ATOMIC, EARLY_RELEASE, 14'd9, ERROR, 14'd9, "atomic early release by another core");
+
+    // positions
+    plan.exchange(b, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, "errors: position 1");
+    plan.exchange(d, ordered_tag, ORDERED, RELEASE, 14'd2, ERROR, 14'd2, "release of a position not yet given");
+    plan.exchange(d, ordered_tag, ORDERED, RELEASE, 14'h3FFF, ERROR, 14'h3FFF, "release of a position before the oldest");
+    plan.exchange(d, ordered_tag, ORDERED, EARLY_RELEASE, 14'd17, ERROR, 14'd17, "early release outside the window");
+    plan.exchange(b, ordered_tag, ORDERED, EARLY_RELEASE, 14'd1, GRANTED, 14'd1, "early release of position 1");
+    plan.exchange(b, ordered_tag, ORDERED, RELEASE, 14'd1, ERROR, 14'd1, "release of an early-released position");
+    plan.exchange(b, ordered_tag, ORDERED, EARLY_RELEASE, 14'd1, ERROR, 14'd1, "second early release of a position");
+    plan.exchange(c, ordered_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd2, "errors: position 2");
+    plan.send(c, ordered_tag, ORDERED, RELEASE, 14'd2);
+    plan.silence(c, RELEASE, 20, "errors: position 2 parks");
+    plan.exchange(d, ordered_tag, ORDERED, EARLY_RELEASE, 14'd2, ERROR, 14'd2, "early release of a parked position");
+    plan.exchange(d, ordered_tag, ORDERED, RELEASE, 14'd2, ERROR, 14'd2, "release of a parked position");
+
+    // second parked release of one core in one slice
+    plan.exchange(c, other_ordered, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "errors: second ordered flow");
+    plan.send(c, other_ordered, ORDERED, RELEASE, 14'd0, 1);
+    plan.expect_grant(c, RELEASE, ERROR, 14'd0, "second ordered release while one is parked in the slice");
+    // an early release has no such check
+    plan.send(c, other_ordered, ORDERED, EARLY_RELEASE, 14'd0, 1);
+    plan.expect_grant(c, EARLY_RELEASE, GRANTED, 14'd0, "early release while a release is parked");
+    plan.exchange(a, ordered_tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "errors: oldest retires");
+    plan.expect_grant(c, RELEASE, GRANTED, 14'd2, "errors: parked release replayed past the early position");
+
+    // second atomic wait of one core in one slice
+    plan.exchange(a, second_atomic, ATOMIC, SWITCH, 14'd30, GRANTED, 14'd30, "errors: second atomic flow");
+    plan.send(b, atomic_tag, ATOMIC, SWITCH, 14'd31);
+    plan.silence(b, SWITCH, 20, "errors: core waits on the atomic flow");
+    plan.send(b, second_atomic, ATOMIC, SWITCH, 14'd32, 1);
+    plan.expect_grant(b, SWITCH, ERROR, 14'd32, "second atomic switch that would wait in the slice");
+    plan.send(b, third_atomic, ATOMIC, SWITCH, 14'd33, 1);
+    plan.expect_grant(b, SWITCH, ERROR, 14'd33, "atomic switch onto a free flow while waiting in the slice");
+    plan.send(b, other_ordered, ORDERED, SWITCH, 14'd34, 1);
+    plan.expect_grant(b, SWITCH, GRANTED, 14'd0, "ordered switch while waiting in the slice");
+    plan.exchange(c, atomic_tag, ATOMIC, RELEASE, 14'd35, GRANTED, 14'd35, "errors: holder leaves");
+    plan.expect_grant(b, SWITCH, GRANTED, 14'd31, "errors: waiter becomes holder");
+    plan.exchange(b, atomic_tag, ATOMIC, RELEASE, 14'd36, GRANTED, 14'd36, "errors: atomic flow freed");
+    plan.exchange(a, second_atomic, ATOMIC, RELEASE, 14'd37, GRANTED, 14'd37, "errors: second atomic flow freed");
+    plan.exchange(b, other_ordered, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "errors: second ordered flow freed");
+    plan.leftovers("errors");
+    run_steps();
+  endtask
+
+  // Retry with the table full and with 16 positions out
+  task automatic case_retries();
+    bit [31:0] tags[$];
+    bit [31:0] extra;
+    bit [31:0] window_tag;
+    int owner;
+    owner = core_of(6, 0);
+    for (int index = 0; index < FLOW_ENTRIES; index++) begin
+      tags.push_back(directed_tag(100 + index, 5));
+      plan.exchange(owner, tags[index], ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "filling the table");
+    end
+    extra = directed_tag(99, 5);
+    plan.exchange(owner, extra, ORDERED, SWITCH, 14'd0, RETRY, 14'd0, "ordered switch with the table full");
+    plan.exchange(owner, extra, ATOMIC, SWITCH, 14'd3, RETRY, 14'd3, "atomic switch with the table full");
+    plan.exchange(owner, tags[0], ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, "held flow with the table full");
+    plan.exchange(owner, extra, UNTAGGED, SWITCH, 14'd4, GRANTED, 14'd4, "untagged switch with the table full");
+    plan.exchange(owner, extra, ORDERED, RELEASE, 14'd0, ERROR, 14'd0, "release of a flow not held, table full");
+    plan.status("table full");
+    plan.exchange(owner, tags[0], ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "table full: release 0");
+    plan.exchange(owner, tags[0], ORDERED, RELEASE, 14'd1, GRANTED, 14'd1, "table full: entry freed");
+    plan.exchange(owner, extra, ATOMIC, SWITCH, 14'd5, GRANTED, 14'd5, "allocation after the entry was freed");
+    plan.exchange(owner, tags[0], ORDERED, SWITCH, 14'd0, RETRY, 14'd0, "table full again");
+    plan.exchange(owner, extra, ATOMIC, RELEASE, 14'd5, GRANTED, 14'd5, "table full: atomic flow freed");
+    for (int index = 1; index < FLOW_ENTRIES; index++) begin
+      plan.exchange(owner, tags[index], ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "emptying the table");
+    end
+
+    // 16 positions out
+    window_tag = directed_tag(98, 0);
+    for (int position = 0; position < WINDOW; position++) begin
+      plan.exchange(core_of(position % 8, 5), window_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'(position), "window");
+    end
+    plan.exchange(core_of(3, 6), window_tag, ORDERED, SWITCH, 14'd0, RETRY, 14'd0, "ordered switch with 16 positions out");
+    plan.exchange(core_of(0, 5), window_tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "window: release 0");
+    plan.exchange(core_of(3, 6), window_tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd16, "window: position 16 after a retirement");
+    for (int position = 1; position < WINDOW; position++) begin
+      plan.exchange(core_of(position % 8, 5), window_tag, ORDERED, RELEASE, 14'(position), GRANTED, 14'(position),
+               "window: releases in order");
+    end
+    plan.exchange(core_of(3, 6), window_tag, ORDERED, RELEASE, 14'd16, GRANTED, 14'd16, "window: last release");
+    plan.leftovers("retries");
+    run_steps();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_directed();
+    case_untagged_and_reserved();
+    case_forced_cluster();
+    case_ordered_example();
+    case_atomic_example();
+    case_early_oldest();
+    case_two_outstanding(2, "one switch and one release outstanding in one slice");
+    case_two_outstanding(6, "one switch and one release outstanding in two slices");
+    case_parked_and_waiting();
+    case_arrival_order();
+    case_errors();
+    case_retries();
+    check_status("directed");
+  endtask
+
+  task automatic test_round_trip();
+    bit [31:0] tag;
+    int core;
+    measure_round_trip = 1;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        core = core_of(cluster, slice);
+        tag = tag_in_slice(FAMILY_ROUND_TRIP, cluster * 8 + slice, slice, active_seed);
+        exchange(core, tag, UNTAGGED, SWITCH, 14'(core), GRANTED, 14'(core), "round trip, untagged");
+        wait_cycles(2);
+        exchange(core, tag, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "round trip, ordered switch");
+        wait_cycles(2);
+        exchange(core, tag, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "round trip, ordered release");
+        wait_cycles(2);
+      end
+    end
+    measure_round_trip = 0;
+    if (round_trip_count != 3 * CLUSTERS * SLICES) begin
+      fail($sformatf("round trip measured %0d responses", round_trip_count));
+    end
+    $display("FIGURE round_trip_cycles %0d", max_round_trip);
+    if (max_round_trip > ROUND_TRIP_BOUND) begin
+      fail($sformatf("round trip of %0d cycles exceeds the specification's %0d", max_round_trip, ROUND_TRIP_BOUND));
+    end
+    check_status("round trip");
+  endtask
+
+  task automatic test_uniform();
+    longint start;
+    longint length;
+    real rate;
+    think_max = 0;
+    hold_max = 0;
+    start_cores(WORKLOAD_UNIFORM);
+    wait_cycles(500);
+    length = 4000;
+    start = cycle;
+    window_grants = 0;
+    window_open = 1;
+    wait_cycles(int'(length));
+    window_open = 0;
+    rate = real'(window_grants) / real'(length);
+    $display("FIGURE grants_per_cycle_uniform %0.2f", rate);
+    note($sformatf("uniform: %0d grants in %0d cycles from cycle %0d", window_grants, length, start));
+    if (rate < 4.0) begin
+      fail($sformatf("uniform grant rate %0.2f a cycle is below the specification's 4.0", rate));
+    end
+    drain("uniform");
+    stop_cores();
+    check_status("uniform");
+  endtask
+
+  task automatic test_peak();
+    int length;
+    bit warm;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      peak_tag[cluster] = tag_in_slice(FAMILY_PEAK, cluster, cluster, active_seed);
+      for (int local_core = 0; local_core < 8; local_core++) begin
+        core_auto[core_of(cluster, local_core)] = 1;
+      end
+    end
+    workload = WORKLOAD_PEAK;
+    peak_running = 1;
+    warm = 0;
+    while (!warm) begin
+      @(core_tick);
+      warm = 1;
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        if (peak_released[cluster] < 24) begin
+          warm = 0;
+        end
+      end
+    end
+    length = int'(2100.0 / period_ns) + 1;
+    if (length < 1800) begin
+      length = 1800;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      peak_entries_allocations[slice] = model.allocations[slice];
+    end
+    @(core_tick);
+    peak_window = 1;
+    $display("FIGURE peak_start_ns %0.3f", $realtime);
+    wait_cycles(length);
+    $display("FIGURE peak_end_ns %0.3f", $realtime);
+    peak_window = 0;
+    note($sformatf("peak: %0d cycles, every port taken in every cycle", length));
+    peak_running = 0;
+    drain("peak");
+    stop_cores();
+    check_status("peak");
+  endtask
+
+  task automatic build_pools(int hot_slice_spread);
+    hot_tags.delete();
+    warm_tags.delete();
+    crowd_tags.delete();
+    untagged_tags.delete();
+    ghost_tags.delete();
+    for (int index = 0; index < 6; index++) begin
+      hot_tags.push_back(family_tag(FAMILY_POOL, index));
+      tag_type[hot_tags[index]] = index % 2 == 0 ? ATOMIC : ORDERED;
+    end
+    for (int index = 0; index < 24; index++) begin
+      warm_tags.push_back(family_tag(FAMILY_POOL, 100 + index));
+      tag_type[warm_tags[index]] = chance(50) ? ATOMIC : ORDERED;
+    end
+    for (int index = 0; index < 72; index++) begin
+      crowd_tags.push_back(tag_in_slice(FAMILY_POOL, 200 + index, hot_slice_spread, active_seed));
+      tag_type[crowd_tags[index]] = chance(50) ? ATOMIC : ORDERED;
+    end
+    window_tag = family_tag(FAMILY_POOL, 500);
+    tag_type[window_tag] = ORDERED;
+    for (int index = 0; index < 16; index++) begin
+      untagged_tags.push_back(family_tag(FAMILY_POOL, 300 + index));
+      ghost_tags.push_back(family_tag(FAMILY_POOL, 400 + index));
+    end
+  endtask
+
+  task automatic background_ring();
+    while (background_running) begin
+      case (random_below(4))
+        0: expect_register(0, SEED_LO, seed_register[15:0], "background read");
+        1: expect_register(0, SEED_HI, seed_register[31:16], "background read");
+        2: expect_register(1 + random_below(8), 6'h07 + 6'(random_below(40)), 16'd0, "background unmapped read");
+        default: expect_register(9 + random_below(7), 6'(random_below(64)), 16'd0, "background frame past the end");
+      endcase
+      repeat (random_below(10)) @(ring_tick);
+    end
+  endtask
+
+  task automatic test_random();
+    build_pools(5);
+    idle_percent = 10;
+    withdraw_percent = 5;
+    background_running = 1;
+    fork
+      background_ring();
+    join_none
+
+    // mixed flows with errors
+    think_max = 6;
+    hold_max = 20;
+    error_percent = 3;
+    early_percent = 20;
+    hot_percent = run_seed % 2 == 0 ? 40 : 25;
+    warm_percent = 25;
+    crowd_percent = 5;
+    untagged_percent = 10;
+    window_percent = 0;
+    nest_percent = 10;
+    start_cores(WORKLOAD_MIXED);
+    wait_cycles(2500);
+    note($sformatf("random: mixed flows until cycle %0d", cycle));
+    drain("random, mixed flows");
+    background_running = 0;
+    wait_cycles(300);
+    check_status("random, mixed flows");
+
+    // one crowded slice with nested flows fills its table, and one shared
+    // ordered flow runs out of positions
+    background_running = 1;
+    fork
+      background_ring();
+    join_none
+    think_max = 3;
+    hold_max = 60;
+    error_percent = 2;
+    hot_percent = 10;
+    warm_percent = 0;
+    crowd_percent = 50;
+    untagged_percent = 5;
+    window_percent = 25;
+    nest_percent = 50;
+    start_cores(WORKLOAD_MIXED);
+    wait_cycles(2500);
+    note($sformatf("random: crowded slice until cycle %0d", cycle));
+    drain("random, crowded slice");
+    background_running = 0;
+    wait_cycles(300);
+    stop_cores();
+    idle_percent = 0;
+    withdraw_percent = 0;
+    check_status("random, crowded slice");
+    note($sformatf("random: %0d grants, %0d retries and %0d errors in all, %0d responses later than 40 cycles, cycle %0d",
+                   total(model.grants), total(model.retries), total(model.errors), late_responses, cycle));
+    if (total(model.retries) == 0) begin
+      fail("random: no retry was provoked");
+    end
+  endtask
+
+  function automatic int total(int counts[SLICES]);
+    int sum = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sum += counts[slice];
+    end
+    return sum;
+  endfunction
+
+  // Responses from other slices keep cluster 0's grant channel busy while
+  // hand-overs and replay chains hit slice 0.
+  task automatic test_handover();
+    handover_tags.delete();
+    busy_tags.delete();
+    for (int index = 0; index < 4; index++) begin
+      handover_tags.push_back(tag_in_slice(FAMILY_HANDOVER, index, 0, active_seed));
+      tag_type[handover_tags[index]] = index < 2 ? ATOMIC : ORDERED;
+    end
+    for (int index = 0; index < 14; index++) begin
+      busy_tags.push_back(tag_in_slice(FAMILY_HANDOVER, 100 + index, 1 + index % 7, active_seed));
+    end
+    think_max = 1;
+    hold_max = 6;
+    start_cores(WORKLOAD_HANDOVER);
+    wait_cycles(6000);
+    drain("hand-over");
+    stop_cores();
+    note($sformatf("hand-over: cluster 1 ready low in %0d cycles, %0d responses later than 40 cycles",
+                   ready_low_cycles[1], late_responses));
+    check_status("hand-over");
+  endtask
+
+  task automatic fill_ports();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (!port_valid[cluster] && send_queue[cluster].size() == 0) begin
+        for (int local_core = 0; local_core < 8; local_core++) begin
+          int core;
+          core = core_of(cluster, local_core);
+          if (send_queue[cluster].size() == 0 && out_count[core][0] == 0 && !core_holding[core]) begin
+            request_t request;
+            request = choose_flow(core);
+            switch_target[core] = request.tag;
+            issue(cluster, request);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+    real phase_in;
+    real phase_out;
+    int low;
+    bit all_ready;
+    build_pools(3);
+    think_max = 4;
+    hold_max = 30;
+    early_percent = 20;
+    hot_percent = 50;
+    warm_percent = 20;
+    crowd_percent = 10;
+    untagged_percent = 10;
+    start_cores(WORKLOAD_MIXED);
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(300 + random_below(400));
+      case (round)
+        0: phase_in = period_ns - 0.4;
+        1: phase_in = period_ns - 0.005;
+        2: phase_in = 0.005;
+        default: phase_in = 0.005 + real'(random_below(1000)) * (period_ns - 0.01) / 1000.0;
+      endcase
+      phase_out = 0.005 + real'(random_below(1000)) * (period_ns - 0.01) / 1000.0;
+      low = 4 + random_below(30);
+
+      // a request offered on every port, so that ready is seen to hold it off
+      fill_ports();
+      wait_cycles(1);
+      fill_ports();
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        first_ready_cycle[cluster] = -1;
+      end
+      pulse_core_reset(low, phase_in, phase_out);
+      note($sformatf("core reset %0d: fell %0.3f ns after an edge, %0d cycles low, rose %0.3f ns after an edge", round,
+                     phase_in, low, phase_out));
+
+      // each port takes its request in the first cycle of ready
+      watch_first_ready = 1;
+      all_ready = 0;
+      for (int waited = 0; waited < 20 && !all_ready; waited++) begin
+        @(core_tick);
+        all_ready = 1;
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+          if (first_ready_cycle[cluster] < 0) begin
+            all_ready = 0;
+          end
+        end
+      end
+      watch_first_ready = 0;
+      if (!all_ready) begin
+        fail("core reset: a port's ready stayed low 20 cycles after the release");
+      end else if (round == 0) begin
+        note($sformatf("core reset: ready rose %0d cycles after the release", first_ready_cycle[0] - core_release_cycle));
+      end
+      if (round == 3) begin
+        drain("core reset, first requests");
+        check_status("core reset: counts and entries since the reset");
+        draining = 0;
+      end
+    end
+
+    // The cores stop holding their flows without releasing them, and a
+    // snapshot is taken during the reset that clears them.
+    wait_cycles(300);
+    stop_cores();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      send_queue[cluster].delete();
+      port_valid[cluster] = 0;
+    end
+    @(core_tick);
+    #(0.3);
+    core_rst_n = 0;
+    core_reset_taken();
+    check_status("snapshot during a core reset");
+    wait_cycles(3);
+    #(0.5);
+    active_seed = pending_seed;
+    core_rst_n = 1;
+    wait_cycles(20);
+    check_status("tables empty after the core reset");
+  endtask
+
+  task automatic test_ring_reset();
+    bit [31:0] seed;
+    frame_t frames[$];
+    bit [15:0] expected[$];
+    real phase_in;
+    real phase_out;
+    int answered;
+
+    // a seed of our own becomes active first
+    seed = 32'hC0DE_5EED;
+    write_seed(seed);
+    wait_cycles(40);
+    pulse_core_reset(20, 0.3, 0.3);
+    wait_cycles(30);
+    check_status("seed active before the ring resets");
+
+    build_pools(6);
+    think_max = 4;
+    hold_max = 20;
+    hot_percent = 40;
+    warm_percent = 30;
+    untagged_percent = 10;
+    start_cores(WORKLOAD_MIXED);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(200 + random_below(200));
+      write_seed(32'h1357_9BDF ^ 32'(round));
+      expect_register(0, SEED_HI, 16'h1357, "seed written before the ring reset");
+
+      // the reset falls while a burst of frames is in the ring
+      for (int index = 0; index < 12; index++) begin
+        ring_queue.push_back(make_frame(0, index % 10, SEED_LO, 16'd0));
+      end
+      repeat (4 + random_below(6)) @(ring_tick);
+      phase_in = 0.05 + real'(random_below(990)) / 100.0;
+      phase_out = 0.05 + real'(random_below(990)) / 100.0;
+      pulse_ring_reset(3 + random_below(6), phase_in, phase_out);
+      ring_results.delete();
+      ring_queue.delete();
+
+      // a read offered at each edge after the release; from the fifth on they are taken
+      for (int index = 0; index < 12; index++) begin
+        ring_queue.push_back(make_frame(0, 0, SEED_LO, 16'(index)));
+      end
+      repeat (30) @(ring_tick);
+      answered = ring_results.size();
+      foreach (ring_results[index]) begin
+        if (ring_results[index].data !== DEFAULT_SEED[15:0]) begin
+          fail($sformatf("SEED_LO after a ring reset read %04h", ring_results[index].data));
+        end
+      end
+      ring_results.delete();
+      note($sformatf("ring reset %0d: fell %0.2f ns after an edge, rose %0.2f ns after one; %0d of 12 frames taken, %0d dropped in all",
+                     round, phase_in, phase_out, answered, ring_dropped));
+      if (answered < 6) begin
+        fail($sformatf("ring reset: only %0d of 12 frames offered after the release were answered", answered));
+      end
+
+      // registers back at their reset values
+      frames.delete();
+      expected.delete();
+      frames.push_back(make_frame(0, 0, SEED_HI, 16'd0));
+      expected.push_back(DEFAULT_SEED[31:16]);
+      for (int node = 0; node < RING_NODES; node++) begin
+        for (int address = 2; address < 8; address++) begin
+          frames.push_back(make_frame(0, node, 6'(address), 16'd0));
+          expected.push_back(address == 2 ? 16'd1 : 16'd0);
+        end
+      end
+      expect_batch(frames, expected, "registers after a ring reset");
+    end
+
+    // the core kept its own seed; the next core reset loads the default
+    drain("ring reset");
+    stop_cores();
+    check_status("traffic through the ring resets");
+    pulse_core_reset(10, 0.7, 0.2);
+    wait_cycles(30);
+    if (active_seed != DEFAULT_SEED) begin
+      fail("ring reset: the bench expected the default seed");
+    end
+    check_status("default seed after a ring reset and a core reset");
+  endtask
+
+  // Forty ordered flows, one a core, held until cleared
+  task automatic place_flows(string label);
+    for (int index = 0; index < 40; index++) begin
+      send(index, family_tag(FAMILY_SEED, index), ORDERED, SWITCH, 14'd0);
+    end
+    wait_cycles(60);
+    for (int index = 0; index < 40; index++) begin
+      expect_grant(index, SWITCH, GRANTED, 14'd0, label);
+    end
+  endtask
+
+  task automatic clear_flows(string label);
+    for (int index = 0; index < 40; index++) begin
+      send(index, family_tag(FAMILY_SEED, index), ORDERED, RELEASE, 14'd0);
+    end
+    wait_cycles(60);
+    for (int index = 0; index < 40; index++) begin
+      expect_grant(index, RELEASE, GRANTED, 14'd0, label);
+    end
+    expect_no_leftovers(label);
+  endtask
+
+  // How a seed spreads the forty flows over the slices
+  function automatic bit [63:0] placement(bit [31:0] seed);
+    bit [63:0] counts;
+    counts = 0;
+    for (int index = 0; index < 40; index++) begin
+      int slice;
+      slice = int'(slice_of(family_tag(FAMILY_SEED, index), seed));
+      counts[slice * 8 +: 8] = counts[slice * 8 +: 8] + 8'd1;
+    end
+    return counts;
+  endfunction
+
+  // The tiles' ENTRIES registers show where the flows went.
+  task automatic check_placement(string label);
+    place_flows(label);
+    note($sformatf("%s: active seed %08h, flows per slice %016h", label, active_seed, placement(active_seed)));
+    check_status(label);
+    clear_flows(label);
+  endtask
+
+  task automatic test_seed();
+    bit [31:0] first_seed;
+    bit [31:0] late_seed;
+    bit [31:0] after_seed;
+    bit [31:0] previous;
+    bit [31:0] seeds[$];
+    bit [15:0] values[RING_NODES][8];
+    first_seed = 32'hA5C3_0F17;
+    late_seed = 32'h3C96_E1B4;
+    after_seed = 32'h7D21_48EA;
+
+    // every seed of the test must place the flows differently, or ENTRIES proves nothing
+    seeds = '{DEFAULT_SEED, first_seed, {first_seed[31:16], late_seed[15:0]}, late_seed, after_seed};
+    foreach (seeds[first]) begin
+      foreach (seeds[second]) begin
+        if (first < second && placement(seeds[first]) == placement(seeds[second])) begin
+          fail($sformatf("seed test: seeds %08h and %08h place the flows alike", seeds[first], seeds[second]));
+        end
+      end
+    end
+    check_status("default seed at power-up");
+
+    // a seed written well inside a core reset is taken
+    @(core_tick);
+    #(0.2);
+    core_rst_n = 0;
+    core_reset_taken();
+    write_seed(first_seed);
+    repeat (3) @(ring_tick);
+    wait_cycles(2);
+    active_seed = pending_seed;
+    core_rst_n = 1;
+    wait_cycles(20);
+    check_placement("seed written inside a core reset");
+
+    // A seed whose second half lands in the last cycles of a core reset is
+    // taken or not, but the active seed is one whole value.
+    previous = active_seed;
+    @(core_tick);
+    #(0.2);
+    core_rst_n = 0;
+    core_reset_taken();
+    wait_cycles(10);
+    ring_queue.push_back(make_frame(1, 0, SEED_LO, late_seed[15:0]));
+    ring_queue.push_back(make_frame(1, 0, SEED_HI, late_seed[31:16]));
+    while (pending_seed != late_seed) begin
+      @(core_tick);
+    end
+    wait_cycles(1);
+    core_rst_n = 1;
+    wait_cycles(20);
+    ring_results.delete();
+    snapshot_all(values);
+    active_seed = {values[0][ACTIVE_SEED_HI], values[0][ACTIVE_SEED_LO]};
+    if (active_seed != previous && active_seed != {previous[31:16], late_seed[15:0]} && active_seed != late_seed) begin
+      fail($sformatf("seed written late in a core reset: active seed %08h is none of %08h, %08h, %08h", active_seed,
+                     previous, {previous[31:16], late_seed[15:0]}, late_seed));
+    end
+    note($sformatf("seed written in the last cycles of a core reset: active seed %08h", active_seed));
+    check_placement("seed written late in a core reset");
+
+    // a seed written after the reset waits for the next one
+    write_seed(after_seed);
+    wait_cycles(40);
+    check_placement("seed written outside a reset is not yet active");
+    pulse_core_reset(8, 0.5, 0.5);
+    wait_cycles(20);
+    if (active_seed != after_seed) begin
+      fail("seed test: the bench lost track of the pending seed");
+    end
+    check_placement("seed active after the next core reset");
+
+    // a ring reset sends the default seed, which the next core reset loads
+    pulse_ring_reset(4, 3.0, 4.0);
+    repeat (12) @(ring_tick);
+    check_status("a ring reset leaves the active seed alone");
+    pulse_core_reset(8, 0.5, 0.5);
+    wait_cycles(20);
+    check_placement("default seed after a ring reset and a core reset");
+  endtask
+
+  task automatic test_ring();
+    frame_t frames[$];
+    frame_t results[$];
+    bit [15:0] expected[$];
+    int ring_addresses[$];
+    ring_addresses = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 13, 31, 32, 48, 63};
+
+    // reset values, unmapped addresses, writes that must be ignored
+    for (int node = 0; node < RING_NODES; node++) begin
+      foreach (ring_addresses[which]) begin
+        int address;
+        bit [15:0] value;
+        address = ring_addresses[which];
+        value = 16'd0;
+        if (node == 0 && address == SEED_LO) begin
+          value = DEFAULT_SEED[15:0];
+        end else if (node == 0 && address == SEED_HI) begin
+          value = DEFAULT_SEED[31:16];
+        end else if (address == SNAPSHOT) begin
+          value = 16'd1;
+        end
+        if (address != SNAPSHOT && (address > 2 || node != 0)) begin
+          frames.push_back(make_frame(1, node, 6'(address), 16'hFFFF));
+          expected.push_back(16'd0);
+        end
+        frames.push_back(make_frame(0, node, 6'(address), 16'h1234));
+        expected.push_back(value);
+      end
+    end
+    expect_batch(frames, expected, "reset values and ignored writes");
+
+    // a write followed by reads in the next frames, back to back
+    frames.delete();
+    expected.delete();
+    frames.push_back(make_frame(1, 0, SEED_LO, 16'h1234));
+    frames.push_back(make_frame(0, 0, SEED_LO, 16'h0000));
+    frames.push_back(make_frame(1, 0, SEED_HI, 16'hABCD));
+    frames.push_back(make_frame(0, 0, SEED_HI, 16'h0000));
+    frames.push_back(make_frame(0, 0, SEED_LO, 16'h0000));
+    expected = '{16'd0, 16'h1234, 16'd0, 16'hABCD, 16'h1234};
+    expect_batch(frames, expected, "seed written and read back");
+
+    // frames already answered pass unchanged, and hops past the last node
+    frames.delete();
+    expected.delete();
+    for (int hops = 0; hops < 16; hops++) begin
+      frame_t frame;
+      frame = make_frame(1, hops, SEED_LO, 16'hBEEF);
+      frame.done = 1;
+      frames.push_back(frame);
+      expected.push_back(16'd0);
+    end
+    for (int hops = RING_NODES; hops < 16; hops++) begin
+      frames.push_back(make_frame(1, hops, SEED_LO, 16'hBEEF));
+      expected.push_back(16'd0);
+      frames.push_back(make_frame(0, hops, SEED_HI, 16'hBEEF));
+      expected.push_back(16'd0);
+    end
+    frames.push_back(make_frame(0, 0, SEED_LO, 16'h0000));
+    expected.push_back(16'h1234);
+    frames.push_back(make_frame(0, 0, SEED_HI, 16'h0000));
+    expected.push_back(16'hABCD);
+    expect_batch(frames, expected, "frames that no node answers");
+
+    // counts after some traffic, with the seed put back
+    write_seed(DEFAULT_SEED);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      exchange(core_of(cluster, 1), tag_in_slice(FAMILY_DIRECTED, 500 + cluster, cluster, active_seed), ORDERED, SWITCH,
+               14'd0, GRANTED, 14'd0, "ring: traffic for the counts");
+      exchange(core_of(cluster, 1), 32'h0, RESERVED_TYPE, SWITCH, 14'd1, ERROR, 14'd1, "ring: an error for the counts");
+    end
+    check_status("ring: counts with one flow in each slice");
+
+    // a snapshot requested while one is in flight
+    frames.delete();
+    frames.push_back(make_frame(1, 3, SNAPSHOT, 16'd0));
+    frames.push_back(make_frame(1, 3, SNAPSHOT, 16'd0));
+    frames.push_back(make_frame(1, 3, SNAPSHOT, 16'd0));
+    ring_run(frames, results);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      exchange(core_of(cluster, 1), tag_in_slice(FAMILY_DIRECTED, 500 + cluster, cluster, active_seed), ORDERED, RELEASE,
+               14'd0, GRANTED, 14'd0, "ring: flows freed");
+    end
+    check_status("ring: counts after the flows were freed");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  // Hash examples from the specification, checked before anything else
+  function automatic void check_hash();
+    if (slice_of(32'h0000_0001, DEFAULT_SEED) != 3'd1 || slice_of(32'h0000_0100, DEFAULT_SEED) != 3'd5
+        || slice_of(32'h1234_5678, DEFAULT_SEED) != 3'd4 || slice_of(32'hDEAD_BEEF, DEFAULT_SEED) != 3'd3) begin
+      fail("the bench's hash disagrees with the specification's examples");
+    end
+  endfunction
+
+  initial begin
+    real core_start;
+    real ring_start;
+    for (int core = 0; core < CORES; core++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        out_count[core][slot] = 0;
+      end
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      peak_tag[cluster] = 0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      peak_entries_allocations[slice] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", run_seed)) begin
+      run_seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    support.start_random(run_seed);
+    check_hash();
+    case (test_name)
+      "uniform": watchdog_cycles = 40000;
+      "peak": watchdog_cycles = 20000;
+      "round_trip": watchdog_cycles = 20000;
+      "directed": watchdog_cycles = 40000;
+      "handover": watchdog_cycles = 40000;
+      "core_reset": watchdog_cycles = 40000;
+      "ring_reset": watchdog_cycles = 60000;
+      "seed": watchdog_cycles = 80000;
+      "ring": watchdog_cycles = 40000;
+      "random": watchdog_cycles = 60000;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
+    // clocks, with a phase between them that the seed chooses
+    core_start = 0.5 + real'(random_below(1000)) * period_ns / 1000.0;
+    ring_start = 0.5 + real'(random_below(1000)) * ring_period_ns / 1000.0;
+    fork
+      begin
+        #(core_start);
+        forever begin
+          core_clk = 1;
+          #(period_ns / 2.0);
+          core_clk = 0;
+          #(period_ns / 2.0);
+        end
+      end
+      begin
+        #(ring_start);
+        forever begin
+          ring_clk = 1;
+          #(ring_period_ns / 2.0);
+          ring_clk = 0;
+          #(ring_period_ns / 2.0);
+        end
+      end
+      begin
+        #(real'(watchdog_cycles) * period_ns * 1.5 + 50000.0);
+        fail("watchdog: simulated time ran out");
+        finish_run();
+      end
+    join_none
+
+    // Power-up: both resets fall, the ring leaves reset first and the core
+    // reset is held for ten ring cycles more, so the default seed is active.
+    #0.2;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    #(1.3);
+    ring_rst_n = 1;
+    ring_release_edge = ring_edge;
+    repeat (12) @(posedge ring_clk);
+    checking = 1;
+    #(0.4);
+    core_rst_n = 1;
+    wait_cycles(10);
+
+    case (test_name)
+      "uniform": test_uniform();
+      "peak": test_peak();
+      "round_trip": test_round_trip();
+      "directed": test_directed();
+      "handover": test_handover();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "seed": test_seed();
+      "ring": test_ring();
+      default: test_random();
+    endcase
+    wait_cycles(10);
+    finish_run();
+  end
+
+endmodule
