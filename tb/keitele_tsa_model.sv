@@ -195,7 +195,7 @@ package keitele_tsa_model;
     // Only an older request of one core into one slice can explain a busy
     // waiter slot: it was processed first and is still unanswered, so it waits.
     function bit older_waiting(pending_t entry, bit [1:0] op, bit [1:0] flow_type);
-      foreach (pending[entry.request.core][index]) begin
+      for (int index = 0; index < pending[entry.request.core].size(); index++) begin
         pending_t other;
         other = pending[entry.request.core][index];
         if (other.serial < entry.serial && other.slice == entry.slice && other.request.op == op
@@ -210,7 +210,7 @@ package keitele_tsa_model;
     // parked. This holds for requests of one cluster and for serialised ones.
     function bit parked_earlier(pending_t entry);
       for (int core = 0; core < CORES; core++) begin
-        foreach (pending[core][index]) begin
+        for (int index = 0; index < pending[core].size(); index++) begin
           pending_t other;
           other = pending[core][index];
           if (other.serial < entry.serial && other.slice == entry.slice && other.request.op == RELEASE
@@ -396,7 +396,7 @@ package keitele_tsa_model;
     endfunction
 
     function bit releasing(bit [5:0] core, bit [31:0] tag);
-      foreach (pending[core][index]) begin
+      for (int index = 0; index < pending[core].size(); index++) begin
         if (pending[core][index].request.op == RELEASE && pending[core][index].request.flow_type == ATOMIC
             && pending[core][index].request.tag == tag) begin
           return 1;
@@ -484,7 +484,7 @@ package keitele_tsa_model;
       end
       chosen = -1;
       first = -1;
-      foreach (pending[core][index]) begin
+      for (int index = 0; index < pending[core].size(); index++) begin
         if (pending[core][index].request.op == grant.op) begin
           if (first < 0) begin
             first = index;

@@ -242,6 +242,7 @@ module keitele_tsa_tb;
   bit [31:0] handover_tags[$];
   bit [31:0] busy_tags[$];
   bit [31:0] window_tag = 0;
+  int handover_busy_cores = 4;
   bit [1:0] tag_type[bit [31:0]];
 
   function automatic int slot_of(bit [1:0] op);
@@ -312,11 +313,14 @@ module keitele_tsa_tb;
       tag = random32();
       flow_type = fresh_type();
     end else if (workload == WORKLOAD_HANDOVER) begin
-      if (core < 8 && core >= 2) begin
+      if (core < handover_busy_cores) begin
         tag = busy_tags[random_below(busy_tags.size())];
         flow_type = UNTAGGED;
+      end else if (core < 8) begin
+        tag = handover_tags[10 + random_below(4)];
+        flow_type = UNTAGGED;
       end else begin
-        tag = handover_tags[random_below(handover_tags.size())];
+        tag = handover_tags[random_below(10)];
         flow_type = tag_type[tag];
       end
     end else begin
@@ -1125,7 +1129,7 @@ module keitele_tsa_tb;
     if (!quiet) begin
       fail($sformatf("%s: %0d requests still unanswered after %0d cycles", label, model.outstanding(), limit));
       for (int core = 0; core < CORES; core++) begin
-        foreach (model.pending[core][index]) begin
+        for (int index = 0; index < model.pending[core].size(); index++) begin
           if (support.error_count < 40) begin
             $display("  unanswered: %s taken at cycle %0d in slice %0d", describe(model.pending[core][index].request),
                      model.pending[core][index].accept_cycle, model.pending[core][index].slice);
@@ -1175,7 +1179,7 @@ module keitele_tsa_tb;
     waited = 0;
     found = -1;
     while (found < 0 && waited < limit) begin
-      foreach (received[core][index]) begin
+      for (int index = 0; index < received[core].size(); index++) begin
         if (found < 0 && received[core][index].op == op) begin
           found = index;
         end
@@ -1199,7 +1203,7 @@ module keitele_tsa_tb;
 
   task automatic expect_silence(int core, bit [1:0] op, int cycles, string label);
     repeat (cycles) @(core_tick);
-    foreach (received[core][index]) begin
+    for (int index = 0; index < received[core].size(); index++) begin
       if (received[core][index].op == op) begin
         fail($sformatf("%s: core %0d got a %s response (%s) that should still be held back", label, core, op_name(op),
                        status_name(received[core][index].status)));
@@ -1209,7 +1213,7 @@ module keitele_tsa_tb;
 
   function automatic bit [13:0] pop_position(int core, bit [1:0] op, string label);
     bit [13:0] position;
-    foreach (received[core][index]) begin
+    for (int index = 0; index < received[core].size(); index++) begin
       if (received[core][index].op == op) begin
         position = received[core][index].position;
         if (received[core][index].status != GRANTED) begin
@@ -1232,7 +1236,7 @@ module keitele_tsa_tb;
   task automatic expect_no_leftovers(string label);
     wait_cycles(20);
     for (int core = 0; core < CORES; core++) begin
-      foreach (received[core][index]) begin
+      for (int index = 0; index < received[core].size(); index++) begin
         fail($sformatf("%s: core %0d got an extra %s %s", label, core, op_name(received[core][index].op),
                        status_name(received[core][index].status)));
       end
@@ -1862,26 +1866,31 @@ module keitele_tsa_tb;
     return sum;
   endfunction
 
-  // Responses from other slices keep cluster 0's grant channel busy while
-  // hand-overs and replay chains hit slice 0.
+  // Hand-overs write two responses in one update, so slice 0, busy with them
+  // and with replay chains, fills its grant queue faster than it can empty it.
+  // Half of cluster 0's requests go to slices 1 to 7, so slice 0's responses
+  // to cluster 0 also wait for their turn on a busy grant channel.
   task automatic test_handover();
     handover_tags.delete();
     busy_tags.delete();
-    for (int index = 0; index < 4; index++) begin
+    // eight atomic flows, two ordered ones and four untagged tags, all in slice 0
+    for (int index = 0; index < 14; index++) begin
       handover_tags.push_back(tag_in_slice(FAMILY_HANDOVER, index, 0, active_seed));
-      tag_type[handover_tags[index]] = index < 2 ? ATOMIC : ORDERED;
+      tag_type[handover_tags[index]] = index < 8 ? ATOMIC : (index < 10 ? ORDERED : UNTAGGED);
     end
     for (int index = 0; index < 14; index++) begin
       busy_tags.push_back(tag_in_slice(FAMILY_HANDOVER, 100 + index, 1 + index % 7, active_seed));
     end
     think_max = 1;
-    hold_max = 6;
+    hold_max = 2;
     start_cores(WORKLOAD_HANDOVER);
     wait_cycles(6000);
     drain("hand-over");
     stop_cores();
     note($sformatf("hand-over: cluster 1 ready low in %0d cycles, %0d responses later than 40 cycles",
                    ready_low_cycles[1], late_responses));
+    note($sformatf("hand-over: slice 0 wrote %0d grants, slices 1 to 7 %0d", model.grants[0],
+                   total(model.grants) - model.grants[0]));
     check_status("hand-over");
   endtask
 
