@@ -24,7 +24,7 @@ SIM_SEED ?= 1
 
 SIM_PLUSARGS = +test=$${run%%.*} $$(case $$run in *.*) echo +seed=$${run\#*.};; esac) +period_ns=$(SIM_PERIOD_NS)
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build sim-poppy sim-random-start
 
 $(SIM_BUILD)/sim.f: $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH) tb/keitele_tsa_tb.f
 	@mkdir -p $(@D)
@@ -57,3 +57,17 @@ sim-poppy: $(SIM_BUILD)/sim.f
 		printf '%-12s %s\n' $$run "$${verdict:-no verdict}"; \
 		[ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Directed cases and core resets from random register contents: a reset must
+# leave no flow behind, whatever the design held before it.
+SIM_RANDOM_STARTS ?= 1 2 3
+SIM_RANDOM_START_RUNS ?= directed core_reset
+
+sim-random-start: $(SIM_BUILD)/sim.f
+	@status=0; for start in $(SIM_RANDOM_STARTS); do for run in $(SIM_RANDOM_START_RUNS); do \
+		$(POPPY) sim -f $< $(POPPY_FLAGS) --seed $(SIM_SEED) --two-state=random:$$start --two-state-module keitele_tsa \
+			$(SIM_PLUSARGS) > $(SIM_BUILD)/poppy.$$run.start$$start.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_BUILD)/poppy.$$run.start$$start.log | tail -1); \
+		printf '%-12s start %-3s %s\n' $$run $$start "$${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status
