@@ -29,6 +29,11 @@ TILE_LIB_FAST ?= $(TILE_VIEWS)/home_slice_fast.lib
 TILE_GDS ?= $(abspath $(BUILD))/home_slice/final.gds
 
 # Floorplan and placement settings
+# The spine carries about 810 wires the length of the die (eight request buses of 60, eight grant
+# buses of 25, 128 accepts and pops) on M2, M4 and M6, some 38 usable tracks per um with a quarter
+# kept for detailed routing and half of M2 left to the cells. At about 60% of the tracks for the
+# buses that gives 35 um, 130 rows; the floorplan adds up to seven rows to put the north tiles'
+# pins on tracks.
 SPINE_ROWS ?= 130
 PLACE_DENSITY ?= 0.35
 
