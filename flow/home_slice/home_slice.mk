@@ -116,7 +116,7 @@ picture-home_slice: $(HS_DIR)/home_slice.png
 # Equivalence of the placed and the final netlists with the RTL, scan held off. The checker takes
 # no path through a link and no inputs in its working folder: it runs in the real build folder,
 # with its inputs one folder below.
-HS_EQUIV := $(realpath $(BUILD))/home_slice/equiv
+HS_EQUIV := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))/home_slice/equiv
 
 $(HS_STAMPS)/reference.sum: $(HS_DIR)/.dirs FORCE
 	@$(HS_STAMP) $@ -text "$(SYNTH_VERSION) $(KIT_LIBS_SS)" $(HS_RTL)
