@@ -31,6 +31,10 @@ if {[string match *.first_stage* [[lindex $order end] getName]]} {
 set port [$block findBTerm {scan_out[68]}]
 set previous [$port getNet]
 $port disconnect
+
+# The net keeps the port's name once the port leaves it, which a netlist reads as
+# a second driver of the port: give it a name of its own.
+$previous rename ring_chain_from_tiles
 foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
