@@ -53,6 +53,7 @@
       "rtl/top_ring_registers.v",
       "rtl/keitele_tsa.v",
       "tb/keitele_tsa_model.sv",
+      "tb/keitele_tsa_support.sv",
       "tb/keitele_tsa_tb.sv"
     ],
     "inc": [],

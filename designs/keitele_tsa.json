@@ -53,6 +53,7 @@
     "top": "keitele_tsa_tb",
     "files": [
       "tb/keitele_tsa_model.sv",
+      "tb/keitele_tsa_support.sv",
       "tb/keitele_tsa_tb.sv"
     ],
     "inc": [],
@@ -75,7 +76,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/tsa_model.py",
-  "macros": ["home_slice"],
+  "macros": [
+    "home_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/keitele_tsa/keitele_tsa.mk",
