@@ -54,6 +54,23 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
 reason = "ring reset port into its reset synchronizer"
 
+# The synchronizers' outputs fall as soon as a reset arrives. Only registers that
+# are being reset sample that edge, and the reset lasts at least four edges, so a
+# metastable sample settles inside the reset.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["core_reset_slice_n", "u_port_*.accepted", "u_port_*.input_valid", "u_port_*.ready", "u_port_*.u_input_gate.u_icg.ENA"]
+reason = "asynchronous assertion of the core reset into registers that it resets; release is synchronized"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["ring_reset_slice_n"]
+reason = "asynchronous assertion of the ring reset into the tiles' ring reset register, which it resets; release is synchronized"
+
 # Seed and status between the ring and the core
 [[crossing]]
 scheme = "synchroniser"
