@@ -1898,11 +1898,76 @@ module keitele_tsa_tb;
     wait_cycles(2500);
     drain("hand-over");
     stop_cores();
+    for (int round = 0; round < 4; round++) begin
+      credit_burst(round, round);
+    end
     note($sformatf("hand-over: cluster 1 ready low in %0d cycles, %0d responses later than 40 cycles",
                    ready_low_cycles[1], late_responses));
     note($sformatf("hand-over: slice 0 wrote %0d grants, slices 1 to 7 %0d", model.grants[0],
                    total(model.grants) - model.grants[0]));
     check_status("hand-over");
+  endtask
+
+  // Cluster 0 waits on one atomic flow in each slice. Their holders release
+  // at once, so eight switch grants compete for cluster 0's grant channel and
+  // slice 0's head waits, while seven hand-overs in slice 0 each write two
+  // responses behind it. The credits must hold slice 0's ready low in time.
+  task automatic credit_burst(int round, int delay);
+    bit [31:0] first_flow[SLICES];
+    bit [31:0] second_flow[CLUSTERS];
+    int waiter;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first_flow[slice] = tag_in_slice(FAMILY_HANDOVER, 200 + slice, slice, active_seed);
+    end
+    for (int cluster = 1; cluster < CLUSTERS; cluster++) begin
+      second_flow[cluster] = tag_in_slice(FAMILY_HANDOVER, 300 + cluster, 0, active_seed);
+    end
+
+    // holders, then waiters
+    send(core_of(1, 2), first_flow[0], ATOMIC, SWITCH, 14'd0);
+    for (int cluster = 1; cluster < CLUSTERS; cluster++) begin
+      send(core_of(cluster, 3), first_flow[cluster], ATOMIC, SWITCH, 14'd0);
+      send(core_of(cluster, 0), second_flow[cluster], ATOMIC, SWITCH, 14'd0);
+    end
+    wait_cycles(40);
+    expect_grant(core_of(1, 2), SWITCH, GRANTED, 14'd0, "credit burst: holder");
+    for (int cluster = 1; cluster < CLUSTERS; cluster++) begin
+      expect_grant(core_of(cluster, 3), SWITCH, GRANTED, 14'd0, "credit burst: holder");
+      expect_grant(core_of(cluster, 0), SWITCH, GRANTED, 14'd0, "credit burst: holder");
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send(core_of(0, slice), first_flow[slice], ATOMIC, SWITCH, 14'd1);
+    end
+    for (int cluster = 1; cluster < CLUSTERS; cluster++) begin
+      send(core_of(cluster % 7 + 1, 1), second_flow[cluster], ATOMIC, SWITCH, 14'd1);
+    end
+    wait_cycles(40);
+
+    // all holders leave together
+    send(core_of(1, 2), first_flow[0], ATOMIC, RELEASE, 14'd2);
+    for (int cluster = 1; cluster < CLUSTERS; cluster++) begin
+      send(core_of(cluster, 3), first_flow[cluster], ATOMIC, RELEASE, 14'd2);
+    end
+    wait_cycles(delay);
+    for (int cluster = 1; cluster < CLUSTERS; cluster++) begin
+      send(core_of(cluster, 0), second_flow[cluster], ATOMIC, RELEASE, 14'd2);
+    end
+    wait_cycles(60);
+
+    // the new holders leave; every response is judged as it comes
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send(core_of(0, slice), first_flow[slice], ATOMIC, RELEASE, 14'd3);
+    end
+    for (int cluster = 1; cluster < CLUSTERS; cluster++) begin
+      send(core_of(cluster % 7 + 1, 1), second_flow[cluster], ATOMIC, RELEASE, 14'd3);
+    end
+    wait_cycles(60);
+    for (int core = 0; core < CORES; core++) begin
+      received[core].delete();
+    end
+    if (model.outstanding() != 0) begin
+      fail($sformatf("credit burst %0d: %0d requests unanswered", round, model.outstanding()));
+    end
   endtask
 
   task automatic fill_ports();
