@@ -141,6 +141,9 @@ package keitele_tsa_model;
     int errors[SLICES];
     int accepted;
 
+    // how often each rule decided a response
+    int rule_count[string];
+
     function new();
       clear();
     endfunction
@@ -148,6 +151,7 @@ package keitele_tsa_model;
     function void clear();
       flows.delete();
       holding.delete();
+      rule_count.delete();
       for (int core = 0; core < CORES; core++) begin
         pending[core].delete();
       end
@@ -442,6 +446,7 @@ package keitele_tsa_model;
               pair_releaser[entry.slice] = holder;
               pair_tag[entry.slice] = request.tag;
               flows[key].holder = request.core;
+              rule_count["hand-over, switch grant first"]++;
             end
             return "";
           end
@@ -458,8 +463,11 @@ package keitele_tsa_model;
         return $sformatf("%s, expected %s position %0d (%s)", text, status_name(outcome.status),
                          outcome.position, outcome.rule);
       end
-      if (apply && outcome.status == GRANTED) begin
-        commit(entry);
+      if (apply) begin
+        rule_count[outcome.rule]++;
+        if (outcome.status == GRANTED) begin
+          commit(entry);
+        end
       end
       return "";
     endfunction

@@ -46,7 +46,6 @@ module keitele_tsa_tb;
   localparam int FAMILY_ROUND_TRIP = 4;
   localparam int FAMILY_SEED = 5;
   localparam int FAMILY_HANDOVER = 6;
-  localparam int FAMILY_RESET = 7;
 
   // run options
   string test_name = "random";
@@ -918,13 +917,6 @@ module keitele_tsa_tb;
     value = results.size() != 0 ? results[0].data : 16'hDEAD;
   endtask
 
-  task automatic ring_write(int hops, bit [5:0] address, bit [15:0] value);
-    frame_t frames[$];
-    frame_t results[$];
-    frames.push_back(make_frame(1, hops, address, value));
-    ring_run(frames, results);
-  endtask
-
   task automatic expect_register(int hops, bit [5:0] address, bit [15:0] expected, string label);
     bit [15:0] value;
     ring_read(hops, address, value);
@@ -1785,9 +1777,9 @@ module keitele_tsa_tb;
       warm_tags.push_back(family_tag(FAMILY_POOL, 100 + index));
       tag_type[warm_tags[index]] = chance(50) ? ATOMIC : ORDERED;
     end
-    for (int index = 0; index < 72; index++) begin
+    for (int index = 0; index < 96; index++) begin
       crowd_tags.push_back(tag_in_slice(FAMILY_POOL, 200 + index, hot_slice_spread, active_seed));
-      tag_type[crowd_tags[index]] = chance(50) ? ATOMIC : ORDERED;
+      tag_type[crowd_tags[index]] = chance(25) ? ATOMIC : ORDERED;
     end
     window_tag = family_tag(FAMILY_POOL, 500);
     tag_type[window_tag] = ORDERED;
@@ -1846,12 +1838,12 @@ module keitele_tsa_tb;
     think_max = 3;
     hold_max = 60;
     error_percent = 2;
-    hot_percent = 10;
+    hot_percent = 5;
     warm_percent = 0;
-    crowd_percent = 50;
+    crowd_percent = 65;
     untagged_percent = 5;
-    window_percent = 25;
-    nest_percent = 50;
+    window_percent = 20;
+    nest_percent = 60;
     start_cores(WORKLOAD_MIXED);
     wait_cycles(1500);
     note($sformatf("random: crowded slice until cycle %0d", cycle));
@@ -1864,8 +1856,11 @@ module keitele_tsa_tb;
     check_status("random, crowded slice");
     note($sformatf("random: %0d grants, %0d retries and %0d errors in all, %0d responses later than 40 cycles, cycle %0d",
                    total(model.grants), total(model.retries), total(model.errors), late_responses, cycle));
-    if (total(model.retries) == 0) begin
-      fail("random: no retry was provoked");
+    foreach (model.rule_count[rule]) begin
+      note($sformatf("random: rule '%s' applied %0d times", rule, model.rule_count[rule]));
+    end
+    if (!model.rule_count.exists("table full") || !model.rule_count.exists("16 positions out")) begin
+      fail("random: the run provoked no retry of one kind, table full or 16 positions out");
     end
   endtask
 
@@ -2363,7 +2358,7 @@ module keitele_tsa_tb;
   // ---------------------------------------------------------------------------
   // Run
 
-  // Hash examples from the specification, checked before anything else
+  // the hash against tags whose slices are known, before anything else
   function automatic void check_hash();
     if (slice_of(32'h0000_0001, DEFAULT_SEED) != 3'd1 || slice_of(32'h0000_0100, DEFAULT_SEED) != 3'd5
         || slice_of(32'h1234_5678, DEFAULT_SEED) != 3'd4 || slice_of(32'hDEAD_BEEF, DEFAULT_SEED) != 3'd3) begin
