@@ -10,8 +10,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Straps at twice the platform's density on M5, where the rails' current gathers; M6 at the
-# platform's pitch carries it to the pins
+# M5 straps at half the platform's pitch halve the drop along the rails, and the routing has
+# room for them; M6 at the platform's pitch carries the current to the pins
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

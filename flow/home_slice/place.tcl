@@ -10,6 +10,8 @@ run_hook place
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 global_placement -timing_driven -routability_driven -density 0.70
+
+# The design repair also builds the scan enable's buffer tree
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/platform.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source [file dirname [info script]]/pins.tcl
 
 load_stage $::env(HS_DIR)/3_pdn.odb
 read_flow_constraints
@@ -26,16 +27,7 @@ foreach length $lengths chain {0 1 2 3 4 5 6 7 8} {
 }
 close $report
 
-# Scan enable reaches every flop: a buffer tree, sized by the design repair later
-set_io_pin_constraint -region top:* -pin_names [get_ports {req_* grant_* core_clk core_rst_n scan_en}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_in[*] scan_out[*]}]
-set_io_pin_constraint -region left:* -pin_names [get_ports {ring_in_* ring_clk ring_rst_n}]
-set ring_pairs {ring_in_valid ring_out_valid}
-for {set bit 0} {$bit < 28} {incr bit} {
-    lappend ring_pairs "ring_in_data\[$bit\]" "ring_out_data\[$bit\]"
-}
-set_io_pin_constraint -mirrored_pins $ring_pairs
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Pins again, now toward the placed logic
+place_tile_pins
 
 save_stage 4_scan
-write_verilog $::env(HS_DIR)/4_scan.v
