@@ -37,7 +37,11 @@ TILE_GDS ?= $(abspath $(BUILD))/home_slice/final.gds
 SPINE_ROWS ?= 130
 PLACE_DENSITY ?= 0.35
 
-export TOP_DIR TOP_REPORTS TOP_SDC TOP_SHIFT_SDC TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST SPINE_ROWS PLACE_DENSITY
+# AO332 cells put pins A1 and B3 on neighbouring M2 tracks, and the router left a
+# short between them in the spine: the top does without them.
+TOP_DONT_USE := $(KIT_DONT_USE) AO332*_ASAP7*
+
+export TOP_DONT_USE TOP_DIR TOP_REPORTS TOP_SDC TOP_SHIFT_SDC TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST SPINE_ROWS PLACE_DENSITY
 export FLOW_COMMON := $(abspath flow/common)
 export PLATFORM_DIR
 
@@ -51,14 +55,14 @@ $(TOP_DIR)/.dirs:
 
 # Synthesis
 $(TOP_STAMPS)/synth.sum: $(TOP_DIR)/.dirs FORCE
-	@$(TOP_STAMP) $@ -text "$(SYNTH_VERSION) $(KIT_LIBS_SS) $(KIT_DONT_USE) $(TOP_THREADS)" \
+	@$(TOP_STAMP) $@ -text "$(SYNTH_VERSION) $(KIT_LIBS_SS) $(TOP_DONT_USE) $(TOP_THREADS)" \
 	  $(SYNTH_SCRIPT) $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SLOW)
 
 $(TOP_DIR)/synth.v: THREADS = $(TOP_THREADS)
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sum
 	rm -rf $(TOP_DIR)/synth_stages
 	$(call TOP_TIME,synth) env SYNTH_TOP=keitele_tsa SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_REPORTS) \
-	  SYNTH_LIBS="$(KIT_LIBS_SS) $(TILE_LIB_SLOW)" SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_RTL="$(TOP_RTL)" \
+	  SYNTH_LIBS="$(KIT_LIBS_SS) $(TILE_LIB_SLOW)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_RTL="$(TOP_RTL)" \
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(TOP_DIR)/synth_stages THREADS=$(TOP_THREADS) \
 	  $(SYNTH) > $(TOP_LOGS)/synth.log 2>&1 || (tail -30 $(TOP_LOGS)/synth.log; exit 1)
 
@@ -68,7 +72,7 @@ keitele_tsa-synth: $(TOP_DIR)/synth.v
 # top_stage NAME, INPUT FILES, SCRIPT
 define top_stage
 $(TOP_STAMPS)/$(1).sum: $(2) $(TOP_DIR)/.dirs FORCE
-	@$$(TOP_STAMP) $$@ -text "$$(PNR_VERSION) $$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(KIT_DONT_USE) $$(TOP_THREADS) $$(SPINE_ROWS) $$(PLACE_DENSITY)" \
+	@$$(TOP_STAMP) $$@ -text "$$(PNR_VERSION) $$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(TOP_DONT_USE) $$(TOP_THREADS) $$(SPINE_ROWS) $$(PLACE_DENSITY)" \
 	  $(2) $(3) $$(TOP_TCL) $$(TOP_SDC) $$(TILE_LEF) $$(TILE_LIB_SLOW) $$(TILE_LIB_FAST) \
 	  $$(wildcard tools/hooks/keitele_tsa_*.tcl)
 

@@ -32,7 +32,7 @@ proc load_top_netlist {netlist} {
     read_verilog $netlist
     link_design keitele_tsa
     set_parasitics
-    set_dont_use $::env(KIT_DONT_USE)
+    set_dont_use $::env(TOP_DONT_USE)
     run_hook keitele_tsa_settings
 }
 
@@ -41,7 +41,7 @@ proc load_top_stage {name} {
     read_db $::env(TOP_DIR)/$name.odb
     set_parasitics
     set_top_routing_layers
-    set_dont_use $::env(KIT_DONT_USE)
+    set_dont_use $::env(TOP_DONT_USE)
     run_hook keitele_tsa_settings
 }
 
