@@ -206,7 +206,7 @@ processed before it, including one processed in the cycle just before. An
 untagged request stores nothing. An atomic or ordered switch onto a tag that the
 slice does not hold allocates a flow-table entry, and the entry is freed when
 the flow has no holder left (atomic) or no position out (ordered). The flow
-table of each slice has ``FLOW_ENTRIES`` entries, 32 by default.
+table of each slice has ``FLOW_ENTRIES`` entries, 43 in this design.
 
 The slice compares the request with the stored state in the order of the rows
 of the tables below and applies the first row whose condition holds. Two checks
@@ -841,7 +841,7 @@ low for at least four rising edges of its clock, with the clock running.
        Frames in flight are dropped, ``ring_in`` frames are ignored and
        ``ring_out_valid`` is low. Cluster traffic goes on with the active seed.
      - The default seed is sent to the pending copy. The top node takes frames
-       from the sixth ``ring_clk`` edge after ``ring_rst_n`` rises. A frame
+       from the fifth ``ring_clk`` edge after ``ring_rst_n`` rises. A frame
        offered earlier may be dropped.
 
 The ring has no ready, so the ring's count of edges is part of the interface.
