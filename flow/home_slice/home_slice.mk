@@ -29,7 +29,7 @@ $(HS_DIR)/.dirs:
 
 # Synthesis
 $(HS_STAMPS)/synth.sum: $(HS_DIR)/.dirs FORCE
-	@$(HS_STAMP) $@ -text "$(SYNTH_VERSION) $(KIT_LIBS_SS) $(KIT_DONT_USE) $(THREADS)" \
+	@$(HS_STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH) $(KIT_LIBS_SS) $(KIT_DONT_USE) $(THREADS)" \
 	  $(SYNTH_SCRIPT) $(HS_RTL) $(HS_SDC)
 
 $(HS_DIR)/synth.v: $(HS_STAMPS)/synth.sum
@@ -48,7 +48,7 @@ export PLATFORM_DIR
 # hs_stage NAME, INPUT FILES, SCRIPT
 define hs_stage
 $(HS_STAMPS)/$(1).sum: $(2) $(HS_DIR)/.dirs FORCE
-	@$$(HS_STAMP) $$@ -text "$$(PNR_VERSION) $$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(KIT_DONT_USE) $$(THREADS)" \
+	@$$(HS_STAMP) $$@ -text "$$(PNR_VERSION) $$(PNR) $$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(KIT_DONT_USE)" \
 	  $(2) $(3) $$(HS_COMMON_TCL) $$(HS_SDC) $$(wildcard tools/hooks/$(1).tcl)
 
 $(HS_DIR)/$(1).odb: $(HS_STAMPS)/$(1).sum
@@ -76,7 +76,7 @@ $(HS_DIR)/final.def $(HS_DIR)/final.v: $(HS_DIR)/final.odb
 
 # GDS of the final layout with the kit's cells
 $(HS_STAMPS)/gds.sum: $(HS_DIR)/final.def FORCE
-	@$(HS_STAMP) $@ -text "$(KIT_GDS) $(KIT_CELL_LEFS)" $(HS_DIR)/final.def flow/common/merge_gds.py
+	@$(HS_STAMP) $@ -text "$(GDS_MERGE) $(KIT_GDS) $(KIT_CELL_LEFS)" $(HS_DIR)/final.def flow/common/merge_gds.py
 
 $(HS_DIR)/final.gds: $(HS_STAMPS)/gds.sum
 	$(call HS_TIME,gds) $(GDS_MERGE) flow/common/merge_gds.py -rd def_file=$(HS_DIR)/final.def \
@@ -93,7 +93,7 @@ $(HS_VIEWS)/home_slice_views.sdc: $(HS_SDC) $(HS_DIR)/.dirs
 	grep -v set_driving_cell $(HS_SDC) > $@
 
 $(HS_STAMPS)/views.sum: $(HS_DIR)/final.odb $(HS_DIR)/final.gds $(HS_VIEWS)/home_slice_views.sdc FORCE
-	@$(HS_STAMP) $@ -text "$(PNR_VERSION) $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)" \
+	@$(HS_STAMP) $@ -text "$(PNR_VERSION) $(PNR) $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)" \
 	  $(HS_DIR)/final.odb $(HS_DIR)/final.gds $(HS_VIEWS)/home_slice_views.sdc flow/home_slice/views.tcl
 
 $(HS_VIEWS)/home_slice.lef: $(HS_STAMPS)/views.sum
@@ -119,7 +119,7 @@ picture-home_slice: $(HS_DIR)/home_slice.png
 HS_EQUIV := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))/home_slice/equiv
 
 $(HS_STAMPS)/reference.sum: $(HS_DIR)/.dirs FORCE
-	@$(HS_STAMP) $@ -text "$(SYNTH_VERSION) $(KIT_LIBS_SS)" $(HS_RTL)
+	@$(HS_STAMP) $@ -text "$(SYNTH_VERSION) $(EQUIV_REFERENCE) $(KIT_LIBS_SS)" $(HS_RTL)
 
 $(HS_EQUIV)/reference/ref.v: $(HS_STAMPS)/reference.sum
 	mkdir -p $(@D)
@@ -132,7 +132,7 @@ $(HS_DIR)/5_place.v: $(HS_DIR)/5_place.odb
 # hs_equiv NAME, NETLIST
 define hs_equiv
 $(HS_STAMPS)/equiv_$(1).sum: $(2) $(HS_EQUIV)/reference/ref.v FORCE
-	@$$(HS_STAMP) $$@ -text "$$(EQUIV_VERSION) $$(KIT_LIBS_SS) $$(THREADS)" $(2) $(HS_EQUIV)/reference/ref.v \
+	@$$(HS_STAMP) $$@ -text "$$(EQUIV_VERSION) $$(EQUIV) $$(KIT_LIBS_SS) $$(THREADS)" $(2) $(HS_EQUIV)/reference/ref.v \
 	  $(HS_DIR)/synth.v $$(EQUIV_JOBS)/home_slice.yaml.in $$(EQUIV_JOBS)/drop_port.tcl
 
 $(HS_EQUIV)/$(1)/passed: $(HS_STAMPS)/equiv_$(1).sum
