@@ -71,3 +71,12 @@ scheme = "qualified"
 from = ["u_status.held_entries", "u_status.held_grants", "u_status.held_retries", "u_status.held_errors"]
 to = ["u_ring.snapshot_entries", "u_ring.snapshot_grants", "u_ring.snapshot_retries", "u_ring.snapshot_errors"]
 reason = "status words held in the core domain until the answer toggle, which the ring side synchronizes before it loads them"
+
+# Faults of this design that the bench must catch
+[[fault]]
+patch = "tests/cases/faults/credit_reserve_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/early_release_skip.patch"
+fails = "bench"
