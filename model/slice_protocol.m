@@ -12,6 +12,7 @@ const
   NESTED_HOLD : false;
   WAIT_CYCLE_ALLOWED : false;
   UNTAGGED_FLOWS : true;
+  KIND_MIX : 0;
 
 type
   core_t : scalarset(CORE_COUNT);
@@ -623,6 +624,25 @@ ruleset k0 : kind_t; k1 : kind_t do
 
 end;
 
+-- Flow types of one run: 0 every pair, 1 two atomic, 2 two ordered, 3 one of each
+function kind_count(k : kind_t) : 0..FLOW_COUNT;
+var n : 0..FLOW_COUNT;
+begin
+  n := 0;
+  for f : flow_t do
+    if kind_of[f] = k then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+assume "flow types of this run"
+  KIND_MIX = 0
+  | (KIND_MIX = 1 & kind_count(ATOMIC) = FLOW_COUNT)
+  | (KIND_MIX = 2 & kind_count(ORDERED) = FLOW_COUNT)
+  | (KIND_MIX = 3 & kind_count(ATOMIC) > 0 & kind_count(ORDERED) > 0);
+
 -- Properties
 
 invariant "atomic holder exclusive"
@@ -657,14 +677,23 @@ invariant "idle slice is empty"
    end)
   -> forall e : entry_t do !table[e].valid & !replays[e].valid end;
 
-cover "atomic hand-over" exists e : entry_t do table[e].valid & table[e].kind = ATOMIC & table[e].has_waiters end;
-cover "parked release" exists c : core_t do waiters[c].release_valid end;
-cover "replay pending" exists e : entry_t do replays[e].valid end;
-cover "window full" exists e : entry_t do table[e].valid & table[e].kind = ORDERED & table[e].count = WINDOW end;
-cover "retry" exists c : core_t do cores[c].switch_answer.valid & cores[c].switch_answer.status = RETRY end;
--- Holding both slots needs an atomic and an ordered flow in the table at once
+-- A cover that needs a flow type or size absent from the run counts as hit
+cover "core waits on an atomic flow"
+  KIND_MIX = 2 | exists e : entry_t do table[e].valid & table[e].kind = ATOMIC & table[e].has_waiters end;
+cover "parked release"
+  KIND_MIX = 1 | exists c : core_t do waiters[c].release_valid end;
+cover "replay pending"
+  KIND_MIX = 1 | exists e : entry_t do replays[e].valid end;
+cover "window full"
+  KIND_MIX = 1 | exists e : entry_t do table[e].valid & table[e].kind = ORDERED & table[e].count = WINDOW end;
+cover "retry"
+  (KIND_MIX = 1 & ENTRY_COUNT = FLOW_COUNT)
+  | exists c : core_t do cores[c].switch_answer.valid & cores[c].switch_answer.status = RETRY end;
+cover "two cores wait on one atomic flow"
+  KIND_MIX = 2 | CORE_COUNT < 3
+  | exists e : entry_t do table[e].valid & table[e].kind = ATOMIC & table[e].has_waiters & table[e].head != table[e].tail end;
 cover "both waiter slots"
-  ENTRY_COUNT < 2 | exists c : core_t do waiters[c].switch_valid & waiters[c].release_valid end;
+  ENTRY_COUNT < 2 | KIND_MIX = 1 | KIND_MIX = 2 | exists c : core_t do waiters[c].switch_valid & waiters[c].release_valid end;
 
 -- Every outstanding request of both cores waits in the waiter table while
 -- each core still holds a flow: the wait cycle that the slice does not detect.
