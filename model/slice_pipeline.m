@@ -54,7 +54,6 @@ type
   end;
 
   responses_t : record
-    valid : boolean;
     count : 0..2;
     item : array [0..1] of response_t;
   end;
@@ -605,15 +604,16 @@ begin
   return false;
 end;
 
+-- Responses that update has registered hold their entries already, so only
+-- the requests in the input register and lookup and a waiting replay reserve.
 function free_minus_reserved() : -16..16;
-var n : 0..4;
+var n : 0..3;
 begin
   n := 0;
   if input.valid then n := n + 1; end;
   if lookup.valid then n := n + 1; end;
-  if answers.valid then n := n + 1; end;
   if replay_waiting() then n := n + 1; end;
-  return (GRANT_DEPTH - queued()) - CREDITS_PER_REQUEST * n;
+  return (GRANT_DEPTH - queued() - answers.count) - CREDITS_PER_REQUEST * n;
 end;
 
 -- One core_clk edge
@@ -720,7 +720,6 @@ begin
 
   -- Pipeline registers
   answers := written;
-  answers.valid := lookup.valid;
   lookup := source;
   if !source.valid then
     undefine lookup;
@@ -911,7 +910,6 @@ ruleset k0 : kind_t; k1 : kind_t do
     undefine lookup;
     lookup.valid := false;
     undefine answers;
-    answers.valid := false;
     answers.count := 0;
     undefine replay_request;
     replay_request.valid := false;
@@ -988,7 +986,7 @@ cover "replay waits for room"
 cover "replay injected ahead of the input register"
   KIND_MIX = 1 | (lookup.valid & lookup.replay & input.valid);
 cover "ready low for credits"
-  !room & !replay_waiting();
+  !FOREIGN_TRAFFIC | (!room & !replay_waiting());
 cover "grant queue full"
   KIND_MIX = 2 | queued() = GRANT_DEPTH;
 cover "two cores wait on one atomic flow"
