@@ -1,0 +1,19 @@
+name,figure,value
+home_slice,bench_cycles,2658
+home_slice,bench_grants_per_cycle_uniform,4.92
+home_slice,bench_peak_end_ns,2348.09
+home_slice,bench_peak_start_ns,231.286
+home_slice,bench_round_trip_cycles,6
+home_slice,cell_area_um2,4712.11
+home_slice,core_area_um2,6679.97
+home_slice,die_area_um2,6933.61
+home_slice,excepted_endpoints,16686
+home_slice,exceptions,9
+home_slice,hold_slack_ns,0.00708
+home_slice,max_delays_ns,11.176
+home_slice,period_ns,1.176
+home_slice,power_mw,3.39902
+home_slice,setup_slack_ns,0.030754
+home_slice,synth_cells,18032
+home_slice,timed_endpoints,40803
+home_slice,wire_length_um,124533
