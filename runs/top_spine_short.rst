@@ -4,8 +4,8 @@ Short in the spine
 The top was rebuilt from synthesis on the tile's new views (see *Top on stale tile views*).
 Detailed routing of that build left one violation, an M2 short between pins A1 and B3 of an
 AO332 cell in the spine. These two pins lie on neighbouring M2 tracks. The flow went on, and the
-final stage's extraction found two nets, ``_11121_`` and ``net4980``, touching each other's metal
-and kept no parasitics, so the build stopped without a final layout.
+final stage's extraction found two nets, ``_11121_`` and ``net4980``, touching the metal of another
+net and kept no parasitics, so the build stopped without a final layout.
 
 We first made the change order on the routed layout end with the router's repair of its
 remaining markers, and stop if any marker is left (91201f6, in the top's hook for that stage).
