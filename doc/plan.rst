@@ -8,8 +8,10 @@ crossbars. The kit is ASAP7 and the core clock runs at 850 MHz at the SS corner
 flip-flops. The behaviour at the ports and ring registers is given in
 *Keitele-TSA interface*.
 
-Figures marked *estimate* are worked out in this plan. Measured figures
-are added in `Measured figures`_ with the run that made them.
+Figures marked *estimate* are worked out in this plan, and *first estimate*
+marks those worked out before the first synthesis. Measured figures name the
+run that made them and are collected in `Measured figures`_. The runs are
+described in *Keitele-TSA runs*.
 
 
 Block structure
@@ -50,7 +52,7 @@ allocator beside each cluster port picks one of the eight buses each cycle.
      - ``u_core_reset_sync``, ``u_ring_reset_sync``
      - Two flops with asynchronous assert for each reset
 
-.. list-table:: Tile units (``FLOW_ENTRIES`` = 32)
+.. list-table:: Tile units (first estimate, 32 entries)
    :header-rows: 1
    :widths: 22 58 20
 
@@ -84,6 +86,9 @@ allocator beside each cluster port picks one of the eight buses each cycle.
    * - total
      -
      - about 6,000
+
+The tile is built with 43 entries (see `Size`_). Its synthesized netlist has
+7,994 flops, 7,904 on the core chains and 90 on the ring chain (run tile-43).
 
 The tile's ports are listed below. The tile's resets arrive as synchronous
 signals from a register in the top, so the tile needs no ``test_mode`` pin.
@@ -315,24 +320,33 @@ a synchronizer.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 30 18 32 20
+   :widths: 24 14 30 16 16
 
    * - Chains
      - Clock
      - Registers
-     - Length (estimate)
+     - Length (first estimate)
+     - Length (measured)
    * - Eight in each tile
      - ``core_clk``
      - The tile's core registers
      - about 750
+     - 988 (tile-final)
    * - Four in the top
      - ``core_clk``
-     - The top's core registers (about 2,800 flops)
+     - The top's core registers (2,800 flops)
      - about 700
+     - 700 (top-final-a)
    * - One ring chain
      - ``ring_clk``
      - Tiles 0 to 7 in ring order, then the top ring node and registers
      - about 900
+     - 839 (top-final-a)
+
+The tile's chains are longer than first estimated because the tile has 43
+entries instead of 32. The top's chains were last traced in run top-final-a, whose
+tiles had 48 entries. A tile's ring chain has 90 flops at either size, so the
+top's chain lengths stand.
 
 Each tile's core chains run straight to top-level pins
 (``scan_in[8t+c]`` and ``scan_out[8t+c]``), so the tile's chains are stitched once
@@ -353,14 +367,18 @@ logic, and it is the top's placement region, not a channel.
    * - Item
      - Plan
    * - Tile outline
-     - 62% utilization, 1.6:1, long edge along the spine
+     - 62% utilization, 1.6:1, long edge along the spine. The 43-entry tile is
+       105.246 by 65.880 um (see `Derived sizes`_).
    * - Tile placement
      - Tiles 0 to 3 in the north row, west to east, mirrored about the x axis
        (MX). Tiles 4 to 7 in the south row, west to east, unmirrored.
    * - Channels
-     - About 5 um between neighbouring tiles and from a tile to the die edge,
-       within the specification's limit of 10 um. They hold the ring links and
-       pins, and no cells.
+     - 5.184 um from a tile to the west and east die edges and 5.346 um between
+       neighbouring tiles, within the specification's limit of 10 um. They hold
+       the ring links and pins, and no cells.
+   * - Edge bands
+     - 16 rows (4.32 um) along the north and south edges, holding the buffers of
+       the scan ports and the taps
    * - Tile pins
      - Crossbar port, ``core_clk``, resets and ``scan_en`` on the spine edge.
        Scan chains on the far long edge. Ring in and ``ring_clk`` on the west
@@ -396,42 +414,52 @@ Size
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 20 36 22
 
    * - Item
-     - Plan (estimate)
-     - Basis
+     - First estimate
+     - Measured
+     - Run
    * - Tile cells
      - about 24,000
-     - Planning estimate
+     - 18,032 synthesized, 23,895 laid out
+     - tile-43, tile-final
    * - Top cells of its own
      - about 17,000
-     - Planning estimate
+     - 11,540 synthesized, 21,032 laid out
+     - top-final
    * - Unique cells
      - about 41,000
-     - Tile and top
+     - 44,927 laid out
+     - tile-final, top-final
    * - Placed cells
      - about 209,000
-     - Eight tiles and the top
+     - 212,192 (eight tiles and the top)
+     - tile-final, top-final
    * - ``FLOW_ENTRIES``
      - 32, allowed 24 to 48
-     - Set after the first synthesis
+     - 43
+     - tile-43
 
-The first synthesis counts both levels, and ``FLOW_ENTRIES`` is then set within
-24 to 48 to bring the tile nearest to 24,000 cells. The outline is fixed from
-that count at RTL freeze. SLVT cells are at most 32% of the cells of each level,
+``FLOW_ENTRIES`` was set from layouts of the tile at 32, 48, 44 and 43 entries
+(see the run record *Flow-table size*). At 32 the tile came to 20,241 cells,
+well short of 24,000. At 48 it came nearest, but its eight core chains held
+1,054 flops, over the limit of 1,000 flops a chain. The tile has 43 entries,
+the largest table whose 7,904 core flops fit the eight chains (988 flops each),
+and it laid out at 24,218 cells. The outline follows from the 43-entry
+floorplan (see `Derived sizes`_). SLVT cells are at most 32% of the cells of each level,
 and flops and clock buffers are RVT.
 
 
 Derived sizes
 ~~~~~~~~~~~~~
 
-The tile outline follows from its flop count. An SDFHx1 scan flop is 1.35 by
-0.27 um (0.3645 um2), so about 6,000 flops take about 2,190 um2. The other
-18,000 cells take 0.058 um2 each if they are mostly two-input gates and
-inverters, and about 0.075 um2 in a more usual mix.
+The tile outline follows from its flop count. For the first estimate, an
+SDFHx1 scan flop is 1.35 by 0.27 um (0.3645 um2), so about 6,000 flops take
+about 2,190 um2. The other 18,000 cells take 0.058 um2 each if they are mostly
+two-input gates and inverters, and about 0.075 um2 in a more usual mix.
 
-.. list-table:: Derived outline (estimate)
+.. list-table:: Derived outline (first estimate, 32 entries)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -454,19 +482,55 @@ inverters, and about 0.075 um2 in a more usual mix.
      - 155 um
      - 160 um
 
-The final outline is rounded to the 0.27 um row pitch and the placement site.
+The die is larger than this first estimate because the tile is. The 43-entry
+tile has 7,994 flops instead of about 6,000, and its floorplan holds 4,141 um2
+of cells, 17% to 28% more than the estimate's cell area. At 62% that gives a
+core of 103.086 by 64.800 um (240 rows), and with the core inset by 1.08 um at
+the sides and 0.54 um at top and bottom a tile of 105.246 by 65.880 um. With the
+taps counted, the floorplan check finds 62.41%.
+
+The die follows from the tile, the channels and the spine, each rounded to the
+row pitch of 0.27 um and the site width of 0.054 um. A channel is the smallest
+whole number of sites of at least 5 um that puts the tile's M5 pins on the top's
+tracks, 96 sites or 5.184 um. Tile origins step by eight sites (0.432 um), so
+the tile pitch is 110.592 um and neighbouring tiles are 5.346 um apart.
+
+.. list-table:: Laid-out outline (runs tile-final and top-final)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Sum
+     - Size
+   * - Tile
+     - 103.086 by 64.800 um core and its inset
+     - 105.246 x 65.880 um
+   * - Die width
+     - 2 x 5.184 + 3 x 110.592 + 105.246 um
+     - 447.390 um
+   * - Die height
+     - 2 x 4.320 + 2 x 65.880 + 35.640 um (16 + 244 + 132 + 244 + 16 rows)
+     - 176.040 um
+   * - Spine
+     - 132 rows of 0.27 um
+     - 35.640 um
 
 The spine height is set by its wires. The sixteen buses carry about 810 wires
 (eight request buses of 56 bits with a valid and a three-bit slice number, eight
 grant buses of 25 bits, and 128 accepts and pops). The horizontal layers in the
 spine give 27.8 tracks per um on M2, 20.8 on M4 and 15.6 on M6. If a quarter of
 M2 and 60% of M4 and M6 are free for through wires, the spine carries about 29
-wires per um of height, so 810 wires need about 28 um. We plan 30 um, and the
-range allowed for is 30 to 40 um. The wires kept on M6 are the request valids,
-slice numbers and accepts and the grant valids and pops. These 168 wires need
-about 18 um of the spine's height. The top's cells (about 2,100 um2, estimate)
-fill less than a fifth of a 30 um spine, so the spine is limited by wires, not
-by cells.
+wires per um of height, so 810 wires need about 28 um. This first estimate
+planned 30 um within a range of 30 to 40 um. The flow counts the tracks less
+optimistically. Of some 38 usable tracks per um over M2, M4 and M6 it keeps a
+quarter for detailed routing and half of M2 for the cells, and it gives the
+buses about 60% of the rest. That needs 35 um or 130 rows, and the floorplan
+adds rows until the north tiles' pins land on M4 tracks, which gives 132 rows
+or 35.640 um. The wires kept on M6 are the request valids, slice numbers and
+accepts and the grant valids and pops. These 168 wires need about 18 um of the
+spine's height. The top's own cells take 2,966 um2 after the routed repair (run
+top-final), less than a fifth of the spine's 15,945 um2, so the spine is
+limited by wires, not by cells.
 
 
 Timing budgets
@@ -488,7 +552,7 @@ Timing budgets
    * - Accept loop (queue head, request bus, allocator, accept, queue pop)
      - 1,141 ps
      - about 890 ps at a 400 um die with M6 kept for it, about 910 ps at
-       408 um
+       408 um (first estimate)
    * - Request bus into the tile (``req_valid``, ``req_data``)
      - Tile input delay 650 ps
      - 491 ps inside the tile
@@ -504,8 +568,11 @@ Timing budgets
 
 The 1,141 ps are the 1,176 ps period less 35 ps of setup uncertainty. The accept
 loop crosses the die twice. The 910 ps figure scales all of the 890 ps with the
-die width, which overstates it, and leaves 230 ps of margin. The loop's
-figure is an estimate until placed timing reports it.
+die width, which overstates it, and leaves 230 ps of margin. On the laid-out die
+of 447 um the loop was not reported as a path of its own. It closes with at
+least the top's setup WNS at the slow corner, +90.4 ps over every ``core_clk``
+path after routing (run top-final). The flat timing check of both levels on
+the same layouts (``check-flat-timing``) finds +90.2 ps.
 
 
 Power grid
@@ -515,7 +582,9 @@ Each rail has bumps on a 50 um array over the whole outline, with the VSS array
 offset from the VDD array by 25 um in x and in y. Each bump is modelled as a
 16 um square pad that feeds its rail's M9 straps wherever they pass under it. At
 a 408 by 160 um die each rail has about 26 bumps, and a tile lies under about two
-bumps of each rail (estimate).
+bumps of each rail (first estimate). The arrays are centred on the laid-out die
+of 447.390 by 176.040 um with every pad wholly on it, which leaves 32 VDD and 27
+VSS bumps. They feed the M9 straps at 128 and 81 points (run top-final).
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +604,11 @@ bumps of each rail (estimate).
      - M7
      - Vertical straps over the whole die that land on the tiles' M6 straps
        and feed the spine's grid
+   * - top
+     - M6, M3
+     - Pairs of horizontal M6 bars about every 6 um in the spine and one pair
+       in each edge band, and vertical M3 straps every 5.4 um per rail, which
+       bring M7 down to the rails of the top's rows
    * - tile
      - M6
      - Horizontal straps, which are the tile's supply pins
@@ -561,33 +635,56 @@ about 0.6 lookups a tile a cycle, which is why the peak is not taken from
 Measured figures
 ----------------
 
-The figures below are filled in with the run that made them.
+Each figure names the run that made it. The runs are listed in
+*Keitele-TSA runs*, and bench runs are named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 26 48 26
 
    * - Figure
      - Measured
      - Run
-   * - Tile and top cell counts, flops, ``FLOW_ENTRIES``
-     - not yet run
-     -
-   * - Tile and die outline
-     - not yet run
-     -
+   * - Tile cells and flops
+     - 18,032 cells and 7,994 flops after synthesis, 23,895 cells laid out
+     - tile-43, tile-final
+   * - Top cells and flops
+     - 11,540 cells and 2,923 flops after synthesis, 21,032 cells laid out
+     - top-final, ``top_try1`` (flops)
+   * - ``FLOW_ENTRIES``
+     - 43, the largest table whose 7,904 core flops fit eight scan chains of
+       at most 1,000 flops (988 each)
+     - tile-43
+   * - Tile outline
+     - 105.246 x 65.880 um, core 103.086 x 64.800 um, 62.41% with taps
+     - tile-final, floorplan check
+   * - Die outline
+     - 447.390 x 176.040 um, larger than the first estimate because the tile
+       is. Spine 35.640 um, channels 5.184 um at the west and east edges and
+       5.346 um between tiles, edge bands 4.320 um.
+     - top-final
    * - Accept loop slack at SS
-     - not yet run
-     -
-   * - SLVT share of each level
-     - not yet run
-     -
-   * - Static drop of top and tile at peak
-     - not yet run
-     -
+     - Not reported as a path of its own. At least +90.4 ps, the top's setup
+       WNS over every ``core_clk`` path (+90.2 ps in flat timing).
+     - top-final, ``check-flat-timing``
+   * - SLVT share
+     - Tile 4.5% (1,083 of 23,895 cells). Top 14.6% (3,006 of 20,656) on the
+       layout with 48-entry tiles, not yet measured on top-final.
+     - tile-final, top-final-a
+   * - Static drop of the tile at peak
+     - 0.131% on VSS (0.915 mV) and 0.100% on VDD (0.701 mV), against 1.6%
+     - ``home_slice``
+   * - Static drop of the top at peak
+     - See *Top sign-off runs*
+     - ``top_try4``
+   * - Tile power in the ``test=peak`` window
+     - 3.40 mW at TT, from 231.3 to 2348.1 ns
+     - ``home_slice``
    * - Grants a cycle in ``test=uniform``
-     - not yet run
-     -
+     - 4.92 (4.94 with the bench of ``home_slice_try2``). The Python model
+       gives 4.39 without a lookahead and 4.59 with one.
+     - ``test=uniform`` in ``home_slice``, ``make model-python``
    * - Round trip
-     - not yet run
-     -
+     - 6 cycles, the longest over every port and slice pair, within the
+       specification's 10
+     - ``test=round_trip``
