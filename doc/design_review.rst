@@ -5,7 +5,10 @@ The plan of Keitele-TSA was reviewed before design work by working concrete
 cases through it and recomputing its budgets. Each finding below comes with the
 case that fails. The plan was changed for each of them, and R5 was fixed in part
 for the reason given. The last column names the test or run that covers the
-finding. None of them has been run yet.
+finding, and every test and run named there has passed. Bench runs are named by
+their ``test=`` argument. The message model and the pipeline model of the slice
+(``make model``) and the Python model (``make model-python``) are described in
+*Models*.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +28,13 @@ finding. None of them has been run yet.
      - Eight-entry grant queue run on credits. Each request past ready and each
        replay reserves two entries, and ready and replay injection need at
        least two entries free beyond the reserved ones.
-     - Bench run that keeps one cluster's grant channel busy while hand-overs
-       and replay chains hit one slice, with a count of one response for each
-       request. Throughput model with the credits. Not yet run.
+     - ``test=handover``, which keeps slice 0's grant queue at its credit
+       limit while eight switch grants meet on cluster 0's grant channel, and
+       checks one response for each request. It catches a planted credit that
+       reserves one entry a request (sign-off runs ``home_slice_faults`` and
+       ``home_slice``). The
+       pipeline model and the Python model check the credits, and the pipeline
+       model the ready held for a waiting replay.
    * - R2
      - Core 9 switches onto ordered flows in two slices at once and receives two
        switch grants (positions 7 and 12) in either order. It cannot tell which
@@ -35,9 +42,11 @@ finding. None of them has been run yet.
      - serious
      - A core has at most one switch and one release or early release
        outstanding, and the grant echoes the operation.
-     - Bench check that the cluster model keeps the rule, and a directed case
-       with one switch and one release of a core outstanding in one slice and
-       in two. Not yet run.
+     - ``test=directed``, with one switch and one release of a core
+       outstanding in one slice and in two. Every bench run fails if a core
+       issues a second request of either kind. In the message model a core's
+       two responses return in either order and are told apart by the echoed
+       operation.
    * - R3
      - Core 9's release of position 5 of ordered flow Y parks (oldest is 4), and
        core 9 then switches onto a held atomic flow in the same slice. One waiter
@@ -45,16 +54,19 @@ finding. None of them has been run yet.
        release is lost.
      - serious
      - Each waiter entry has a switch slot and a release slot.
-     - Directed bench case of this sequence, and the slice pipeline model with
-       one core in both slots. Not yet run.
+     - ``test=directed``, with this sequence. The pipeline model, whose
+       waiter entries have both slots, with ordered and atomic flows in one
+       run.
    * - R4
      - Ordered flow A has positions 0 (core a) and 1 (core b). Core b releases
        1 and parks, then core a early-releases 0, which only marked it. The
        oldest pointer stays at 0 and core b is never answered.
      - serious
      - An early release of the oldest position retires it as a release does.
-     - Directed bench case, and the protocol model with an early release of the
-       oldest position. Not yet run.
+     - ``test=directed``, with an early release of the oldest position, which
+       catches a planted retirement that stops at early-released positions
+       (``home_slice_faults``). The message model, with early releases on its
+       ordered flows.
    * - R5
      - Cores at positions 0 and 1 of ordered flow A, in clusters 0 and 1, both
        switch to atomic flow C after their release grants. The switch from
@@ -66,9 +78,9 @@ finding. None of them has been run yet.
        switches through the old flow's slice was not taken, because each switch
        would cost two slice operations, which misses four grants a cycle, and
        the spine would need eight more buses.
-     - Bench check of the exit order within each ordered flow in every run, and
-       a directed case of switches from two clusters onto one flow taken in
-       arrival order. Not yet run.
+     - ``test=directed``, with switches from two clusters onto one flow taken
+       in arrival order. The bench's model checks the exit order of every
+       ordered flow in every run.
    * - R6
      - ``core_rst_n`` falls shortly before an edge while the registered ready
        is still high, and a request is taken and never answered. Tiles could
@@ -78,8 +90,10 @@ finding. None of them has been run yet.
      - Ready, grant valid and ring output valid are gated by the asynchronously
        asserted reset, and the ports and top ring node leave reset one stage
        after the tiles.
-     - Bench runs with each reset alone in mid-traffic at random phases, and an
-       access in the first cycle after each reset. Not yet run.
+     - ``test=core_reset`` and ``test=ring_reset``, each reset alone in
+       mid-traffic at random phases with an access in the first cycle after it
+       ends, also on both netlists in the sign-off gate-level runs. The
+       four-state check (``check-xprop``) runs each reset alone.
    * - R7
      - Sampling the ring's seed register during a core reset is an unqualified
        32-bit crossing and can tear. A ring reset alone cleared the seed that
@@ -90,17 +104,21 @@ finding. None of them has been run yet.
        loaded into the active seed during a core reset and readable. A ring
        reset sends the default seed like a write. The seed chooses the hash
        masks.
-     - Bench run with a seed written late in a core reset and after it, a model
-       check that a new seed splits colliding tags, and the sign-off crossing
-       check. Not yet run.
+     - ``test=seed``, with a seed written in the last cycles of a core reset
+       and after it. The Python model's reseed check, in which 12.3% of tag
+       pairs that shared a slice still share one under a new seed (bound 20%).
+       The sign-off crossing check of both levels.
    * - R8
      - After scan shift or power-up, a flow-table entry whose clock gate stays
        closed keeps its valid bit, tag and holder through a core reset. A later
        switch onto that tag waits for a holder that does not exist.
      - moderate
      - Each clock gate is open while its domain is in reset.
-     - Bench and gate-level runs from a random start state with a core reset,
-       then switches onto each tag the start state could hold. Not yet run.
+     - ``test=core_reset`` and ``test=directed`` from random register contents
+       (``make sim-random-start``, three starts each), and the sign-off
+       gate-level runs of every test from random and all-ones starts. A planted
+       flow-table gate that stays closed in reset is caught by
+       ``test=core_reset``, and by ``test=directed`` from a random start.
    * - R9
      - At least 5,200 scan flops (1,896 um2) and 18,800 other cells take at least
        2,992 um2, or 4,826 um2 at 62%, which is a tile of 87.9 by 54.9 um. Four
@@ -110,8 +128,9 @@ finding. None of them has been run yet.
      - The outline is derived from the scan-flop count and fixed at RTL freeze.
        The plan gives tiles of about 91 to 96 by 57 to 60 um and a die of about
        391 to 408 by 155 to 160 um (estimates).
-     - Utilization and outline report of the first placement, in its run
-       record. Not yet run.
+     - Run record *Flow-table size*, and the floorplan check
+       (``check-targets``), which finds the 43-entry tile at 62.41%. The tile is
+       105.246 by 65.880 um and the die 447.390 by 176.040 um.
    * - R10
      - A pipeline register in the spine's accept loop means a port cannot offer
        a new request until it knows the last one was taken, which halves its
@@ -120,8 +139,9 @@ finding. None of them has been run yet.
      - moderate
      - No pipeline register in the spine. M6 is kept for the loop's wires so
        that it closes (about 890 ps of 1,141 ps, estimate).
-     - Placed timing of the accept loop at SS with OCV, by path, in its run
-       record. Not yet run.
+     - Routed timing of the top at SS with OCV in run top-final, +90.4 ps of
+       setup slack over every ``core_clk`` path, the loop included. The flat
+       timing check of both levels finds +90.2 ps.
    * - R11
      - With uniform hashing the "all ports every cycle" workload gives each tile
        only about 0.6 lookups a cycle, so the 1.25 factor on its power does not
@@ -130,5 +150,8 @@ finding. None of them has been run yet.
      - The power workload is ``test=peak``, in which each port's tags hash to a
        different slice and all lookups match. Throughput is measured in
        ``test=uniform``.
-     - ``test=peak`` asserts that each port issues in each cycle, and sign-off
-       power and IR drop run on it. Not yet run.
+     - ``test=peak``, which fails if any port's request is not taken in a
+       cycle of its window or any lookup misses. Sign-off power and IR drop of
+       the tile on that window (``home_slice``, 0.131% against 1.6%) and of
+       the top, whose power and IR checks passed in ``top_try4``. The Python model's peak
+       check.
