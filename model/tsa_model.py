@@ -136,10 +136,15 @@ def room_after_edge(occupancy, requests_in_flight, credits=CREDITS_PER_REQUEST):
 
 
 class Slice:
-    """Input register, lookup register and update writing the grant queue."""
+    """Input register, lookup register and update writing the grant queue.
 
-    def __init__(self, credits=CREDITS_PER_REQUEST):
+    The responses that update writes count by their number. With
+    update_reserves, the request just updated also keeps two credits for a cycle.
+    """
+
+    def __init__(self, credits=CREDITS_PER_REQUEST, update_reserves=False):
         self.credits = credits
+        self.update_reserves = update_reserves
         self.input = None
         self.lookup = None
         self.queue = GrantQueue()
@@ -147,13 +152,16 @@ class Slice:
         self.accepted = 0
 
     def edge(self, request, pop, responses_of):
-        written = responses_of(self.lookup) if self.lookup is not None else []
+        updated = self.lookup is not None
+        written = responses_of(self.lookup) if updated else []
         self.queue.edge(pop, written)
         self.lookup = self.input
         self.input = request
         if request is not None:
             self.accepted += 1
         in_flight = (self.input is not None) + (self.lookup is not None)
+        if self.update_reserves:
+            in_flight += updated
         self.ready = room_after_edge(self.queue.occupancy(), in_flight, self.credits)
 
 
@@ -161,6 +169,7 @@ def check_credit_rule(credits, rng, cycles=20_000):
     """Every request writes two responses (an atomic hand-over) while pops come
     at random, with long pauses: the queue must never overflow."""
     slice_ = Slice(credits)
+    reserved = "one entry" if credits == 1 else f"{credits} entries"
     paused = 0
     for _ in range(cycles):
         if paused == 0 and rng.random() < 0.02:
@@ -170,15 +179,15 @@ def check_credit_rule(credits, rng, cycles=20_000):
         request = "request" if slice_.ready and rng.random() < 0.9 else None
         slice_.edge(request, pop, lambda r: [r, r])
         if slice_.queue.overflow:
-            return False, f"{credits} credits a request: the grant queue overflows"
-    return True, (f"{credits} credits a request, two responses each, random pops: "
-                  f"no overflow in {cycles} cycles")
+            return False, f"with {reserved} reserved a request the grant queue overflows"
+    return True, (f"with {reserved} reserved a request, two responses each and "
+                  f"random pops, no overflow in {cycles} cycles")
 
 
-def check_sustained_rate(cycles=2_000):
+def check_sustained_rate(update_reserves=False, cycles=2_000):
     """One request a cycle when each response is taken the cycle after it
     reaches the head."""
-    slice_ = Slice()
+    slice_ = Slice(update_reserves=update_reserves)
     for _ in range(cycles):
         pop = slice_.queue.head() is not None
         slice_.edge("request" if slice_.ready else None, pop, lambda r: [r])
@@ -380,7 +389,7 @@ def check_peak(rng, cycles, lookahead=False):
     _, acceptance = top.run(1_000, cycles)
     worst = min(acceptance)
     passed = worst >= PEAK_BOUND
-    return passed, (f"peak load: each port takes {worst:.3f} to {max(acceptance):.3f} "
+    return passed, (f"each port takes {worst:.3f} to {max(acceptance):.3f} "
                     f"requests a cycle (bound {PEAK_BOUND})")
 
 
@@ -430,6 +439,8 @@ def main():
         ("credits", True, lambda: check_credit_rule(CREDITS_PER_REQUEST, rng)),
         ("credits, one entry reserved a request", False, lambda: check_credit_rule(1, rng)),
         ("sustained rate", True, check_sustained_rate),
+        ("sustained rate, two credits also for the request in update", False,
+         lambda: check_sustained_rate(update_reserves=True)),
         ("round trip", True, check_round_trip),
         ("uniform", True, lambda: check_uniform(rng, args.cycles, args.lookahead)),
         ("peak", True, lambda: check_peak(rng, args.cycles, args.lookahead)),
