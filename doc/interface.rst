@@ -437,6 +437,15 @@ The arbiter does not detect deadlock between atomic flows. If core 1 holds
 atomic flow X and waits for Y while core 9 holds Y and waits for X, neither
 switch is ever answered. Avoiding such cycles is the cores' responsibility.
 
+A core that holds positions in two ordered flows at once can deadlock in the same
+way, because it has only one release outstanding. Suppose core a takes position 0
+of X and position 1 of Y, and core b takes position 1 of X and position 0 of Y. Core
+b releases position 1 of X and parks behind a, and core a releases position 1 of Y
+and parks behind b. Neither core may send another release, so neither parked
+release is ever granted. The arbiter does not detect this either. A core that holds
+one flow at a time, releasing the old flow before it switches onto the next, never
+meets either deadlock.
+
 
 Examples
 --------
