@@ -14,7 +14,7 @@ include tools/tools.mk
 -include flow/keitele_tsa/keitele_tsa.mk
 -include checks/checks.mk
 
-.PHONY: all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets
+.PHONY: readme-picture all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets
 
 all: views
 
@@ -29,6 +29,14 @@ signoff-home_slice: views-home_slice
 
 signoff-keitele_tsa: views-keitele_tsa
 	signoff run signoff/keitele_tsa.toml
+
+# The README's picture of the routed top, committed with this rule as its generator
+doc/images/keitele_tsa.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa/picture.tcl
+	mkdir -p $(@D)
+	env PICTURE_DEF=$(abspath $(BUILD))/keitele_tsa/final.def PICTURE=$@ PICTURE_WIDTH=800 TILE_LEF=$(abspath $(BUILD))/home_slice/views/home_slice.lef \
+	  $(PICTURE) flow/keitele_tsa/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || (tail -20 $(BUILD)/readme_picture.log; exit 1)
+
+readme-picture: doc/images/keitele_tsa.png
 
 # Continuous integration
 CI_OUT := $(BUILD)/signoff/ci
