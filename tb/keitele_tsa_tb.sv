@@ -46,6 +46,7 @@ module keitele_tsa_tb;
   localparam int FAMILY_ROUND_TRIP = 4;
   localparam int FAMILY_SEED = 5;
   localparam int FAMILY_HANDOVER = 6;
+  localparam int FAMILY_MODEL = 7;
 
   // run options
   string test_name = "random";
@@ -294,6 +295,10 @@ module keitele_tsa_tb;
   longint first_ready_cycle[CLUSTERS] = '{default: -1};
   bit watch_first_ready = 0;
   longint core_release_cycle = 0;
+
+  // acceptance and latency of each core's last response, by slot
+  longint answered_accept[CORES][3];
+  int answered_latency[CORES][3];
 
   // ---------------------------------------------------------------------------
   // Automatic cores
@@ -622,6 +627,8 @@ module keitele_tsa_tb;
     if (latency > 40) begin
       late_responses++;
     end
+    answered_accept[grant.core][slot_of(grant.op)] = matched.accept_cycle;
+    answered_latency[grant.core][slot_of(grant.op)] = latency;
     if (measure_round_trip) begin
       round_trip_count++;
       if (latency > max_round_trip) begin
@@ -1651,6 +1658,313 @@ module keitele_tsa_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Counterexamples of the models, played through the ports
+
+  function automatic bit [31:0] model_tag(int index, int slice);
+    return tag_in_slice(FAMILY_MODEL, index, slice, active_seed);
+  endfunction
+
+  // Two requests taken on consecutive edges and both answered in the
+  // uncontended round trip met their slice on consecutive cycles.
+  function automatic void expect_back_to_back(int first, bit [1:0] first_op, int second, bit [1:0] second_op,
+                                              string label);
+    longint first_accept;
+    longint second_accept;
+    int first_latency;
+    int second_latency;
+    first_accept = answered_accept[first][slot_of(first_op)];
+    second_accept = answered_accept[second][slot_of(second_op)];
+    first_latency = answered_latency[first][slot_of(first_op)];
+    second_latency = answered_latency[second][slot_of(second_op)];
+    if (second_accept != first_accept + 1 || first_latency != ROUND_TRIP || second_latency != ROUND_TRIP) begin
+      fail($sformatf("%s: core %0d's %s taken at cycle %0d (%0d cycles) and core %0d's %s at cycle %0d (%0d cycles) did not meet the slice back to back",
+                     label, first, op_name(first_op), first_accept, first_latency, second, op_name(second_op),
+                     second_accept, second_latency));
+    end
+  endfunction
+
+  // Sequence atomic_cross_wait.txt
+  task automatic model_atomic_cross_wait();
+    bit [31:0] flow_a;
+    bit [31:0] flow_b;
+    bit [31:0] other;
+    int a;
+    int b;
+    int c;
+    flow_a = model_tag(0, 2);
+    flow_b = model_tag(1, 2);
+    other = model_tag(2, 2);
+    a = core_of(1, 2);
+    b = core_of(4, 2);
+    c = core_of(6, 2);
+    plan.exchange(a, flow_a, ATOMIC, SWITCH, 14'd10, GRANTED, 14'd10, "cross-wait step 1");
+    plan.exchange(b, flow_b, ATOMIC, SWITCH, 14'd20, GRANTED, 14'd20, "cross-wait step 2");
+    plan.send(a, flow_b, ATOMIC, SWITCH, 14'd11);
+    plan.silence(a, SWITCH, 20, "cross-wait step 3: a waits behind b");
+    plan.send(b, flow_a, ATOMIC, SWITCH, 14'd21);
+    plan.silence(b, SWITCH, 20, "cross-wait step 4: b waits behind a");
+
+    // The arbiter does not detect this wait. Both switches stay unanswered
+    // while the slice goes on serving other requests.
+    plan.exchange(c, other, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "cross-wait: another flow served");
+    plan.exchange(c, other, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "cross-wait: another flow served");
+    plan.exchange(c, flow_a, UNTAGGED, SWITCH, 14'd30, GRANTED, 14'd30, "cross-wait: untagged request served");
+    plan.silence(a, SWITCH, 60, "cross-wait: a still waits");
+    plan.silence(b, SWITCH, 0, "cross-wait: b still waits");
+
+    // The bench ends the wait with a's release of A, which a core may send
+    // while its switch waits. A goes to b, whose release of B then hands B to a.
+    plan.exchange(a, flow_a, ATOMIC, RELEASE, 14'd12, GRANTED, 14'd12, "cross-wait: a releases A");
+    plan.expect_grant(b, SWITCH, GRANTED, 14'd21, "cross-wait: A handed to b");
+    plan.silence(a, SWITCH, 10, "cross-wait: a still waits for B");
+    plan.exchange(b, flow_b, ATOMIC, RELEASE, 14'd22, GRANTED, 14'd22, "cross-wait: b releases B");
+    plan.expect_grant(a, SWITCH, GRANTED, 14'd11, "cross-wait: B handed to a");
+    plan.exchange(b, flow_a, ATOMIC, RELEASE, 14'd23, GRANTED, 14'd23, "cross-wait: b leaves A");
+    plan.exchange(a, flow_b, ATOMIC, RELEASE, 14'd13, GRANTED, 14'd13, "cross-wait: a leaves B");
+    plan.leftovers("atomic cross-wait");
+    run_steps();
+  endtask
+
+  // Sequence hand_over_credit.txt
+  //
+  // Slice 4's queue is held as in the hand-over run's credit bursts. Cluster
+  // 0's cores wait on an atomic flow in each other slice, and the holders
+  // leave together, so seven switch grants take cluster 0's grant channel
+  // while an untagged response to cluster 0 heads slice 4's queue. Five
+  // hand-overs follow it, since a queue whose input register reserves one
+  // entry short overflows only when two or more come close together.
+  task automatic model_hand_over_credit(int round, int lead, int delay);
+    bit [31:0] blocking_flow[CLUSTERS];
+    bit [31:0] flow[CLUSTERS];
+    bit [31:0] untagged;
+    int slice;
+    int head_core;
+    int head_latency;
+    string label;
+    slice = 4;
+    head_core = core_of(0, 0);
+    label = $sformatf("hand-over credit round %0d", round);
+    untagged = model_tag(100 + round, slice);
+    for (int k = 1; k < CLUSTERS; k++) begin
+      blocking_flow[k] = model_tag(110 + 20 * round + k, (slice + k) % SLICES);
+      flow[k] = model_tag(120 + 20 * round + k, slice);
+    end
+
+    // step 1: a holds A (five such flows), beside the holders of the blocking flows
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.send(core_of(k, 5), blocking_flow[k], ATOMIC, SWITCH, 14'd0);
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i, 6), flow[i], ATOMIC, SWITCH, 14'(i));
+    end
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.expect_grant(core_of(k, 5), SWITCH, GRANTED, 14'd0, {label, ": holder of a blocking flow"});
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.expect_grant(core_of(i, 6), SWITCH, GRANTED, 14'(i), {label, " step 1: a holds A"});
+    end
+
+    // step 2: b waits, and so do the cores of cluster 0
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.send(core_of(0, k), blocking_flow[k], ATOMIC, SWITCH, 14'(k));
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i % 7 + 1, 7), flow[i], ATOMIC, SWITCH, 14'(10 + i));
+    end
+    plan.silence(core_of(0, 1), SWITCH, 20, {label, " step 2: waiters"});
+    for (int i = 1; i <= 5; i++) begin
+      plan.silence(core_of(i % 7 + 1, 7), SWITCH, 0, {label, " step 2: b waits"});
+    end
+
+    // Cluster 0's last grant comes from slice 4, so slice 4 is last in
+    // cluster 0's round robin.
+    plan.exchange(head_core, untagged, UNTAGGED, SWITCH, 14'd1, GRANTED, 14'd1, {label, ": round-robin start"});
+
+    // step 3: untagged requests while the blocking grants meet, then steps 4
+    // and 5: each a releases A while the untagged responses are queued
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.send(core_of(k, 5), blocking_flow[k], ATOMIC, RELEASE, 14'd0);
+    end
+    plan.wait_cycles(1);
+    plan.send(head_core, untagged, UNTAGGED, SWITCH, 14'd2);
+    plan.wait_cycles(delay);
+    for (int n = 0; n < lead; n++) begin
+      plan.send(core_of(6 + n, 4), untagged, UNTAGGED, SWITCH, 14'(3 + n));
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i, 6), flow[i], ATOMIC, RELEASE, 14'(20 + i));
+    end
+    plan.expect_grant(head_core, SWITCH, GRANTED, 14'd2, {label, " step 3: untagged response at the head"});
+    for (int n = 0; n < lead; n++) begin
+      plan.expect_grant(core_of(6 + n, 4), SWITCH, GRANTED, 14'(3 + n), {label, " step 3: untagged"});
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.expect_grant(core_of(i, 6), RELEASE, GRANTED, 14'(20 + i), {label, " step 5: a's release"});
+      plan.expect_grant(core_of(i % 7 + 1, 7), SWITCH, GRANTED, 14'(10 + i), {label, " step 5: A handed to b"});
+    end
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.expect_grant(core_of(k, 5), RELEASE, GRANTED, 14'd0, {label, ": blocking flow released"});
+      plan.expect_grant(core_of(0, k), SWITCH, GRANTED, 14'(k), {label, ": blocking flow handed to cluster 0"});
+    end
+    run_steps();
+    head_latency = answered_latency[head_core][slot_of(SWITCH)];
+    note($sformatf("%s: the untagged response at the head of slice %0d's queue took %0d cycles", label, slice,
+                   head_latency));
+    if (head_latency < ROUND_TRIP + CLUSTERS - 1) begin
+      fail($sformatf("%s: the untagged response at the head took %0d cycles, so the blocking grants never held the queue",
+                     label, head_latency));
+    end
+
+    // the new holders leave
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.exchange(core_of(0, k), blocking_flow[k], ATOMIC, RELEASE, 14'(k), GRANTED, 14'(k), {label, ": cleared"});
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i % 7 + 1, 7), flow[i], ATOMIC, RELEASE, 14'(30 + i));
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.expect_grant(core_of(i % 7 + 1, 7), RELEASE, GRANTED, 14'(30 + i), {label, ": cleared"});
+    end
+    plan.leftovers(label);
+    run_steps();
+  endtask
+
+  // Sequence replay_input_register.txt
+  task automatic model_replay_input_register(int round, int gap);
+    bit [31:0] flow;
+    bit [31:0] untagged;
+    int a;
+    int b;
+    int first_untagged;
+    string label;
+    label = $sformatf("replay ahead of the input register, gap %0d", gap);
+    flow = model_tag(200 + round, 6);
+    untagged = model_tag(210 + round, 6);
+    a = core_of(2, 3);
+    b = core_of(5, 3);
+    first_untagged = core_of(6, 0);
+    plan.exchange(a, flow, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, {label, " step 1"});
+    plan.exchange(b, flow, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, {label, " step 2"});
+
+    // step 3: b's release reaches the slice one cycle ahead of a's
+    plan.send(b, flow, ORDERED, RELEASE, 14'd1);
+    plan.wait_cycles(1);
+    plan.send(a, flow, ORDERED, RELEASE, 14'd0);
+
+    // step 4: untagged requests from two clusters, one a cycle at the slice
+    plan.wait_cycles(gap);
+    for (int n = 0; n < 12; n++) begin
+      plan.send(core_of(6 + n / 8, n % 8), untagged, UNTAGGED, SWITCH, 14'(100 + n));
+    end
+    plan.expect_grant(a, RELEASE, GRANTED, 14'd0, {label, ": a's release retires position 0"});
+    plan.expect_grant(b, RELEASE, GRANTED, 14'd1, {label, ": b's release replayed"});
+    for (int n = 0; n < 12; n++) begin
+      plan.expect_grant(core_of(6 + n / 8, n % 8), SWITCH, GRANTED, 14'(100 + n), {label, ": untagged answered"});
+    end
+    plan.leftovers(label);
+    run_steps();
+    if (answered_accept[a][slot_of(RELEASE)] != answered_accept[b][slot_of(RELEASE)] + 1
+        || answered_latency[a][slot_of(RELEASE)] != ROUND_TRIP
+        || answered_accept[first_untagged][slot_of(SWITCH)] != answered_accept[a][slot_of(RELEASE)] + gap) begin
+      fail($sformatf("%s: releases taken at cycles %0d and %0d, a's answered in %0d cycles, first untagged taken at %0d",
+                     label, answered_accept[b][slot_of(RELEASE)], answered_accept[a][slot_of(RELEASE)],
+                     answered_latency[a][slot_of(RELEASE)], answered_accept[first_untagged][slot_of(SWITCH)]));
+    end
+  endtask
+
+  // Sequence lookup_bypass.txt
+  task automatic model_lookup_bypass();
+    bit [31:0] flow;
+    int a;
+    int b;
+    flow = model_tag(300, 3);
+    a = core_of(2, 1);
+    b = core_of(5, 1);
+
+    // steps 1 and 2: b's switch is looked up while a's allocates the entry
+    plan.wait_cycles(1);
+    plan.send(a, flow, ORDERED, SWITCH, 14'd0);
+    plan.wait_cycles(1);
+    plan.send(b, flow, ORDERED, SWITCH, 14'd0);
+    plan.expect_grant(a, SWITCH, GRANTED, 14'd0, "lookup bypass step 2: a gets position 0");
+    plan.expect_grant(b, SWITCH, GRANTED, 14'd1, "lookup bypass step 2: b gets position 1");
+    run_steps();
+    expect_back_to_back(a, SWITCH, b, SWITCH, "lookup bypass step 1");
+    plan.status("lookup bypass step 2: one entry for the flow");
+    run_steps();
+
+    // step 3: both positions released back to back free the entry
+    plan.wait_cycles(1);
+    plan.send(a, flow, ORDERED, RELEASE, 14'd0);
+    plan.wait_cycles(1);
+    plan.send(b, flow, ORDERED, RELEASE, 14'd1);
+    plan.expect_grant(a, RELEASE, GRANTED, 14'd0, "lookup bypass step 3: release of position 0");
+    plan.expect_grant(b, RELEASE, GRANTED, 14'd1, "lookup bypass step 3: release of position 1");
+    run_steps();
+    expect_back_to_back(a, RELEASE, b, RELEASE, "lookup bypass step 3");
+
+    // step 4: a's switch is looked up while b's release frees the entry
+    plan.exchange(b, flow, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "lookup bypass step 4: b alone in a new entry");
+    plan.send(b, flow, ORDERED, RELEASE, 14'd0);
+    plan.wait_cycles(1);
+    plan.send(a, flow, ORDERED, SWITCH, 14'd0);
+    plan.expect_grant(b, RELEASE, GRANTED, 14'd0, "lookup bypass step 4: last position released");
+    plan.expect_grant(a, SWITCH, GRANTED, 14'd0, "lookup bypass step 4: a allocates anew");
+    run_steps();
+    expect_back_to_back(b, RELEASE, a, SWITCH, "lookup bypass step 4");
+    plan.exchange(a, flow, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "lookup bypass: flow freed");
+    plan.leftovers("lookup bypass");
+    run_steps();
+  endtask
+
+  // Sequence ordered_release_wait_cycle.txt
+  task automatic model_ordered_wait_cycle();
+    bit [31:0] flow_x;
+    bit [31:0] flow_y;
+    bit [31:0] flow_z;
+    int a;
+    int b;
+    int c;
+    flow_x = model_tag(400, 5);
+    flow_y = model_tag(401, 5);
+    flow_z = model_tag(402, 5);
+    a = core_of(3, 4);
+    b = core_of(7, 4);
+    c = core_of(1, 4);
+    plan.exchange(a, flow_x, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "ordered wait step 1");
+    plan.exchange(b, flow_x, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, "ordered wait step 2");
+    plan.exchange(b, flow_y, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "ordered wait step 3");
+    plan.exchange(a, flow_y, ORDERED, SWITCH, 14'd0, GRANTED, 14'd1, "ordered wait step 4");
+    plan.send(b, flow_x, ORDERED, RELEASE, 14'd1);
+    plan.silence(b, RELEASE, 20, "ordered wait step 5: b parks behind a");
+    plan.send(a, flow_y, ORDERED, RELEASE, 14'd1);
+    plan.silence(a, RELEASE, 20, "ordered wait step 6: a parks behind b");
+
+    // The arbiter does not detect this wait either. Both releases stay
+    // unanswered while a third core's flow is served.
+    plan.exchange(c, flow_z, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "ordered wait: switch onto Z");
+    plan.exchange(c, flow_z, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "ordered wait: Z released");
+    plan.silence(b, RELEASE, 150, "ordered wait: b still waits");
+    plan.silence(a, RELEASE, 0, "ordered wait: a still waits");
+    run_steps();
+
+    // Within the rules neither core can leave, so the bench ends the wait
+    // with a core reset. It drops both releases without a response, and the
+    // snapshot then shows no entry in use.
+    pulse_core_reset(8, 0.3, 0.4);
+    wait_cycles(10);
+    plan.status("ordered wait: after the core reset");
+    plan.silence(a, RELEASE, 0, "ordered wait: a's release dropped");
+    plan.silence(b, RELEASE, 0, "ordered wait: b's release dropped");
+    plan.exchange(a, flow_x, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "ordered wait: X allocated anew");
+    plan.exchange(b, flow_y, ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, "ordered wait: Y allocated anew");
+    plan.exchange(a, flow_x, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "ordered wait: X freed");
+    plan.exchange(b, flow_y, ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, "ordered wait: Y freed");
+    plan.leftovers("ordered wait cycle");
+    run_steps();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
 
   task automatic test_directed();
@@ -1666,6 +1980,18 @@ module keitele_tsa_tb;
     case_errors();
     case_retries();
     check_status("directed");
+  endtask
+
+  task automatic test_model_cases();
+    model_atomic_cross_wait();
+    for (int round = 0; round < 3; round++) begin
+      model_hand_over_credit(round, round, 1 + round % 2);
+    end
+    for (int gap = 2; gap <= 4; gap++) begin
+      model_replay_input_register(gap - 2, gap);
+    end
+    model_lookup_bypass();
+    model_ordered_wait_cycle();
   endtask
 
   task automatic test_round_trip();
@@ -2397,6 +2723,7 @@ module keitele_tsa_tb;
       "round_trip": watchdog_cycles = 20000;
       "directed": watchdog_cycles = 40000;
       "handover": watchdog_cycles = 40000;
+      "model_cases": watchdog_cycles = 20000;
       "core_reset": watchdog_cycles = 40000;
       "ring_reset": watchdog_cycles = 60000;
       "seed": watchdog_cycles = 80000;
@@ -2458,6 +2785,7 @@ module keitele_tsa_tb;
       "round_trip": test_round_trip();
       "directed": test_directed();
       "handover": test_handover();
+      "model_cases": test_model_cases();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "seed": test_seed();
