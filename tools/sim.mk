@@ -11,7 +11,7 @@ SIM_PERIOD_NS ?= 1.176
 SIM_CELLS := tb/ICGx1_ASAP7_75t_R.v
 
 # a run is TEST or TEST.SEED
-SIM_RUNS ?= uniform peak round_trip directed handover core_reset ring_reset seed ring random.1 random.2
+SIM_RUNS ?= uniform peak round_trip directed handover model_cases core_reset ring_reset seed ring random.1 random.2
 
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) \
