@@ -65,6 +65,7 @@
       "+test=round_trip",
       "+test=directed",
       "+test=handover",
+      "+test=model_cases",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=seed",
