@@ -1,0 +1,304 @@
+Keitele-TSA runs
+================
+
+The ``home_slice`` tile was laid out first, once for each flow-table size tried, and the
+``keitele_tsa`` top was then laid out around eight copies of it. The table lists the layout and
+sign-off runs that decided something, the tile's first and then the top's. A sign-off run is
+named after its folder under ``build/signoff/``.
+
+Setup WNS is taken at the slow corner and hold WNS at the fast corner, both in the functional mode
+and after the last stage that the run reached. TNS is zero wherever the setup WNS is positive.
+Overflow counts the tracks over capacity after global routing, and DRC counts the router's
+violations after detailed routing. Cells and area are the level's own cells as laid out, fill
+excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 12 9 6 9 8 7 8 8
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - tile-32
+     - cd06d8d to fbc9be7
+     - final
+     - +19.4
+     - 0
+     - +8.8
+     - not measured
+     - 0
+     - 20,241
+     - not measured
+   * - tile-48
+     - 82f7e37
+     - final
+     - +7.2
+     - 0
+     - +6.0
+     - not measured
+     - 0
+     - 25,515
+     - 5,032.3
+   * - tile-43-trial
+     - 82f7e37, 43 entries
+     - final
+     - +22.0
+     - 0
+     - +5.7
+     - not measured
+     - not measured
+     - 24,218
+     - 4,750.1
+   * - tile-44-trial
+     - 82f7e37, 44 entries
+     - final
+     - +27.0
+     - 0
+     - +7.3
+     - not measured
+     - not measured
+     - 23,963
+     - 4,767.3
+   * - tile-43
+     - eccc65f
+     - final
+     - +22.0
+     - 0
+     - +5.7
+     - not measured
+     - 0
+     - 24,218
+     - 4,750.1
+   * - tile-setup-after-hold
+     - 775aeae
+     - final
+     - +26 (was +7)
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - tile-final
+     - 948e41f
+     - final
+     - +34.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 23,895
+     - 4,712.1
+   * - ``home_slice_try1``
+     - d82221f, 48 entries
+     - sign-off, failed
+     - +7.0
+     - 0
+     - +7.3
+     - not measured
+     - 0
+     - 25,515
+     - 5,032.3
+   * - ``home_slice_try2``
+     - 7b08fd2, 43 entries
+     - sign-off of function, power and IR drop, failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``home_slice_faults``
+     - b239581
+     - sign-off of planted faults, passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``home_slice``
+     - 02615cb
+     - sign-off, passed
+     - +30.8
+     - 0
+     - +7.1
+     - not measured
+     - 0
+     - 23,895
+     - 4,712.1
+   * - top-rail-stacks
+     - before fabe873
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 753
+     - not measured
+     - not measured
+     - not measured
+   * - top-m3-straps
+     - fabe873
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 25
+     - not measured
+     - not measured
+     - not measured
+   * - top-port-fences
+     - trial on fabe873's series
+     - global route
+     - -582
+     - not measured
+     - not measured
+     - 3,557
+     - not measured
+     - not measured
+     - not measured
+   * - top-noise
+     - a6928a9
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - about 9,000 buffers added
+     - not measured
+   * - top-pins-grid
+     - 3e44135
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 62, then 0
+     - not measured
+     - not measured
+   * - top-spine-density
+     - trial, not committed
+     - not recorded
+     - -242
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - top-shift-removal
+     - d638afd
+     - final, shift mode
+     - not measured
+     - not measured
+     - -81.5, then +14.3 (shift)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - top-final-a
+     - c5ddce9
+     - final
+     - +101.0
+     - 0
+     - +13.6
+     - 44
+     - 0
+     - 21,076
+     - not measured
+   * - ``keitele_tsa.early``
+     - not recorded
+     - early sign-off, failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-ring-net (``top_try1``)
+     - before 05d6f71
+     - sign-off, failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-stale-views (``top_try2``)
+     - 5dc2f4d
+     - sign-off, failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-ao332
+     - before f8839da
+     - detailed route, then stopped
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 1
+     - not measured
+     - not measured
+   * - top-final
+     - 91201f6
+     - final
+     - +90.4
+     - 0
+     - +14.4
+     - 6
+     - 0
+     - 21,032
+     - 2,966
+   * - ``top_try4``
+     - 91201f6
+     - sign-off, failed
+     - +116.5
+     - 0
+     - +13.6
+     - not measured
+     - 0
+     - 21,032
+     - 2,966
+
+The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density) were run in a
+scratch work tree and only their outcome was committed. The top's area is that of its own cells
+after the routed repair. The tiles' area is not included.
+
+Records
+-------
+
+* `Flow-table size <tile_table_size.rst>`_: 32, then 48, then trials at 43 and 44, and 43
+  adopted, the largest table whose core flops fit eight scan chains of 1,000.
+* `Tile setup after hold repair <tile_setup_after_hold.rst>`_: a second setup pass after hold
+  repair took the tile's final setup slack from +7 to +26 ps.
+* `Top grid and congestion <top_grid_congestion.rst>`_: feeding the rows through M3 straps and
+  M6 bars took global routing overflow from 753 to 25, while fenced ports and a density cap in
+  the spine were tried and dropped.
+* `Top scan-out net name <top_scan_net_name.rst>`_: ``scan_out[68]`` was driven twice after
+  stitching, and the ring chain's net now gets its own name.
+* `Top on stale tile views <top_stale_tile_views.rst>`_: the tile's pins moved after the top was
+  routed, so extraction could not order 241 nets.
+* `Short in the spine <top_spine_short.rst>`_: one M2 short at an AO332 cell survived detailed
+  routing, and the top now does without AO332 cells and stops on any marker left after the
+  routed repair.
+* `Tile sign-off runs <signoff_tile.rst>`_: the tile's sign-off runs, from the first run's missing
+  bench, crossings and port budgets to the passing run.
+* `Top sign-off runs <signoff_top.rst>`_: the top's sign-off runs, from the early scan-port budgets
+  to the last run, which fails on surviving mutants and on checks that wait for later commits.
