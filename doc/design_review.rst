@@ -5,7 +5,8 @@ The plan of Keitele-TSA was reviewed before design work by working concrete
 cases through it and recomputing its budgets. Each finding below comes with the
 case that fails. The plan was changed for each of them, and R5 was fixed in part
 for the reason given. The last column names the test or run that covers the
-finding, and every test and run named there has passed. Bench runs are named by
+finding. The tests and checks named there passed, and the one gap left, the
+tiles' current in the top grid for R11, is stated in its row. Bench runs are named by
 their ``test=`` argument. The message model and the pipeline model of the slice
 (``make model``) and the Python model (``make model-python``) are described in
 *Models*.
@@ -139,9 +140,10 @@ their ``test=`` argument. The message model and the pipeline model of the slice
      - moderate
      - No pipeline register in the spine. M6 is kept for the loop's wires so
        that it closes (about 890 ps of 1,141 ps, estimate).
-     - Routed timing of the top at SS with OCV in run top-final, +90.4 ps of
-       setup slack over every ``core_clk`` path, the loop included. The flat
-       timing check of both levels finds +90.2 ps.
+     - Sign-off timing of the routed top at SS with OCV (``top_try4``), in
+       which the loop is the worst setup path with +116.5 ps. The flow's timing
+       of the same layout (run top-final) and the flat timing check of both
+       levels find +90.4 and +90.2 ps over all paths.
    * - R11
      - With uniform hashing the "all ports every cycle" workload gives each tile
        only about 0.6 lookups a cycle, so the 1.25 factor on its power does not
@@ -153,5 +155,6 @@ their ``test=`` argument. The message model and the pipeline model of the slice
      - ``test=peak``, which fails if any port's request is not taken in a
        cycle of its window or any lookup misses. Sign-off power and IR drop of
        the tile on that window (``home_slice``, 0.131% against 1.6%) and of
-       the top, whose power and IR checks passed in ``top_try4``. The Python model's peak
+       the top's own cells (``top_try4``), which leaves out the tiles' current
+       in the top grid. The Python model's peak
        check.

@@ -569,10 +569,11 @@ Timing budgets
 The 1,141 ps are the 1,176 ps period less 35 ps of setup uncertainty. The accept
 loop crosses the die twice. The 910 ps figure scales all of the 890 ps with the
 die width, which overstates it, and leaves 230 ps of margin. On the laid-out die
-of 447 um the loop was not reported as a path of its own. It closes with at
-least the top's setup WNS at the slow corner, +90.4 ps over every ``core_clk``
-path after routing (run top-final). The flat timing check of both levels on
-the same layouts (``check-flat-timing``) finds +90.2 ps.
+of 447 um the loop is the top's worst setup path in sign-off, from a tile's
+``req_ready`` through the allocator to a port's request queue, with +116.5 ps at
+the slow corner (run ``top_try4``). The flow's own timing of the routed top finds
++90.4 ps over every ``core_clk`` path, ports included (run top-final), and the
+flat timing check of both levels (``check-flat-timing``) finds +90.2 ps.
 
 
 Power grid
@@ -664,9 +665,8 @@ Each figure names the run that made it. The runs are listed in
        5.346 um between tiles, edge bands 4.320 um.
      - top-final
    * - Accept loop slack at SS
-     - Not reported as a path of its own. At least +90.4 ps, the top's setup
-       WNS over every ``core_clk`` path (+90.2 ps in flat timing).
-     - top-final, ``check-flat-timing``
+     - +116.5 ps, the top's worst setup path in sign-off
+     - ``top_try4``
    * - SLVT share
      - Tile 4.5% (1,083 of 23,895 cells). Top 14.6% (3,006 of 20,656) on the
        layout with 48-entry tiles, not yet measured on top-final.
@@ -675,7 +675,9 @@ Each figure names the run that made it. The runs are listed in
      - 0.131% on VSS (0.915 mV) and 0.100% on VDD (0.701 mV), against 1.6%
      - ``home_slice``
    * - Static drop of the top at peak
-     - See *Top sign-off runs*
+     - 0.231% on VDD (1.62 mV) against 0.8%, from the top's own cells only.
+       The tiles drew no power in that analysis, so the top grid's drop under
+       their current is not yet measured (see *Top sign-off runs*).
      - ``top_try4``
    * - Tile power in the ``test=peak`` window
      - 3.40 mW at TT, from 231.3 to 2348.1 ns
