@@ -651,7 +651,7 @@ Each figure names the run that made it. The runs are listed in
      - tile-43, tile-final
    * - Top cells and flops
      - 11,540 cells and 2,923 flops after synthesis, 21,032 cells laid out
-     - top-final, ``top_try1`` (flops)
+     - top-final, ``top_try4`` (flops)
    * - ``FLOW_ENTRIES``
      - 43, the largest table whose 7,904 core flops fit eight scan chains of
        at most 1,000 flops (988 each)
