@@ -230,6 +230,13 @@ If it shows less than 4.4, the request queue gets a two-entry lookahead in which
 a younger request to another slice may go first. The bench measures the grant
 rate in ``test=uniform``.
 
+The Python model came out at 4.39 grants a cycle, just under that mark, and at
+4.59 with the lookahead. Its loss against 4.9 comes from the grant side: with a
+64-entry grant queue the same model gives 5.03. The bench measures 4.92 on the
+RTL, so we kept the single queue and its shallow accept path. The gap between the
+model's grant side and the RTL's is not explained yet, and the lookahead is the
+change to make if a later traffic mix brings the measured rate under 4.4.
+
 
 Clocks, resets and modes
 ------------------------
