@@ -48,7 +48,8 @@ ci-function:
 
 ci-flow: home_slice-ci
 
-ci-early: ci-flow home_slice-synth keitele_tsa-synth
+# The top's synthesis and its early check read the tile's views, which take two minutes
+ci-early: ci-flow views-home_slice keitele_tsa-synth
 	signoff run signoff/home_slice.toml --early $(BUILD)/home_slice/5_place.def -j $(THREADS) --out $(CI_OUT)/early_home_slice
 	signoff run signoff/keitele_tsa.toml --early $(BUILD)/keitele_tsa/synth.v -j $(THREADS) --out $(CI_OUT)/early_keitele_tsa
 
