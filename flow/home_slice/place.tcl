@@ -20,6 +20,27 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# No endpoint without a constraint, and no cell without its supplies
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_faults [string trim [sta::redirect_string_end]]
+if {$setup_faults ne ""} {
+    puts $setup_faults
+    error "the constraints leave endpoints or clocks unchecked"
+}
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies > 0} {
+    error "$open_supplies supply pins are not connected"
+}
+
 estimate_parasitics -placement
 report_stage 5_place
 save_stage 5_place
