@@ -124,5 +124,27 @@ $(TOP_DIR)/layout.png: $(TOP_DIR)/final.def flow/keitele_tsa/picture.tcl
 
 picture-keitele_tsa: $(TOP_DIR)/layout.png
 
+# Views: abstract, netlist, parasitics, layout and constraints from one session, Liberty from one a corner
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_CORNERS := slow typical fast
+export TILE_VIEWS
+
+$(TOP_VIEWS)/keitele_tsa_views.sdc: $(TOP_SDC) $(TOP_DIR)/.dirs
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+$(TOP_STAMPS)/views.sum: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_VIEWS)/keitele_tsa_views.sdc FORCE
+	@$(TOP_STAMP) $@ -text "$(PNR_VERSION) $(PNR) $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)" \
+	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_VIEWS)/keitele_tsa_views.sdc flow/keitele_tsa/views.tcl \
+	  $(TOP_SHIFT_SDC) $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/home_slice_$(corner).lib)
+
+$(TOP_VIEWS)/keitele_tsa.lef: $(TOP_STAMPS)/views.sum
+	env VIEW_CORNER=abstract $(PNR) -log $(TOP_LOGS)/views_abstract.log \
+	  flow/keitele_tsa/views.tcl > /dev/null 2>&1 || (tail -20 $(TOP_LOGS)/views_abstract.log; exit 1)
+
+$(TOP_VIEWS)/keitele_tsa_%.lib: $(TOP_STAMPS)/views.sum
+	env VIEW_CORNER=$* $(PNR) -log $(TOP_LOGS)/views_$*.log \
+	  flow/keitele_tsa/views.tcl > /dev/null 2>&1 || (tail -20 $(TOP_LOGS)/views_$*.log; exit 1)
+
 views-keitele_tsa: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/layout.png $(TOP_DIR)/power_sources.toml \
-  $(TOP_REPORTS)/final_shift.summary
+  $(TOP_REPORTS)/final_shift.summary $(TOP_VIEWS)/keitele_tsa.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/keitele_tsa_$(corner).lib)
