@@ -21,8 +21,10 @@ all: views
 # Hand-off views of both levels
 views: views-home_slice views-keitele_tsa
 
-# Whole sign-off, tile first: the top's levels check needs the tile's passing run
+# Whole sign-off, tile first: the top's levels check needs the tile's passing run.
+# The project's own checks follow: scan shift, four-state run, flat timing and targets.
 signoff: signoff-home_slice signoff-keitele_tsa
+	$(MAKE) check-scan check-xprop check-flat-timing check-targets
 
 signoff-home_slice: views-home_slice
 	signoff run signoff/home_slice.toml
