@@ -29,7 +29,7 @@ signoff: signoff-home_slice signoff-keitele_tsa
 signoff-home_slice: views-home_slice
 	signoff run signoff/home_slice.toml
 
-signoff-keitele_tsa: views-keitele_tsa
+signoff-keitele_tsa: views-keitele_tsa signoff-home_slice
 	signoff run signoff/keitele_tsa.toml
 
 # The README's picture of the routed top, committed with this rule as its generator
