@@ -31,6 +31,8 @@ module keitele_tsa_tb;
 
   localparam int ROUND_TRIP = 6;
   localparam int ROUND_TRIP_BOUND = 10;
+  // synchronizer, tile stage, port stage: the ports are still in reset at the fourth edge
+  localparam int PORT_RESET_EDGES = 4;
 
   // workloads of the automatic cores
   localparam int WORKLOAD_NONE = 0;
@@ -47,6 +49,8 @@ module keitele_tsa_tb;
   localparam int FAMILY_SEED = 5;
   localparam int FAMILY_HANDOVER = 6;
   localparam int FAMILY_MODEL = 7;
+  localparam int FAMILY_TABLE = 8;
+  localparam int FAMILY_SWEEP = 9;
 
   // run options
   string test_name = "random";
@@ -295,6 +299,7 @@ module keitele_tsa_tb;
   longint first_ready_cycle[CLUSTERS] = '{default: -1};
   bit watch_first_ready = 0;
   longint core_release_cycle = 0;
+  longint core_rise_cycle = 0;
 
   // acceptance and latency of each core's last response, by slot
   longint answered_accept[CORES][3];
@@ -695,6 +700,10 @@ module keitele_tsa_tb;
     // transfers
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       port_taken[cluster] = 0;
+      if (request_ready[cluster] === 1'b1 && cycle - core_rise_cycle <= PORT_RESET_EDGES) begin
+        fail($sformatf("cluster %0d: ready high at edge %0d after core_rst_n rose, while the port is still in reset",
+                       cluster, cycle - core_rise_cycle));
+      end
       if (request_ready[cluster] !== 1'b1) begin
         ready_low_cycles[cluster]++;
       end else if (watch_first_ready && first_ready_cycle[cluster] < 0) begin
@@ -734,6 +743,10 @@ module keitele_tsa_tb;
   always @(posedge core_clk) begin
     core_edge();
     ->core_tick;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_cycle = cycle;
   end
 
   // Requests change half a cycle after the edge, clear of the edge that takes them.
@@ -1657,6 +1670,157 @@ module keitele_tsa_tb;
     run_steps();
   endtask
 
+  // Every slice's table filled at once, one flow from each core in each wave.
+  // Core n holds flows n, n + 64, ... of slice n mod 8.
+  task automatic case_full_tables();
+    bit [31:0] tags[SLICES * FLOW_ENTRIES];
+    int flows;
+    int last;
+    longint start;
+    start = cycle;
+    flows = SLICES * FLOW_ENTRIES;
+    for (int n = 0; n < flows; n++) begin
+      tags[n] = tag_in_slice(FAMILY_TABLE, n, n % SLICES, active_seed);
+    end
+    for (int first = 0; first < flows; first += CORES) begin
+      last = first + CORES < flows ? first + CORES : flows;
+      for (int n = first; n < last; n++) begin
+        plan.send(n % CORES, tags[n], ATOMIC, SWITCH, 14'(n));
+      end
+      for (int n = first; n < last; n++) begin
+        plan.expect_grant(n % CORES, SWITCH, GRANTED, 14'(n), "full tables: allocation");
+      end
+    end
+
+    // one allocation more in each slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plan.send(core_of(slice, slice), tag_in_slice(FAMILY_TABLE, flows + slice, slice, active_seed),
+                slice % 2 == 0 ? ORDERED : ATOMIC, SWITCH, 14'(500 + slice));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plan.expect_grant(core_of(slice, slice), SWITCH, RETRY, 14'(500 + slice), "full tables: allocation past the last entry");
+    end
+
+    // Each flow is freed by its holder. A release of a flow that was not
+    // stored would be an error.
+    for (int first = 0; first < flows; first += CORES) begin
+      last = first + CORES < flows ? first + CORES : flows;
+      for (int n = first; n < last; n++) begin
+        plan.send(n % CORES, tags[n], ATOMIC, RELEASE, 14'(n));
+      end
+      for (int n = first; n < last; n++) begin
+        plan.expect_grant(n % CORES, RELEASE, GRANTED, 14'(n), "full tables: stored flow released");
+      end
+    end
+    plan.leftovers("full tables");
+    run_steps();
+    note($sformatf("full tables: %0d flows stored and freed in %0d cycles", flows, cycle - start));
+  endtask
+
+  // Parked releases in every slice: in round k core c parks its release in
+  // slice (c + k) mod 8. The eight cores of a slice take positions 1 to 8 in
+  // the order of their clusters from the slice's own, one a cycle, so at each
+  // step the slices answer eight different clusters. Position 0 belongs to a
+  // core that parks in slice s + 4, so slices 0 to 3 are drained before 4 to 7.
+  task automatic sweep_parked_round(int round);
+    bit [31:0] flow[SLICES];
+    int head[SLICES];
+    int parker[SLICES][8];
+    string label;
+    label = $sformatf("parked sweep round %0d", round);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      flow[slice] = tag_in_slice(FAMILY_SWEEP, 1000 + round * SLICES + slice, slice, active_seed);
+      head[slice] = core_of((slice + 7) % CLUSTERS, (slice + 4 - round + 8) % 8);
+      for (int step = 0; step < 8; step++) begin
+        parker[slice][step] = core_of((slice + step) % CLUSTERS, (slice - round + 8) % 8);
+      end
+    end
+
+    // position 0, then positions 1 to 8 one step a cycle
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plan.send(head[slice], flow[slice], ORDERED, SWITCH, 14'(round));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plan.expect_grant(head[slice], SWITCH, GRANTED, 14'd0, {label, ": position 0"});
+    end
+    for (int step = 0; step < 8; step++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.send(parker[slice][step], flow[slice], ORDERED, SWITCH, 14'(round));
+      end
+    end
+    for (int step = 0; step < 8; step++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.expect_grant(parker[slice][step], SWITCH, GRANTED, 14'(step + 1), {label, ": positions in arrival order"});
+      end
+    end
+
+    // Every release parks, except those of the cores that hold position 0 in
+    // slices 0 to 3. The parked cores then send the slice an untagged switch,
+    // which must leave the parked release in place.
+    for (int step = 0; step < 8; step++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice < 4 || step != 3) begin
+          plan.send(parker[slice][step], flow[slice], ORDERED, RELEASE, 14'(step + 1));
+        end
+      end
+    end
+    for (int step = 0; step < 8; step++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice < 4 || step != 3) begin
+          plan.send(parker[slice][step], flow[slice], UNTAGGED, SWITCH, 14'(300 + step));
+        end
+      end
+    end
+    for (int step = 0; step < 8; step++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice < 4 || step != 3) begin
+          plan.expect_grant(parker[slice][step], SWITCH, GRANTED, 14'(300 + step), {label, ": untagged beside a parked release"});
+        end
+      end
+    end
+
+    // slices 0 to 3 replay their parked releases in position order
+    for (int slice = 0; slice < 4; slice++) begin
+      plan.send(head[slice], flow[slice], ORDERED, RELEASE, 14'd0);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      plan.expect_grant(head[slice], RELEASE, GRANTED, 14'd0, {label, ": position 0 retires"});
+      for (int step = 0; step < 8; step++) begin
+        plan.expect_grant(parker[slice][step], RELEASE, GRANTED, 14'(step + 1), {label, ": replayed release"});
+      end
+    end
+
+    // then slices 4 to 7
+    for (int slice = 0; slice < 4; slice++) begin
+      plan.send(head[slice], flow[slice + 4], ORDERED, RELEASE, 14'd4);
+      plan.send(head[slice], flow[slice + 4], UNTAGGED, SWITCH, 14'd303);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      plan.expect_grant(head[slice], SWITCH, GRANTED, 14'd303, {label, ": untagged beside a parked release"});
+    end
+    for (int slice = 4; slice < SLICES; slice++) begin
+      plan.send(head[slice], flow[slice], ORDERED, RELEASE, 14'd0);
+    end
+    for (int slice = 4; slice < SLICES; slice++) begin
+      plan.expect_grant(head[slice], RELEASE, GRANTED, 14'd0, {label, ": position 0 retires"});
+      for (int step = 0; step < 8; step++) begin
+        plan.expect_grant(parker[slice][step], RELEASE, GRANTED, 14'(step + 1), {label, ": replayed release"});
+      end
+    end
+    run_steps();
+  endtask
+
+  task automatic sweep_parked_releases();
+    longint start;
+    start = cycle;
+    for (int round = 0; round < SLICES; round++) begin
+      sweep_parked_round(round);
+    end
+    plan.leftovers("parked sweep");
+    run_steps();
+    note($sformatf("parked sweep: 512 releases parked and replayed in %0d cycles", cycle - start));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Counterexamples of the models, played through the ports
 
@@ -1979,6 +2143,8 @@ module keitele_tsa_tb;
     case_arrival_order();
     case_errors();
     case_retries();
+    case_full_tables();
+    sweep_parked_releases();
     check_status("directed");
   endtask
 
@@ -2222,11 +2388,145 @@ module keitele_tsa_tb;
     for (int round = 0; round < 4; round++) begin
       credit_burst(round, round);
     end
+    sweep_hand_overs();
     note($sformatf("hand-over: cluster 1 ready low in %0d cycles, %0d responses later than 40 cycles",
                    ready_low_cycles[1], late_responses));
     note($sformatf("hand-over: slice 0 wrote %0d grants, slices 1 to 7 %0d", model.grants[0],
                    total(model.grants) - model.grants[0]));
     check_status("hand-over");
+  endtask
+
+  // Atomic hand-overs in which each core waits once in every slice: in round
+  // k core c waits in slice (c + k) mod 8. Each slice has four flows with two
+  // waiters each, and a head waiter's own release and second switch are
+  // errors that leave it waiting. In each cluster's queue the head waiters'
+  // requests come before the holders' releases, so they reach the slices first.
+  function automatic bit [31:0] sweep_flow(int round, int slice, int m);
+    return tag_in_slice(FAMILY_SWEEP, round * 32 + slice * 4 + m, slice, active_seed);
+  endfunction
+
+  function automatic int sweep_waiter(int round, int slice, int m, int turn);
+    return core_of((slice + m + 4 * turn) % CLUSTERS, (slice - round + 8) % 8);
+  endfunction
+
+  // the holder of a flow waits in the next slice, never on its own flow
+  function automatic int sweep_holder(int round, int slice, int m);
+    return sweep_waiter(round, (slice + 1) % SLICES, m, 1);
+  endfunction
+
+  function automatic bit [13:0] sweep_position(int round, int core, int offset);
+    return 14'(offset + round * CORES + core);
+  endfunction
+
+  task automatic send_sweep_holders(int round);
+    for (int m = 0; m < 4; m++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.send(sweep_holder(round, slice, m), sweep_flow(round, slice, m), ATOMIC, SWITCH,
+                  sweep_position(round, sweep_holder(round, slice, m), 12000));
+      end
+    end
+  endtask
+
+  task automatic expect_sweep_holders(int round);
+    for (int m = 0; m < 4; m++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.expect_grant(sweep_holder(round, slice, m), SWITCH, GRANTED,
+                          sweep_position(round, sweep_holder(round, slice, m), 12000),
+                          $sformatf("hand-over sweep round %0d: holder", round));
+      end
+    end
+  endtask
+
+  task automatic sweep_hand_over_round(int round);
+    string label;
+    label = $sformatf("hand-over sweep round %0d", round);
+
+    // the first and the second waiters
+    if (round == 0) begin
+      send_sweep_holders(round);
+      expect_sweep_holders(round);
+    end
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          plan.send(sweep_waiter(round, slice, m, turn), sweep_flow(round, slice, m), ATOMIC, SWITCH,
+                    sweep_position(round, sweep_waiter(round, slice, m, turn), 0));
+        end
+      end
+      if (turn == 0) begin
+        plan.wait_cycles(6);
+      end
+    end
+
+    // two hand-overs on each flow
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          int head;
+          head = sweep_waiter(round, slice, m, turn);
+          plan.send(head, sweep_flow(round, slice, m), ATOMIC, RELEASE, sweep_position(round, head, 4000));
+          plan.send(head, sweep_flow(round, slice, m), ATOMIC, SWITCH, sweep_position(round, head, 8000), 1);
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          int owner;
+          owner = turn == 0 ? sweep_holder(round, slice, m) : sweep_waiter(round, slice, m, 0);
+          plan.send(owner, sweep_flow(round, slice, m), ATOMIC, RELEASE, sweep_position(round, owner, 2000));
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          int head;
+          int owner;
+          head = sweep_waiter(round, slice, m, turn);
+          owner = turn == 0 ? sweep_holder(round, slice, m) : sweep_waiter(round, slice, m, 0);
+          plan.expect_grant(head, RELEASE, ERROR, sweep_position(round, head, 4000), {label, ": release by a waiter"});
+          plan.expect_grant(head, SWITCH, ERROR, sweep_position(round, head, 8000), {label, ": second switch of a waiter"});
+          plan.expect_grant(owner, RELEASE, GRANTED, sweep_position(round, owner, 2000), {label, ": holder releases"});
+          plan.expect_grant(head, SWITCH, GRANTED, sweep_position(round, head, 0), {label, ": flow handed to the head waiter"});
+        end
+      end
+      if (turn == 0) begin
+        for (int m = 0; m < 4; m++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            plan.silence(sweep_waiter(round, slice, m, 1), SWITCH, 0, {label, ": second waiter still waits"});
+          end
+        end
+      end
+    end
+
+    // the last holders free the flows while the next round's holders allocate
+    for (int m = 0; m < 4; m++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.send(sweep_waiter(round, slice, m, 1), sweep_flow(round, slice, m), ATOMIC, RELEASE,
+                  sweep_position(round, sweep_waiter(round, slice, m, 1), 2000));
+      end
+    end
+    if (round + 1 < SLICES) begin
+      send_sweep_holders(round + 1);
+    end
+    for (int m = 0; m < 4; m++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.expect_grant(sweep_waiter(round, slice, m, 1), RELEASE, GRANTED,
+                          sweep_position(round, sweep_waiter(round, slice, m, 1), 2000), {label, ": flow freed"});
+      end
+    end
+    if (round + 1 < SLICES) begin
+      expect_sweep_holders(round + 1);
+    end
+    run_steps();
+  endtask
+
+  task automatic sweep_hand_overs();
+    longint start;
+    start = cycle;
+    for (int round = 0; round < SLICES; round++) begin
+      sweep_hand_over_round(round);
+    end
+    plan.leftovers("hand-over sweep");
+    run_steps();
+    note($sformatf("hand-over sweep: 512 hand-overs in %0d cycles", cycle - start));
   endtask
 
   // Cluster 0 waits on one atomic flow in each slice. Their holders release
@@ -2473,14 +2773,38 @@ module keitele_tsa_tb;
     check_status("default seed after a ring reset and a core reset");
   endtask
 
-  // Forty ordered flows, one a core, held until cleared
+  localparam int PORT_FLOWS = 6;
+  bit [31:0] port_tags[CLUSTERS][PORT_FLOWS];
+
+  // Forty ordered flows, one a core, and a few from every port, held until cleared
   task automatic place_flows(string label);
+    int home;
     for (int index = 0; index < 40; index++) begin
       send(index, family_tag(FAMILY_SEED, index), ORDERED, SWITCH, 14'd0);
     end
     wait_cycles(60);
     for (int index = 0; index < 40; index++) begin
       expect_grant(index, SWITCH, GRANTED, 14'd0, label);
+    end
+
+    // All of one port's random tags are homed on one slice, so a fault in
+    // that port's hash moves flows out of the slice whichever tag bit it hits.
+    home = random_below(SLICES);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int index = 0; index < PORT_FLOWS; index++) begin
+        bit [31:0] tag;
+        tag = random32();
+        while (slice_of(tag, active_seed) != 3'((cluster + home) % SLICES)) begin
+          tag = random32();
+        end
+        port_tags[cluster][index] = tag;
+        send(core_of(cluster, index), tag, ORDERED, SWITCH, 14'd0);
+      end
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int index = 0; index < PORT_FLOWS; index++) begin
+        expect_grant(core_of(cluster, index), SWITCH, GRANTED, 14'd0, {label, ": random tags of every port"});
+      end
     end
   endtask
 
@@ -2491,6 +2815,16 @@ module keitele_tsa_tb;
     wait_cycles(60);
     for (int index = 0; index < 40; index++) begin
       expect_grant(index, RELEASE, GRANTED, 14'd0, label);
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int index = 0; index < PORT_FLOWS; index++) begin
+        send(core_of(cluster, index), port_tags[cluster][index], ORDERED, RELEASE, 14'd0);
+      end
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int index = 0; index < PORT_FLOWS; index++) begin
+        expect_grant(core_of(cluster, index), RELEASE, GRANTED, 14'd0, label);
+      end
     end
     expect_no_leftovers(label);
   endtask
@@ -2524,7 +2858,8 @@ module keitele_tsa_tb;
     bit [15:0] values[RING_NODES][8];
     first_seed = 32'hA5C3_0F17;
     late_seed = 32'h3C96_E1B4;
-    after_seed = 32'h7D21_48EA;
+    // many bits set, so that most tag bits count in each slice bit
+    after_seed = 32'hF7DE_B6FD;
 
     // every seed of the test must place the flows differently, or ENTRIES proves nothing
     seeds = '{DEFAULT_SEED, first_seed, {first_seed[31:16], late_seed[15:0]}, late_seed, after_seed};
