@@ -158,3 +158,73 @@ their ``test=`` argument. The message model and the pipeline model of the slice
        the top's own cells (``top_try4``), which leaves out the tiles' current
        in the top grid. The Python model's peak
        check.
+
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. Each held for the plan's text and is
+handled in the design as built; none needed a change once the RTL existed. The last column
+names what shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Two ordered flows in one slice each reach a parked position while the grant
+       queue is blocked. With one replay slot the second record overwrites the
+       first, and the first flow never moves again.
+     - serious
+     - The slice keeps up to three replay records in a queue, and ready falls in
+       the cycle a record appears, so no record is overwritten.
+     - ``test=handover``, with two ordered flows and replay chains into a held
+       grant queue in one slice (it does not count how often two records wait at
+       once), and the parked-release sweep of ``test=directed``.
+   * - S2
+     - A replay and an external request enter in the same cycle and both claim the
+       last two free grant-queue entries, so nine responses meet an eight-entry
+       queue.
+     - serious
+     - Ready is held low while a replay waits or is injected, so only one of them
+       reserves entries in a cycle.
+     - The pipeline model's credit and input-register checks, and
+       ``test=model_cases`` (replay ahead of a full input register), each also
+       seen to fail on a faulty design.
+   * - S3
+     - With two entries reserved for each of three requests past ready and one
+       response waiting, the eight-entry queue cannot take one request a cycle.
+     - serious
+     - Free entries count the one taken by this cycle's pop, and the request in
+       update holds only as many as it wrote, so one request a cycle is sustained.
+     - ``test=peak``, which fails if any port's request is refused in a cycle of
+       its window, and the Python model's credit check.
+   * - S4
+     - At power-up the core leaves reset before the default seed crosses from the
+       ring, so the active seed comes from unset flops.
+     - moderate
+     - The pending copy and its handshake run during a core reset, and the
+       interface requires the core reset to be held ten ring cycles after the ring
+       reset is released at power-up.
+     - Every bench run and the gate-level runs from random starts (sign-off
+       ``gatesim``) release the resets in that order; ``test=seed``.
+   * - S5
+     - An untagged request whose tag equals a stored flow's could be granted or
+       answered with a type error, since the plan states both.
+     - moderate
+     - Untagged requests never look at the flow table and are granted; the type
+       error applies to ordered and atomic requests only.
+     - ``test=directed`` (an untagged switch on a stored ordered tag is granted).
+   * - S6
+     - A queued atomic switch must echo its position in its later grant, but the
+       waiter slot keeps no position.
+     - moderate
+     - Each waiter switch slot keeps the switch's 14-bit position (896 flops a
+       tile), and the deferred grant echoes it.
+     - ``test=directed`` (the atomic example, whose waiting switches carry
+       positions 2 and 3 and get them back).
