@@ -276,10 +276,33 @@ excluded.
      - 0
      - 21,032
      - 2,966
+   * - ``keitele_tsa``
+     - 36b0cae
+     - sign-off, SIGNOFF PASS
+     - +116.5
+     - 0
+     - +12.8
+     - not measured
+     - 0
+     - 21,032
+     - 2,966
+   * - clean rebuild
+     - 36b0cae
+     - views of both levels
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - 21,032
+     - 2,966
 
 The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density) were run in a
 scratch work tree and only their outcome was committed. The top's area is that of its own cells
-after the routed repair. The tiles' area is not included.
+after the routed repair. The tiles' area is not included. The clean rebuild made both levels'
+views from a fresh clone of 36b0cae in 9.5 minutes on four threads. Its DEF, netlists, LEF and
+Liberty are byte for byte those of the signed-off layouts, and ``strmcmp`` finds no difference
+between the GDS files of either level, whose bytes differ only in their header dates.
 
 Records
 -------

@@ -21,7 +21,7 @@ the tile (`build/signoff/home_slice`) and that of the top with the eight hardene
 shift, four-state run, flat timing, floorplan and scan targets) passed on the same layouts. The
 RTL is frozen at commit 36b0cae, and the figures below come from that commit's layouts. A build
 of the views from a clean checkout of it gave the same DEF, netlists, LEF and Liberty, and GDS
-that KLayout's comparison finds identical. `signoff/pending` is empty: no item is open.
+that KLayout's comparison finds identical. No sign-off item is open.
 
 `runs/README.rst` lists every run, and `runs/signoff_tile.rst` and `runs/signoff_top.rst` quote
 the sign-off reports. The interface is specified in `doc/interface.rst` and the plan, with its
