@@ -301,8 +301,8 @@ The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density
 scratch work tree and only their outcome was committed. The top's area is that of its own cells
 after the routed repair. The tiles' area is not included. The clean rebuild made both levels'
 views from a fresh clone of 36b0cae in 9.5 minutes on four threads. Its DEF, netlists, LEF and
-Liberty are byte for byte those of the signed-off layouts, and ``strmcmp`` finds no difference
-between the GDS files of either level, whose bytes differ only in their header dates.
+Liberty are byte for byte those of the signed-off layouts, and KLayout's ``strmcmp`` finds no
+difference between the GDS files of either level, although their bytes differ.
 
 Records
 -------

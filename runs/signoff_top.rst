@@ -40,8 +40,8 @@ their reason in c7f94dc. The same run read a top routed on the tile's earlier vi
 timing checks ended in error (see *Top on stale tile views*). A third run left an empty log and no
 report.
 
-Final run
----------
+Failing run before the last
+---------------------------
 
 ``top_try4`` ran on top-final, the top of 91201f6 with the tile of 948e41f. Of the 31 checks that
 apply, 27 passed, among them structure, crossings, equivalence, slack, power, IR drop, DRC and
@@ -152,3 +152,50 @@ proved with ``scan_en`` and ``test_mode`` low only, and the scan outputs are not
 tiles are timed through their Liberty views, and only the project's flat timing check links
 them. The crossings of the reset assertions are
 listed with a reason and not verified, and crossings inside the tiles are left to the tile's run.
+
+
+Passing run
+-----------
+
+``keitele_tsa`` ran on the same layout as ``top_try4`` (the top of 91201f6 with the tile of
+948e41f), with the bench of 36b0cae and the Python model in place, and ended in SIGNOFF PASS with
+30 checks passed. The bench's new cases (every slice's table filled, a hand-over and a parked
+release for every core in every slice, the edge at which ready returns after a core reset, and
+a reseeded hash judged through each tile's entry count) caught all six mutants that had survived,
+and the tile's passing run (``home_slice``) now stood beside the top's::
+
+    PASS  mutants      2 of 2 items passed, 1504 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS keitele_tsa: 30 passed; not applicable: frozen, antenna, faults, record
+
+    setup/func/SS   0.1165 ns (at least 0), u_slice_1/req_ready to u_port_7.u_request_queue.head_data[51]$_DFFE_PP_/D
+    mutants/all     100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    mutants/control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    drop/VDD        0.26329 % (at most 0.8), 1.84 mV at clkbuf_leaf_56_core_clk (154.926, 87.21)
+    drop/VSS        0.245 % (at most 0.8), 1.71 mV at hold9296 (446.067, 72.9)
+
+This time each tile counted with the 3.399 mW of its own run, so the drop covers the tiles'
+current in the top grid: 33.7 mW in all on the ``test=peak`` window, 27.2 mW of it in the
+tiles. At 1.25 times that load the top's drop would be 0.33% against its 1% share. The run wrote
+the top's figures to ``runs/signoff.csv``. The deck ran on 162 of the die's 810 windows, as the
+command samples them, and took 56 minutes of the run's 61.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``top_try4``
+     - ``keitele_tsa``
+   * - Mutants caught, all and control
+     - 80%, 80%
+     - 100%, 95%
+   * - Drop at peak, VDD
+     - 0.231%, top's own cells only
+     - 0.263%, tiles included
+   * - Power on the peak window
+     - 6.53 mW
+     - 33.7 mW
+   * - Verdict
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
