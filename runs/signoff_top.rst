@@ -178,7 +178,7 @@ This time each tile counted with the 3.399 mW of its own run, so the drop covers
 current in the top grid: 33.7 mW in all on the ``test=peak`` window, 27.2 mW of it in the
 tiles. At 1.25 times that load the top's drop would be 0.33% against its 1% share. The run wrote
 the top's figures to ``runs/signoff.csv``. The deck ran on 162 of the die's 810 windows, as the
-command samples them, and took 56 minutes of the run's 61.
+command samples them, and finished 56 minutes into the run.
 
 .. list-table::
    :header-rows: 1
