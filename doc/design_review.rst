@@ -5,8 +5,7 @@ The plan of Keitele-TSA was reviewed before design work by working concrete
 cases through it and recomputing its budgets. Each finding below comes with the
 case that fails. The plan was changed for each of them, and R5 was fixed in part
 for the reason given. The last column names the test or run that covers the
-finding. The tests and checks named there passed, and the one gap left, the
-tiles' current in the top grid for R11, is stated in its row. Bench runs are named by
+finding, and the tests and checks named there passed. Bench runs are named by
 their ``test=`` argument. The message model and the pipeline model of the slice
 (``make model``) and the Python model (``make model-python``) are described in
 *Models*.
@@ -140,7 +139,7 @@ their ``test=`` argument. The message model and the pipeline model of the slice
      - moderate
      - No pipeline register in the spine. M6 is kept for the loop's wires so
        that it closes (about 890 ps of 1,141 ps, estimate).
-     - Sign-off timing of the routed top at SS with OCV (``top_try4``), in
+     - Sign-off timing of the routed top at SS with OCV (``keitele_tsa``), in
        which the loop is the worst setup path with +116.5 ps. The flow's timing
        of the same layout (run top-final) and the flat timing check of both
        levels find +90.4 and +90.2 ps over all paths.
@@ -155,9 +154,8 @@ their ``test=`` argument. The message model and the pipeline model of the slice
      - ``test=peak``, which fails if any port's request is not taken in a
        cycle of its window or any lookup misses. Sign-off power and IR drop of
        the tile on that window (``home_slice``, 0.131% against 1.6%) and of
-       the top's own cells (``top_try4``), which leaves out the tiles' current
-       in the top grid. The Python model's peak
-       check.
+       the top with each tile drawing its own run's power (``keitele_tsa``,
+       0.263% against 0.8%). The Python model's peak check.
 
 
 Second review

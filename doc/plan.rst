@@ -681,19 +681,18 @@ Each figure names the run that made it. The runs are listed in
      - top-final
    * - Accept loop slack at SS
      - +116.5 ps, the top's worst setup path in sign-off
-     - ``top_try4``
+     - ``keitele_tsa``
    * - SLVT share
-     - Tile 4.5% (1,083 of 23,895 cells). Top 14.6% (3,006 of 20,656) on the
-       layout with 48-entry tiles, not yet measured on top-final.
-     - tile-final, top-final-a
+     - Tile 4.5% (1,083 of 23,895 cells). Top 17.8% (3,735 of 21,032 cells).
+     - tile-final, top-final (``check-targets``)
    * - Static drop of the tile at peak
      - 0.131% on VSS (0.915 mV) and 0.100% on VDD (0.701 mV), against 1.6%
      - ``home_slice``
    * - Static drop of the top at peak
-     - 0.231% on VDD (1.62 mV) against 0.8%, from the top's own cells only.
-       The tiles drew no power in that analysis, so the top grid's drop under
-       their current is not yet measured (see *Top sign-off runs*).
-     - ``top_try4``
+     - 0.263% on VDD (1.84 mV) and 0.245% on VSS against 0.8%, with each tile
+       drawing the 3.40 mW of its own run (33.7 mW in all). At 1.25 times peak
+       the levels' drops add to 0.33% and 0.16%, within the 1% and 2% shares.
+     - ``keitele_tsa``
    * - Tile power in the ``test=peak`` window
      - 3.40 mW at TT, from 231.3 to 2348.1 ns
      - ``home_slice``
