@@ -145,3 +145,20 @@ from a run without cell delays, which leaves glitch power out. The crossing chec
 structure only, and the stability of the held values is left to the bench. One branch
 (``rtl/slice_input.v`` line 86) is not covered, and two mutants survive, one in the replay
 search's records and one in a flow-table entry.
+
+Rerun with the final bench
+--------------------------
+
+``home_slice_final`` repeated the whole run on the same layout with the bench of 36b0cae, which
+adds the ``model_cases`` run and the sweeps that reach every slice's table, waiter slots and
+replay search. It ended in SIGNOFF PASS with 28 checks, the record among them, since its figures
+match ``runs/signoff.csv``::
+
+    PASS  bench        16 of 16 items passed
+    PASS  faults       2 of 2 items passed, 291 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS home_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals
+
+Its figures equal those of ``home_slice``: setup +30.8 ps, hold +7.1 ps, 3.40 mW, a drop of
+0.131%, 93.3% of the 30 mutants and 100% of the 20 in control logic. The top's ``levels`` check
+read the earlier run, ``home_slice``, which judged the same GDS and RTL.
