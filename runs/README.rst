@@ -136,6 +136,16 @@ excluded.
      - 0
      - 23,895
      - 4,712.1
+   * - ``home_slice_final``
+     - 36b0cae
+     - sign-off, SIGNOFF PASS
+     - +30.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 23,895
+     - 4,712
    * - top-rail-stacks
      - before fabe873
      - global route
