@@ -138,14 +138,14 @@ excluded.
      - 4,712.1
    * - ``home_slice_final``
      - 36b0cae
-     - sign-off, SIGNOFF PASS
+     - sign-off, passed
      - +30.8
      - 0
      - +7.1
-     - 0
+     - not measured
      - 0
      - 23,895
-     - 4,712
+     - 4,712.1
    * - top-rail-stacks
      - before fabe873
      - global route
