@@ -31,7 +31,7 @@ floorplan and clocking, in `doc/plan.rst`.
 
 Figures come from the sign-off runs named in the last column (folders under
 `build/signoff/`), at the commits named above. Slack is the worst over the functional and shift
-modes; setup is taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
+modes. Setup is taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
 derates and the specification's uncertainty.
 
 | Target | Specification | Tile | Top | Run |
