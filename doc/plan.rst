@@ -457,7 +457,7 @@ and it laid out at 24,218 cells. The outline follows from the 43-entry
 floorplan (see `Derived sizes`_). SLVT cells are at most 32% of the cells of each level,
 and flops and clock buffers are RVT.
 
-The RTL is frozen at commit 36b0cae. The tile's synthesized cell area is 3,558 um2
+The RTL is frozen at commit 77dd497. The tile's synthesized cell area is 3,558 um2
 (18,032 cells, 7,994 flops), which at 62% with scan flops in place of plain ones and
 an aspect of 1.6:1 gives the tile outline of 105.246 by 65.880 um. With channels of
 5.346 um between tiles and 5.184 um to the west and east edges, edge bands of 4.320 um

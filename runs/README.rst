@@ -137,7 +137,7 @@ excluded.
      - 23,895
      - 4,712.1
    * - ``home_slice_final``
-     - 36b0cae
+     - 77dd497
      - sign-off, passed
      - +30.8
      - 0
@@ -287,7 +287,7 @@ excluded.
      - 21,032
      - 2,966
    * - ``keitele_tsa``
-     - 36b0cae
+     - 77dd497
      - sign-off, SIGNOFF PASS
      - +116.5
      - 0
@@ -297,7 +297,7 @@ excluded.
      - 21,032
      - 2,966
    * - clean rebuild
-     - 36b0cae
+     - 77dd497
      - views of both levels
      - not timed
      - not timed
@@ -310,7 +310,7 @@ excluded.
 The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density) were run in a
 scratch work tree and only their outcome was committed. The top's area is that of its own cells
 after the routed repair. The tiles' area is not included. The clean rebuild made both levels'
-views from a fresh clone of 36b0cae in 9.5 minutes on four threads. Its DEF, netlists, LEF and
+views from a fresh clone of 77dd497 in 9.5 minutes on four threads. Its DEF, netlists, LEF and
 Liberty are byte for byte those of the signed-off layouts, and KLayout's ``strmcmp`` finds no
 difference between the GDS files of either level, although their bytes differ.
 

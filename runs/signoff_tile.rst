@@ -149,7 +149,7 @@ search's records and one in a flow-table entry.
 Rerun with the final bench
 --------------------------
 
-``home_slice_final`` repeated the whole run on the same layout with the bench of 36b0cae, which
+``home_slice_final`` repeated the whole run on the same layout with the bench of 77dd497, which
 adds the ``model_cases`` run and the sweeps that reach every slice's table, waiter slots and
 replay search. It ended in SIGNOFF PASS with 28 checks, the record among them, since its figures
 match ``runs/signoff.csv``::

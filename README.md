@@ -19,7 +19,7 @@ Both levels are signed off at the frozen outline with timing closed. The whole s
 the tile (`build/signoff/home_slice`) and that of the top with the eight hardened tiles
 (`build/signoff/keitele_tsa`) each ended in SIGNOFF PASS, and the project's own checks (scan
 shift, four-state run, flat timing, floorplan and scan targets) passed on the same layouts. The
-RTL is frozen at commit 36b0cae, and the figures below come from that commit's layouts. A build
+RTL is frozen at commit 77dd497, and the figures below come from that commit's layouts. A build
 of the views from a clean checkout of it gave the same DEF, netlists, LEF and Liberty, and GDS
 that KLayout's comparison finds identical. No sign-off item is open.
 
