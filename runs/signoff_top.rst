@@ -160,7 +160,7 @@ Passing run
 ``keitele_tsa`` ran on the same layout as ``top_try4`` (the top of 91201f6 with the tile of
 948e41f), with the bench of 77dd497 and the Python model in place, and ended in SIGNOFF PASS with
 30 checks passed. The bench's new cases (every slice's table filled, a hand-over and a parked
-release for every core in every slice, the edge at which ready returns after a core reset, and
+release for every core in every slice, ready held low through the fourth core edge after a core reset ends, and
 a reseeded hash judged through each tile's entry count) caught all six mutants that had survived,
 and the tile's passing run (``home_slice``) now stood beside the top's::
 
