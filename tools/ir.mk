@@ -2,7 +2,7 @@
 
 ACTIVITY_DIR := $(abspath $(BUILD))/activity
 
-# Threads of each session; the layout's own THREADS stays out of it, since the flow's stamps hold it.
+# Threads of each session; the levels' own counts stay out of it, since the flow's stamps hold them.
 IR_THREADS ?= $(THREADS)
 ACTIVITY_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 

@@ -1,6 +1,5 @@
-# Command lines of the synthesis, layout, equivalence and picture tools, for both levels
-
-THREADS ?= 8
+# Command lines of the synthesis, layout, equivalence and picture tools, for both levels.
+# Each level calls the layout and picture commands with its own thread count (HS_THREADS, TOP_THREADS).
 
 # Synthesis
 GATESYN ?= gatesyn
@@ -10,7 +9,9 @@ SYNTH_VERSION = $(shell $(GATESYN) --version 2>&1 | head -1)
 
 # Layout: one batch session a stage, OpenROAD's commands plus the hooks of the stage
 LAYPNR ?= laypnr
-PNR = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
+layout_session = $(LAYPNR) -threads $(1) -no_init -no_splash -exit
+HS_PNR = $(call layout_session,$(HS_THREADS))
+TOP_PNR = $(call layout_session,$(TOP_THREADS))
 PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
 export FLOW_HOOKS := $(abspath tools/hooks)
 
@@ -23,6 +24,8 @@ EQUIV_JOBS := $(abspath tools/eqcheck)
 
 # Pictures and the GDS merge
 OPENROAD ?= openroad
-PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
+picture_session = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(1) -no_init -no_splash -exit
+HS_PICTURE = $(call picture_session,$(HS_THREADS))
+TOP_PICTURE = $(call picture_session,$(TOP_THREADS))
 KLAYOUT ?= klayout
 GDS_MERGE = $(KLAYOUT) -zz -r
