@@ -42,7 +42,7 @@ signoff-keitele_tsa: views-keitele_tsa signoff-home_slice
 doc/images/keitele_tsa.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa/picture.tcl
 	mkdir -p $(@D)
 	env PICTURE_DEF=$(abspath $(BUILD))/keitele_tsa/final.def PICTURE=$@ PICTURE_WIDTH=800 TILE_LEF=$(abspath $(BUILD))/home_slice/views/home_slice.lef \
-	  $(PICTURE) flow/keitele_tsa/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || (tail -20 $(BUILD)/readme_picture.log; exit 1)
+	  $(TOP_PICTURE) flow/keitele_tsa/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || (tail -20 $(BUILD)/readme_picture.log; exit 1)
 
 readme-picture: doc/images/keitele_tsa.png
 

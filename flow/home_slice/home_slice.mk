@@ -10,6 +10,10 @@ HS_REPORTS := $(HS_DIR)/reports
 HS_STAMP = tclsh flow/common/stamp.tcl
 HS_TIME = /usr/bin/time -f "%e s %M kB" -o $(HS_REPORTS)/$(1).time
 
+# The tile runs on eight threads, pinned, whichever target starts its rules. The stamps hold
+# the count, so a new one redoes the tile.
+HS_THREADS ?= 8
+
 HS_RTL := rtl/home_slice.v rtl/slice_input.v rtl/flow_table.v rtl/slice_lookup.v rtl/slice_update.v \
   rtl/waiter_table.v rtl/replay_search.v rtl/grant_queue.v rtl/slice_status.v rtl/slice_ring.v \
   rtl/ring_node.v rtl/synchronizer.v rtl/clock_gate.v
@@ -29,14 +33,14 @@ $(HS_DIR)/.dirs:
 
 # Synthesis
 $(HS_STAMPS)/synth.sum: $(HS_DIR)/.dirs FORCE
-	@$(HS_STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH) $(KIT_LIBS_SS) $(KIT_DONT_USE) $(THREADS)" \
+	@$(HS_STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH) $(KIT_LIBS_SS) $(KIT_DONT_USE) $(HS_THREADS)" \
 	  $(SYNTH_SCRIPT) $(HS_RTL) $(HS_SDC)
 
 $(HS_DIR)/synth.v: $(HS_STAMPS)/synth.sum
 	rm -rf $(HS_DIR)/synth_stages
 	$(call HS_TIME,synth) env SYNTH_TOP=home_slice SYNTH_NETLIST=$@ SYNTH_REPORTS=$(HS_REPORTS) \
 	  SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_RTL="$(HS_RTL)" \
-	  SYNTH_SDC=$(HS_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(HS_DIR)/synth_stages THREADS=$(THREADS) \
+	  SYNTH_SDC=$(HS_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(HS_DIR)/synth_stages THREADS=$(HS_THREADS) \
 	  $(SYNTH) > $(HS_LOGS)/synth.log 2>&1 || (tail -30 $(HS_LOGS)/synth.log; exit 1)
 
 home_slice-synth: $(HS_DIR)/synth.v
@@ -48,11 +52,11 @@ export PLATFORM_DIR
 # hs_stage NAME, INPUT FILES, SCRIPT
 define hs_stage
 $(HS_STAMPS)/$(1).sum: $(2) $(HS_DIR)/.dirs FORCE
-	@$$(HS_STAMP) $$@ -text "$$(PNR_VERSION) $$(PNR) $$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(KIT_DONT_USE)" \
+	@$$(HS_STAMP) $$@ -text "$$(PNR_VERSION) $$(HS_PNR) $$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(KIT_DONT_USE)" \
 	  $(2) $(3) $$(HS_COMMON_TCL) $$(HS_SDC) $$(wildcard tools/hooks/$(1).tcl)
 
 $(HS_DIR)/$(1).odb: $(HS_STAMPS)/$(1).sum
-	$$(call HS_TIME,$(1)) $$(PNR) -log $$(HS_LOGS)/$(1).log $(3) > /dev/null 2>&1 \
+	$$(call HS_TIME,$(1)) $$(HS_PNR) -log $$(HS_LOGS)/$(1).log $(3) > /dev/null 2>&1 \
 	  || (tail -40 $$(HS_LOGS)/$(1).log; exit 1)
 	@cat $$(HS_REPORTS)/$(1).time
 endef
@@ -96,11 +100,11 @@ $(HS_DIR)/timing_model.sdc: $(HS_SDC) $(HS_DIR)/.dirs
 	grep -v set_driving_cell $(HS_SDC) > $@
 
 $(HS_STAMPS)/views.sum: $(HS_DIR)/final.odb $(HS_DIR)/final.gds $(HS_DIR)/timing_model.sdc FORCE
-	@$(HS_STAMP) $@ -text "$(PNR_VERSION) $(PNR) $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)" \
+	@$(HS_STAMP) $@ -text "$(PNR_VERSION) $(HS_PNR) $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)" \
 	  $(HS_DIR)/final.odb $(HS_DIR)/final.gds $(HS_DIR)/timing_model.sdc $(HS_SDC) $(HS_SHIFT_SDC) \
 	  flow/home_slice/views.tcl flow/views/mode_sdc.tcl
 
-hs_views = $(call HS_TIME,views_$(1)) env VIEW_STEP=$(1) $(PNR) -log $(HS_LOGS)/views_$(1).log \
+hs_views = $(call HS_TIME,views_$(1)) env VIEW_STEP=$(1) $(HS_PNR) -log $(HS_LOGS)/views_$(1).log \
   flow/home_slice/views.tcl > /dev/null 2>&1 || (tail -20 $(HS_LOGS)/views_$(1).log; exit 1)
 
 $(HS_VIEWS)/home_slice.lef: $(HS_STAMPS)/views.sum
@@ -117,7 +121,7 @@ $(HS_VIEWS)/home_slice_%.sdc: $(HS_STAMPS)/views.sum
 $(HS_REPORTS)/views_read_%.summary: $(HS_VIEW_FILES) flow/views/read_views.tcl
 	rm -f $@
 	env READ_DESIGN=home_slice READ_VIEWS=$(HS_VIEWS) READ_CORNER=$* READ_MACROS= READ_MACRO_VIEWS= READ_SUMMARY=$@ \
-	  $(PNR) -log $(HS_LOGS)/views_read_$*.log flow/views/read_views.tcl > /dev/null 2>&1 \
+	  $(HS_PNR) -log $(HS_LOGS)/views_read_$*.log flow/views/read_views.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(HS_LOGS)/views_read_$*.log; exit 1)
 	@cat $@
 
@@ -126,7 +130,7 @@ views-home_slice: $(HS_VIEW_FILES) $(HS_CORNERS:%=$(HS_REPORTS)/views_read_%.sum
 # Picture of the routed tile
 $(HS_DIR)/home_slice.png: $(HS_DIR)/final.def flow/common/picture.tcl
 	PICTURE_DEF=$(HS_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=1600 \
-	  $(PICTURE) flow/common/picture.tcl > $(HS_LOGS)/picture.log 2>&1 || (tail -20 $(HS_LOGS)/picture.log; exit 1)
+	  $(HS_PICTURE) flow/common/picture.tcl > $(HS_LOGS)/picture.log 2>&1 || (tail -20 $(HS_LOGS)/picture.log; exit 1)
 
 picture-home_slice: $(HS_DIR)/home_slice.png
 
@@ -149,7 +153,7 @@ $(HS_DIR)/5_place.v: $(HS_DIR)/5_place.odb
 # hs_equiv NAME, NETLIST
 define hs_equiv
 $(HS_STAMPS)/equiv_$(1).sum: $(2) $(HS_EQUIV)/reference/ref.v FORCE
-	@$$(HS_STAMP) $$@ -text "$$(EQUIV_VERSION) $$(EQUIV) $$(KIT_LIBS_SS) $$(THREADS)" $(2) $(HS_EQUIV)/reference/ref.v \
+	@$$(HS_STAMP) $$@ -text "$$(EQUIV_VERSION) $$(EQUIV) $$(KIT_LIBS_SS) $$(HS_THREADS)" $(2) $(HS_EQUIV)/reference/ref.v \
 	  $(HS_DIR)/synth.v $$(EQUIV_JOBS)/home_slice.yaml.in $$(EQUIV_JOBS)/drop_port.tcl
 
 $(HS_EQUIV)/$(1)/passed: $(HS_STAMPS)/equiv_$(1).sum
@@ -158,7 +162,7 @@ $(HS_EQUIV)/$(1)/passed: $(HS_STAMPS)/equiv_$(1).sum
 	cp $(HS_EQUIV)/reference/ref.v $(HS_EQUIV)/reference/ref.v.boxes $(HS_EQUIV)/$(1)/in/
 	cp -r $(HS_DIR)/synth_stages $(HS_EQUIV)/$(1)/in/stages
 	tclsh $$(EQUIV_JOBS)/drop_port.tcl $(2) $(HS_EQUIV)/$(1)/in/netlist.v scan_out
-	sed -e "s|@LIBERTY@|$$(HS_EQUIV_LIBS)|" -e 's|@THREADS@|$$(THREADS)|' \
+	sed -e "s|@LIBERTY@|$$(HS_EQUIV_LIBS)|" -e 's|@THREADS@|$$(HS_THREADS)|' \
 	  $$(EQUIV_JOBS)/home_slice.yaml.in > $(HS_EQUIV)/$(1)/job.yaml
 	cd $(HS_EQUIV)/$(1) && $$(call HS_TIME,equiv_$(1)) $$(EQUIV) --config job.yaml > run.log 2>&1 \
 	  || (tail -30 run.log; exit 1)

@@ -11,7 +11,9 @@ TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMP = tclsh flow/common/stamp.tcl
 TOP_TIME = /usr/bin/time -f "%e s %M kB" -o $(TOP_REPORTS)/$(1).time
 
-# The top runs on four threads, pinned, whatever the tile uses.
+# The top runs on four threads, pinned, whatever the tile uses. The stage rules call the
+# layout tool with TOP_THREADS rather than a target-specific THREADS, which make would hand on
+# to the tile's rules as prerequisites.
 TOP_THREADS ?= 4
 
 TOP_RTL := rtl/keitele_tsa.v rtl/cluster_port.v rtl/request_queue.v rtl/tag_hash.v \
@@ -58,7 +60,6 @@ $(TOP_STAMPS)/synth.sum: $(TOP_DIR)/.dirs FORCE
 	@$(TOP_STAMP) $@ -text "$(SYNTH_VERSION) $(KIT_LIBS_SS) $(TOP_DONT_USE) $(TOP_THREADS)" \
 	  $(SYNTH_SCRIPT) $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SLOW)
 
-$(TOP_DIR)/synth.v: override THREADS = $(TOP_THREADS)
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sum
 	rm -rf $(TOP_DIR)/synth_stages
 	$(call TOP_TIME,synth) env SYNTH_TOP=keitele_tsa SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_REPORTS) \
@@ -76,9 +77,8 @@ $(TOP_STAMPS)/$(1).sum: $(2) $(TOP_DIR)/.dirs FORCE
 	  $(2) $(3) $$(TOP_TCL) $$(TOP_SDC) $$(TILE_LEF) $$(TILE_LIB_SLOW) $$(TILE_LIB_FAST) \
 	  $$(wildcard tools/hooks/keitele_tsa_*.tcl)
 
-$(TOP_DIR)/$(1).odb: override THREADS = $$(TOP_THREADS)
 $(TOP_DIR)/$(1).odb: $(TOP_STAMPS)/$(1).sum
-	$$(call TOP_TIME,$(1)) $$(PNR) -log $$(TOP_LOGS)/$(1).log $(3) > /dev/null 2>&1 \
+	$$(call TOP_TIME,$(1)) $$(TOP_PNR) -log $$(TOP_LOGS)/$(1).log $(3) > /dev/null 2>&1 \
 	  || (tail -40 $$(TOP_LOGS)/$(1).log; exit 1)
 	@cat $$(TOP_REPORTS)/$(1).time
 endef
@@ -102,9 +102,8 @@ keitele_tsa-route: $(TOP_DIR)/8_detail_route.odb
 keitele_tsa-final: $(TOP_DIR)/final.odb
 
 # Shift-mode timing of the final layout
-$(TOP_REPORTS)/final_shift.summary: override THREADS = $(TOP_THREADS)
 $(TOP_REPORTS)/final_shift.summary: $(TOP_DIR)/final.odb $(TOP_SHIFT_SDC) flow/keitele_tsa/shift_timing.tcl
-	$(PNR) -log $(TOP_LOGS)/shift_timing.log flow/keitele_tsa/shift_timing.tcl > /dev/null 2>&1 \
+	$(TOP_PNR) -log $(TOP_LOGS)/shift_timing.log flow/keitele_tsa/shift_timing.tcl > /dev/null 2>&1 \
 	  || (tail -40 $(TOP_LOGS)/shift_timing.log; exit 1)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
@@ -119,7 +118,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_GDS) flow/common/merge_gds.py
 # Picture of the routed top
 $(TOP_DIR)/layout.png: $(TOP_DIR)/final.def flow/keitele_tsa/picture.tcl
 	env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=1600 TILE_LEF=$(TILE_LEF) \
-	  $(PICTURE) flow/keitele_tsa/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	  $(TOP_PICTURE) flow/keitele_tsa/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/picture.log; exit 1)
 
 picture-keitele_tsa: $(TOP_DIR)/layout.png
@@ -137,12 +136,11 @@ $(TOP_DIR)/timing_model.sdc: $(TOP_SDC) $(TOP_DIR)/.dirs
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
 $(TOP_STAMPS)/views.sum: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/timing_model.sdc FORCE
-	@$(TOP_STAMP) $@ -text "$(PNR_VERSION) $(PNR) $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)" \
+	@$(TOP_STAMP) $@ -text "$(PNR_VERSION) $(TOP_PNR) $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)" \
 	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/timing_model.sdc $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	  flow/keitele_tsa/views.tcl flow/views/mode_sdc.tcl $(TILE_VIEW_FILES)
 
-$(TOP_VIEWS)/%: THREADS = $(TOP_THREADS)
-top_views = mkdir -p $(TOP_VIEWS) && env VIEW_STEP=$(1) $(PNR) -log $(TOP_LOGS)/views_$(1).log \
+top_views = mkdir -p $(TOP_VIEWS) && env VIEW_STEP=$(1) $(TOP_PNR) -log $(TOP_LOGS)/views_$(1).log \
   flow/keitele_tsa/views.tcl > /dev/null 2>&1 || (tail -20 $(TOP_LOGS)/views_$(1).log; exit 1)
 
 $(TOP_VIEWS)/keitele_tsa.lef: $(TOP_STAMPS)/views.sum
@@ -156,11 +154,10 @@ $(TOP_VIEWS)/keitele_tsa_%.sdc: $(TOP_STAMPS)/views.sum
 	@cat $(TOP_REPORTS)/views_$*.summary
 
 # Every view read back without the sign-off helper, in a session a corner
-$(TOP_REPORTS)/views_read_%.summary: THREADS = $(TOP_THREADS)
 $(TOP_REPORTS)/views_read_%.summary: $(TOP_VIEW_FILES) $(TILE_VIEW_FILES) flow/views/read_views.tcl
 	rm -f $@
 	env READ_DESIGN=keitele_tsa READ_VIEWS=$(TOP_VIEWS) READ_CORNER=$* READ_MACROS=home_slice \
-	  READ_MACRO_VIEWS=$(TILE_VIEWS) READ_SUMMARY=$@ $(PNR) -log $(TOP_LOGS)/views_read_$*.log \
+	  READ_MACRO_VIEWS=$(TILE_VIEWS) READ_SUMMARY=$@ $(TOP_PNR) -log $(TOP_LOGS)/views_read_$*.log \
 	  flow/views/read_views.tcl > /dev/null 2>&1 || (tail -20 $(TOP_LOGS)/views_read_$*.log; exit 1)
 	@cat $@
 
