@@ -25,7 +25,8 @@ views: views-home_slice views-keitele_tsa
 # Whole sign-off, tile first: the top's levels check needs the tile's passing run.
 # The project's own checks follow: scan shift, four-state run, flat timing and targets, and
 # the static drop reports at 1.25 times peak power.
-# A release runs with SIGNOFF_FLAGS="--release --record".
+# A release runs with SIGNOFF_FLAGS=--release from a clean checkout. The sign-off command takes no
+# --record in a release, so figures are recorded by a run of their own with --record and its own --out.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
 

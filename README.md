@@ -85,7 +85,7 @@ Verilator runs the bench for sign-off. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make views` | both levels from RTL to GDS, and each level's hand-off views in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, and SDC of the func and shift modes; every view but the GDS is read back before the step ends |
 | `make views-home_slice`, `make views-keitele_tsa` | one level's views |
-| `make signoff` | the views, the whole sign-off of the tile and then of the top, the project's own checks and the static drop reports; a release adds `SIGNOFF_FLAGS="--release --record"` |
+| `make signoff` | the views, the whole sign-off of the tile and then of the top, the project's own checks and the static drop reports; a release runs `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, and figures are recorded by a separate run with `--record` and its own `--out` |
 | `make ir` | static drop of both levels at 1.25 times peak power, with a report and a drop map of each rail, checked against the 2%, 1% and 3% shares |
 | `make sim` | the twelve bench runs in Verilator |
 | `make model` | the two protocol models; `make model-python` the hash and throughput model |
