@@ -22,10 +22,11 @@ EQUIV = $(EQCHECK)
 EQUIV_VERSION = $(shell $(EQCHECK) --version 2>&1 | head -1)
 EQUIV_JOBS := $(abspath tools/eqcheck)
 
-# Pictures and the GDS merge
+# Pictures, the GDS merge and the GDS read-back
 OPENROAD ?= openroad
 picture_session = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(1) -no_init -no_splash -exit
 HS_PICTURE = $(call picture_session,$(HS_THREADS))
 TOP_PICTURE = $(call picture_session,$(TOP_THREADS))
 KLAYOUT ?= klayout
 GDS_MERGE = $(KLAYOUT) -zz -r
+GDS_READ = $(KLAYOUT) -zz -r
