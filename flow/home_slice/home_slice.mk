@@ -125,7 +125,17 @@ $(HS_REPORTS)/views_read_%.summary: $(HS_VIEW_FILES) flow/views/read_views.tcl
 	  || (tail -20 $(HS_LOGS)/views_read_$*.log; exit 1)
 	@cat $@
 
-views-home_slice: $(HS_VIEW_FILES) $(HS_CORNERS:%=$(HS_REPORTS)/views_read_%.summary)
+# The GDS view against the abstract's outline, the layers up to the tile's top metal (M6, the
+# grid's and the router's) and the cells it references
+$(HS_REPORTS)/views_read_gds.summary: $(HS_VIEWS)/home_slice.lef $(HS_DIR)/final.gds flow/views/read_gds.py
+	rm -f $@
+	$(GDS_READ) flow/views/read_gds.py -rd design=home_slice -rd gds=$(HS_VIEWS)/home_slice.gds \
+	  -rd final_gds=$(HS_DIR)/final.gds -rd lef=$(HS_VIEWS)/home_slice.lef -rd lyt=$(KIT_LYT) -rd kit_gds="$(KIT_GDS)" \
+	  -rd top_layer=M6 -rd summary=$@.part > $(HS_LOGS)/views_read_gds.log 2>&1 || (cat $(HS_LOGS)/views_read_gds.log; exit 1)
+	mv $@.part $@
+	@cat $@
+
+views-home_slice: $(HS_VIEW_FILES) $(HS_CORNERS:%=$(HS_REPORTS)/views_read_%.summary) $(HS_REPORTS)/views_read_gds.summary
 
 # Picture of the routed tile
 $(HS_DIR)/home_slice.png: $(HS_DIR)/final.def flow/common/picture.tcl

@@ -161,5 +161,16 @@ $(TOP_REPORTS)/views_read_%.summary: $(TOP_VIEW_FILES) $(TILE_VIEW_FILES) flow/v
 	  flow/views/read_views.tcl > /dev/null 2>&1 || (tail -20 $(TOP_LOGS)/views_read_$*.log; exit 1)
 	@cat $@
 
+# The GDS view against the abstract's outline, the layers up to the top's top metal (M9, the
+# grid's) and the cells it references, the tile's among them
+$(TOP_REPORTS)/views_read_gds.summary: $(TOP_VIEWS)/keitele_tsa.lef $(TOP_DIR)/final.gds flow/views/read_gds.py
+	rm -f $@
+	$(GDS_READ) flow/views/read_gds.py -rd design=keitele_tsa -rd gds=$(TOP_VIEWS)/keitele_tsa.gds \
+	  -rd final_gds=$(TOP_DIR)/final.gds -rd lef=$(TOP_VIEWS)/keitele_tsa.lef -rd lyt=$(KIT_LYT) -rd kit_gds="$(KIT_GDS)" \
+	  -rd top_layer=M9 -rd summary=$@.part > $(TOP_LOGS)/views_read_gds.log 2>&1 || (cat $(TOP_LOGS)/views_read_gds.log; exit 1)
+	mv $@.part $@
+	@cat $@
+
 views-keitele_tsa: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/layout.png $(TOP_DIR)/power_sources.toml \
-  $(TOP_REPORTS)/final_shift.summary $(TOP_VIEW_FILES) $(TOP_CORNERS:%=$(TOP_REPORTS)/views_read_%.summary)
+  $(TOP_REPORTS)/final_shift.summary $(TOP_VIEW_FILES) $(TOP_CORNERS:%=$(TOP_REPORTS)/views_read_%.summary) \
+  $(TOP_REPORTS)/views_read_gds.summary
