@@ -14,7 +14,9 @@ Views
 ``make views`` builds both levels from the RTL and writes each level's views
 into one folder, ``build/home_slice/views`` for the tile and
 ``build/keitele_tsa/views`` for the top. ``make views-home_slice`` and
-``make views-keitele_tsa`` build one level. Every view but the GDS is then read
+``make views-keitele_tsa`` build one level. The GDS is then read back in KLayout
+and checked for one top cell named as the level, an outline equal to the LEF's
+SIZE, no layer above the level's top metal and no empty cell. Every other view is read
 back in a fresh session for each corner (the LEF and the Liberty view with the
 netlist linked, both SDCs and the SPEF), and the step fails on any error or
 warning, on any object that an SDC names and the netlist lacks, and on a pin

@@ -383,3 +383,5 @@ Records
   levels, checked against the 2%, 1% and 3% shares.
 * `Release 1.0 sign-off <release_1_0.rst>`_: both levels to SIGNOFF PASS with the release bars
   from a clean checkout of 0a144d5, with the own checks and the drop reports on the same layouts.
+* `GDS read-back of the views <gds_readback.rst>`_: the tile's GDS view passes, and the top's fails
+  on cells and M9 up to 22 nm past its LEF outline and on the DEF's regions written as layer 31/0.

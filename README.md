@@ -40,7 +40,10 @@ Nothing is listed in `signoff/pending`. These are known and stay open:
   wrote the same figures.
 - About 2,600 of the top's hold buffers pad the cluster ports' input registers, whose clock
   branch arrives later than the tree's mean arrival that the input budget counts from.
-- `make views` reads back every view but the GDS.
+- The top's GDS fails its read-back in `make views`: the cells of its south and north rows and
+  its M9 straps reach up to 22 nm past the LEF outline, and the merge writes the DEF's placement
+  regions on layer 31/0 (`runs/gds_readback.rst`). Until that is settled, `make views-keitele_tsa`
+  and `make signoff` stop there.
 
 `runs/README.rst` lists every run, `runs/release_1_0.rst` quotes the sign-off reports of the
 release, and `runs/ir_drop.rst` gives the static drop reports at 1.25 times peak power. The
@@ -83,7 +86,7 @@ Verilator runs the bench for sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make views` | both levels from RTL to GDS, and each level's hand-off views in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, and SDC of the func and shift modes; every view but the GDS is read back before the step ends |
+| `make views` | both levels from RTL to GDS, and each level's hand-off views in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, and SDC of the func and shift modes; every view is read back before the step ends, the GDS against the LEF's outline, the level's metal layers and its cells |
 | `make views-home_slice`, `make views-keitele_tsa` | one level's views |
 | `make signoff` | the views, the whole sign-off of the tile and then of the top, the project's own checks and the static drop reports; a release runs `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, and figures are recorded by a separate run with `--record` and its own `--out` |
 | `make ir` | static drop of both levels at 1.25 times peak power, with a report and a drop map of each rail, checked against the 2%, 1% and 3% shares |
