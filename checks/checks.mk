@@ -6,7 +6,6 @@ include flow/common/platform.mk
 
 BUILD ?= build
 PYTHON ?= python3
-YOSYS ?= yosys
 
 CHECKS_DIR = $(abspath $(BUILD))/checks
 CHECK_TILE_DIR = $(abspath $(BUILD))/home_slice
@@ -23,9 +22,9 @@ CHECK_CELLS = $(CHECKS_DIR)/cells/kit_cells.v $(abspath checks/kit_clock_gates.v
   check-flat-timing check-targets check-targets-home_slice check-targets-home_slice-floorplan \
   check-targets-home_slice-layout check-targets-keitele_tsa check-targets-ci
 
-$(CHECKS_DIR)/cells/kit_cells.v: flow/common/platform.mk
+$(CHECKS_DIR)/cells/kit_cells.v: flow/common/platform.mk tools/checks.mk
 	mkdir -p $(@D)
-	$(YOSYS) -q -l $(@D)/cells.log -p "$(foreach lib,$(KIT_LIBS_SS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+	$(call CHECK_CELL_MODELS,$(KIT_LIBS_SS),$@) > $(@D)/cells.log 2>&1 || { rm -f $@; cat $(@D)/cells.log; exit 1; }
 
 # check_export DATABASE, PREFIX: the database's netlist without its physical cells
 define check_export
