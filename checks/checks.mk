@@ -19,6 +19,7 @@ CHECK_TOP_LAYOUT = $(firstword $(wildcard $(CHECK_TOP_DIR)/final.odb) $(CHECK_TO
 CHECK_CELLS = $(CHECKS_DIR)/cells/kit_cells.v $(abspath checks/kit_clock_gates.v)
 
 .PHONY: check-scan check-scan-home_slice check-scan-keitele_tsa check-xprop check-xprop-rtl check-xprop-netlist \
+  check-xprop-final \
   check-flat-timing check-targets check-targets-home_slice check-targets-home_slice-floorplan \
   check-targets-home_slice-layout check-targets-keitele_tsa check-targets-ci
 
@@ -59,13 +60,18 @@ check-scan-keitele_tsa: $(CHECKS_DIR)/cells/kit_cells.v
 	  --out $(CHECKS_DIR)/scan/keitele_tsa --log $(CHECKS_DIR)/scan/keitele_tsa/sim.log \
 	  --report $(CHECKS_DIR)/scan/keitele_tsa/report.txt
 
-# Four-state run of the RTL top, and of the synthesized netlists once both levels have one
+# Four-state run of the RTL top, the synthesized netlists and the final netlists. A missing
+# netlist fails its run.
 CHECK_RTL = $(sort $(TOP_RTL) $(HS_RTL))
 CHECK_SYNTH = $(CHECK_TOP_DIR)/synth.v $(CHECK_TILE_DIR)/synth.v
-CHECK_SYNTH_MISSING = $(filter-out $(wildcard $(CHECK_SYNTH)),$(CHECK_SYNTH))
+CHECK_FINAL = $(CHECK_TOP_DIR)/final.v $(CHECK_TILE_DIR)/final.v
 
-check-xprop: check-xprop-rtl $(if $(CHECK_SYNTH_MISSING),,check-xprop-netlist)
-	@$(if $(CHECK_SYNTH_MISSING),echo "xprop: netlist run not made as $(CHECK_SYNTH_MISSING) is missing")
+# Fill and tap instances have no pins and no model, so they are dropped from the copies
+CHECK_PHYSICAL_ONLY = ^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* +[^ ]+ *\(\);$$
+
+# Every run is made even when an earlier one fails
+check-xprop:
+	$(MAKE) -k check-xprop-rtl check-xprop-netlist check-xprop-final
 
 check-xprop-rtl:
 	@test -n "$(CHECK_RTL)" || { echo "xprop: FAIL, the flows' RTL lists are empty"; exit 1; }
@@ -76,12 +82,24 @@ check-xprop-rtl:
 	sed -n "s/^XPROP/xprop rtl:/p" $(CHECKS_DIR)/xprop/rtl/sim.log
 
 check-xprop-netlist: $(CHECKS_DIR)/cells/kit_cells.v
-	@test -z "$(CHECK_SYNTH_MISSING)" || { echo "xprop: FAIL, no synthesized netlist $(CHECK_SYNTH_MISSING)"; exit 1; }
+	@for netlist in $(CHECK_SYNTH); do \
+	  test -f $$netlist || { echo "xprop netlist: FAIL, no synthesized netlist $$netlist"; exit 1; }; done
 	mkdir -p $(CHECKS_DIR)/xprop/netlist
 	cd $(CHECKS_DIR)/xprop/netlist && $(CHECK_SIM) --top xprop_tb $(abspath checks/xprop_tb.sv) $(CHECK_CELLS) $(CHECK_SYNTH) \
 	  > sim.log 2>&1 || { tail -30 sim.log; exit 1; }
 	grep -q "^XPROP PASS" $(CHECKS_DIR)/xprop/netlist/sim.log || { tail -30 $(CHECKS_DIR)/xprop/netlist/sim.log; exit 1; }
 	sed -n "s/^XPROP/xprop netlist:/p" $(CHECKS_DIR)/xprop/netlist/sim.log
+
+check-xprop-final: $(CHECKS_DIR)/cells/kit_cells.v
+	@for netlist in $(CHECK_FINAL); do \
+	  test -f $$netlist || { echo "xprop final: FAIL, no final netlist $$netlist"; exit 1; }; done
+	mkdir -p $(CHECKS_DIR)/xprop/final
+	grep -Ev '$(CHECK_PHYSICAL_ONLY)' $(CHECK_TOP_DIR)/final.v > $(CHECKS_DIR)/xprop/final/keitele_tsa.v
+	grep -Ev '$(CHECK_PHYSICAL_ONLY)' $(CHECK_TILE_DIR)/final.v > $(CHECKS_DIR)/xprop/final/home_slice.v
+	cd $(CHECKS_DIR)/xprop/final && $(CHECK_SIM) --top xprop_tb $(abspath checks/xprop_tb.sv) $(CHECK_CELLS) \
+	  keitele_tsa.v home_slice.v > sim.log 2>&1 || { tail -30 sim.log; exit 1; }
+	grep -q "^XPROP PASS" $(CHECKS_DIR)/xprop/final/sim.log || { tail -30 $(CHECKS_DIR)/xprop/final/sim.log; exit 1; }
+	sed -n "s/^XPROP/xprop final:/p" $(CHECKS_DIR)/xprop/final/sim.log
 
 # Flat timing of both routed levels
 check-flat-timing:
