@@ -66,7 +66,8 @@ CHECK_RTL = $(sort $(TOP_RTL) $(HS_RTL))
 CHECK_SYNTH = $(CHECK_TOP_DIR)/synth.v $(CHECK_TILE_DIR)/synth.v
 CHECK_FINAL = $(CHECK_TOP_DIR)/final.v $(CHECK_TILE_DIR)/final.v
 
-# Fill and tap instances have no pins and no model, so they are dropped from the copies
+# Fill and tap instances have no pins and no model, so they are dropped from the copies. The
+# byte locale keeps grep fast on the half million fill lines of the top.
 CHECK_PHYSICAL_ONLY = ^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* +[^ ]+ *\(\);$$
 
 # Every run is made even when an earlier one fails
@@ -94,8 +95,8 @@ check-xprop-final: $(CHECKS_DIR)/cells/kit_cells.v
 	@for netlist in $(CHECK_FINAL); do \
 	  test -f $$netlist || { echo "xprop final: FAIL, no final netlist $$netlist"; exit 1; }; done
 	mkdir -p $(CHECKS_DIR)/xprop/final
-	grep -Ev '$(CHECK_PHYSICAL_ONLY)' $(CHECK_TOP_DIR)/final.v > $(CHECKS_DIR)/xprop/final/keitele_tsa.v
-	grep -Ev '$(CHECK_PHYSICAL_ONLY)' $(CHECK_TILE_DIR)/final.v > $(CHECKS_DIR)/xprop/final/home_slice.v
+	LC_ALL=C grep -Ev '$(CHECK_PHYSICAL_ONLY)' $(CHECK_TOP_DIR)/final.v > $(CHECKS_DIR)/xprop/final/keitele_tsa.v
+	LC_ALL=C grep -Ev '$(CHECK_PHYSICAL_ONLY)' $(CHECK_TILE_DIR)/final.v > $(CHECKS_DIR)/xprop/final/home_slice.v
 	cd $(CHECKS_DIR)/xprop/final && $(CHECK_SIM) --top xprop_tb $(abspath checks/xprop_tb.sv) $(CHECK_CELLS) \
 	  keitele_tsa.v home_slice.v > sim.log 2>&1 || { tail -30 sim.log; exit 1; }
 	grep -q "^XPROP PASS" $(CHECKS_DIR)/xprop/final/sim.log || { tail -30 $(CHECKS_DIR)/xprop/final/sim.log; exit 1; }
