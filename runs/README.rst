@@ -346,6 +346,16 @@ excluded.
      - 0
      - 19,148
      - 2,829.0
+   * - xprop-final
+     - 2b39569
+     - four-state run of both final netlists, PASS
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 21,433 and 19,148
+     - not measured
 
 The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density) were run in a
 scratch work tree and only their outcome was committed. The top's area is that of its own cells
@@ -385,3 +395,6 @@ Records
   from a clean checkout of 0a144d5, with the own checks and the drop reports on the same layouts.
 * `GDS read-back of the views <gds_readback.rst>`_: the tile's GDS view passes, and the top's fails
   on cells and M9 up to 22 nm past its LEF outline and on the DEF's regions written as layer 31/0.
+* `Four-state run of the final netlists <xprop_final.rst>`_: the four-state check also runs on
+  both levels' final netlists, without their fill and tap instances, and passes in 4.2 s, while an
+  unknown on a reset synchronizer's reset pin goes unseen with either set of cell models.
