@@ -15,6 +15,10 @@ TOP_PNR = $(call layout_session,$(TOP_THREADS))
 PNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
 export FLOW_HOOKS := $(abspath tools/hooks)
 
+# Clock tree reports: a batch session a corner on the routed layouts
+CLOCK_THREADS ?= 4
+CLOCK_PNR = $(LAYPNR) -threads $(CLOCK_THREADS) -no_init -no_splash -exit
+
 # Equivalence: a flat reference of the RTL, then one job per netlist
 EQCHECK ?= eqcheck
 EQUIV_REFERENCE = $(GATESYN) ref
