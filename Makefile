@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/home_slice/home_slice.mk
 -include flow/keitele_tsa/keitele_tsa.mk
 -include flow/ir/ir.mk
+-include flow/common/clock_report.mk
 -include checks/checks.mk
 
 .PHONY: readme-picture all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets
