@@ -150,3 +150,132 @@ proc stitch_chains {clock first_chain chains columns} {
     }
     return $lengths
 }
+
+# Chains ordered again once the trees stand. Within a column, the flops follow the depth-first
+# order of the clock tree's nets, so that a link joins flops that share most of their clock path
+# and loses little to derating on the part that they don't share.
+
+# The next scan input after a net, through buffers and inverters that repair put on the link;
+# returns its kind, object and the load on the net itself
+proc scan_successor {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst $iterm]
+        } elseif {$depth > 0 && [regexp {^(BUF|INV)x} $master]} {
+            lappend ::scan_link_cells $inst
+            foreach next [scan_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]] {
+                lappend found [list {*}[lrange $next 0 1] $iterm]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port $bterm $bterm]
+        }
+    }
+    return $found
+}
+
+proc trace_chain {scan_in} {
+    set block [ord::get_db_block]
+    set head [[$block findBTerm $scan_in] getNet]
+    set net $head
+    set flops {}
+    while 1 {
+        set next [scan_successor $net 4]
+        if {[llength $next] != 1} {
+            error "chain from $scan_in: [llength $next] scan loads after [$net getName]"
+        }
+        lassign [lindex $next 0] kind object load
+        if {$kind eq "port"} break
+        if {![llength $flops]} {
+            set head [[$object findITerm SI] getNet]
+        }
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+    }
+    list $head $flops $load
+}
+
+proc number_clock_tree {net} {
+    set ::clock_tree_order([$net getName]) [array size ::clock_tree_order]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                number_clock_tree [$output getNet]
+            }
+        }
+    }
+}
+
+proc order_by_tree {flops columns} {
+    set xs [lmap inst $flops { lindex [inst_center $inst] 0 }]
+    set low [tcl::mathfunc::min {*}$xs]
+    set width [expr {double([tcl::mathfunc::max {*}$xs] + 1 - $low) / $columns}]
+    set keyed {}
+    foreach inst $flops x $xs {
+        set name [[[$inst findITerm CLK] getNet] getName]
+        set column [expr {min($columns - 1, int(($x - $low) / $width))}]
+        set y [lindex [inst_center $inst] 1]
+        set sign [expr {$column % 2 ? -1 : 1}]
+        lappend keyed [list $column [expr {$sign * $::clock_tree_order($name)}] [expr {$sign * $y}] $inst]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    lmap entry $keyed { lindex $entry 3 }
+}
+
+proc restitch_chain {scan_in columns} {
+    lassign [trace_chain $scan_in] head flops tail
+    set order [keep_synchronizers_together [order_by_tree $flops $columns]]
+    if {[string match *.first_stage* [[lindex $order end] getName]]} {
+        error "chain from $scan_in would end on a synchronizer's first stage"
+    }
+    set previous $head
+    foreach inst $order {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    llength $order
+}
+
+# Buffers that only served an old link
+proc remove_unloaded_link_cells {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        set kept {}
+        foreach inst [lsort -unique $::scan_link_cells] {
+            set net [[$inst findITerm Y] getNet]
+            set loads [expr {$net eq "NULL" ? 0 : [llength [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] ? 1 : [continue]}
+            }]] + [llength [$net getBTerms]]}]
+            if {$loads == 0} {
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+                incr removed
+                set again 1
+            } else {
+                lappend kept $inst
+            }
+        }
+        set ::scan_link_cells $kept
+    }
+    return $removed
+}

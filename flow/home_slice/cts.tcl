@@ -1,19 +1,42 @@
-# Clock trees of both clocks, then setup and hold repair against the built trees
+# Clock trees of both clocks, chains ordered along them, then setup and hold repair
 
 source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_COMMON)/clock_tree.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 
 load_stage $::env(HS_DIR)/5_place.odb
 read_flow_constraints
 run_hook cts
 
-# Regular-threshold buffers only; the skew bound keeps port registers near the mean arrival
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+# Gates at the centre of their registers, leaf buffers over clusters of 24 at most
+set roots {}
+foreach port {core_clk ring_clk} {
+    lappend roots [[build_lower_levels $port] getName]
+}
+global_connect
+detailed_placement
+
+# Trunks from the ports, balanced against the gates and leaves below; regular-threshold buffers only
+clock_tree_synthesis -clk_nets $roots -root_buf BUFx16f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -max_skew 30 -max_slew 70
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers once the tree stands
 read_flow_constraints 1
+estimate_parasitics -placement
+
+# Chains again, in the order of the trees, four columns a chain as at stitching
+foreach port {core_clk ring_clk} {
+    number_clock_tree [[[ord::get_db_block] findBTerm $port] getNet]
+}
+set ::scan_link_cells {}
+for {set chain 0} {$chain < 9} {incr chain} {
+    restitch_chain "scan_in\[$chain\]" 4
+}
+puts "scan: chains ordered along the trees, [remove_unloaded_link_cells] link cells removed"
+detailed_placement
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 4
@@ -24,5 +47,7 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_skew > $::env(HS_REPORTS)/6_cts_skew.rpt
+report_clock_latency -corner slow -digits 1 >> $::env(HS_REPORTS)/6_cts_skew.rpt
+report_clock_latency -corner fast -digits 1 >> $::env(HS_REPORTS)/6_cts_skew.rpt
 report_stage 6_cts
 save_stage 6_cts
