@@ -1,10 +1,15 @@
-# Clock trees of core_clk and ring_clk, then repair against the built tree
+# Clock trees of core_clk and ring_clk, the ports' input gates moved ahead, chains ordered along
+# the tree, then repair against the built tree
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source $::env(FLOW_COMMON)/scan.tcl
 
 load_top_stage 5_place
 read_top_constraints
 run_hook keitele_tsa_cts
 
+# The tree builder balances the top's registers against the tiles' clock pins plus the internal
+# insertion delay of the tile's Liberty view.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
@@ -13,6 +18,28 @@ detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
 read_top_constraints 1
+estimate_parasitics -placement
+
+# Input registers of the cluster ports ahead of the mean at the slow corner by 52 ps at most: up the
+# tree as far as 90 ps ahead, then back by delay buffers
+foreach line [tap_input_gates core_clk 90 52] {
+    puts "clock: $line"
+}
+global_connect
+detailed_placement
+read_top_constraints 1
+estimate_parasitics -placement
+
+# The top's core chains again, in the order of the tree, eight columns a chain as at stitching
+foreach port {core_clk ring_clk} {
+    number_clock_tree [[[ord::get_db_block] findBTerm $port] getNet]
+}
+set ::scan_link_cells {}
+for {set chain 64} {$chain < 68} {incr chain} {
+    restitch_chain "scan_in\[$chain\]" 8
+}
+puts "scan: top chains ordered along the tree, [remove_unloaded_link_cells] link cells removed"
+detailed_placement
 
 estimate_parasitics -placement
 repair_design
@@ -23,5 +50,7 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_skew
+report_clock_latency -corner slow -digits 1
+report_clock_latency -corner fast -digits 1
 report_top_stage 6_cts
 save_top_stage 6_cts
