@@ -10,6 +10,8 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 # cells of the DEF come in empty and take their layout from the kit's GDS below
 options.lefdef_config.macro_resolution_mode = 2
+# The kit's technology file writes the DEF's placement regions on a layer that its layer map lacks.
+options.lefdef_config.produce_regions = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
