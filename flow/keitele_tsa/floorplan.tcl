@@ -90,10 +90,13 @@ puts [format "Floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, spine %.3f um 
           $die_width $die_height $tile_width $tile_height $spine_height $spine_rows $spine_bottom $channel]
 
 # The core stops 20 sites short of the west and east edges, so that the straps of the grid end
-# clear of the cluster pins there.
+# clear of the cluster pins there. It also stops one row short of the south and north edges,
+# because the cells of a row on the die edge (gate cut, rails) and the straps that the grid
+# extends to the rails would reach past the die.
 set core_inset [expr {20 * $site_width}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_inset 0 [expr {$die_width - $core_inset}] $die_height] -site asap7sc7p5t
+    -core_area [list $core_inset $row_height [expr {$die_width - $core_inset}] [expr {$die_height - $row_height}]] \
+    -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_top_routing_layers
 
