@@ -388,7 +388,8 @@ logic, and it is the top's placement region, not a channel.
        the ring links and pins, and no cells.
    * - Edge bands
      - 16 rows (4.32 um) along the north and south edges, holding the buffers of
-       the scan ports and the taps
+       the scan ports and the taps. The outer row of each stays out of the core,
+       so that no cell or rail reaches past the die edge.
    * - Tile pins
      - Crossbar port, ``core_clk``, resets and ``scan_en`` on the spine edge.
        Scan chains on the far long edge. Ring in and ``ring_clk`` on the west

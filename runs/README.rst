@@ -393,8 +393,10 @@ Records
   levels, checked against the 2%, 1% and 3% shares.
 * `Release 1.0 sign-off <release_1_0.rst>`_: both levels to SIGNOFF PASS with the release bars
   from a clean checkout of 0a144d5, with the own checks and the drop reports on the same layouts.
-* `GDS read-back of the views <gds_readback.rst>`_: the tile's GDS view passes, and the top's fails
-  on cells and M9 up to 22 nm past its LEF outline and on the DEF's regions written as layer 31/0.
+* `GDS read-back of the views <gds_readback.rst>`_: the release's top failed on cells and M9 up to
+  22 nm past its LEF outline and on the DEF's regions written as layer 31/0. With the merge leaving
+  out the regions and the top's core one row clear of the south and north edges, both levels
+  pass (run gds-outline), and the top's timing and DRC stay clean.
 * `Four-state run of the final netlists <xprop_final.rst>`_: the four-state check also runs on
   both levels' final netlists, without their fill and tap instances, and passes in 4.2 s, while an
   unknown on a reset synchronizer's reset pin goes unseen with either set of cell models.

@@ -38,12 +38,8 @@ Nothing is listed in `signoff/pending`. These are known and stay open:
   written beforehand by runs of the recorded checks alone on the same layouts. Whole runs of
   both levels with `--record` on the release's layouts afterwards also ended in SIGNOFF PASS and
   wrote the same figures.
-- About 2,600 of the top's hold buffers pad the cluster ports' input registers, whose clock
+- In release 1.0, about 2,600 of the top's hold buffers pad the cluster ports' input registers, whose clock
   branch arrives later than the tree's mean arrival that the input budget counts from.
-- The top's GDS fails its read-back in `make views`: the cells of its south and north rows and
-  its M9 straps reach up to 22 nm past the LEF outline, and the merge writes the DEF's placement
-  regions on layer 31/0 (`runs/gds_readback.rst`). Until that is settled, `make views-keitele_tsa`
-  and `make signoff` stop there.
 
 `runs/README.rst` lists every run, `runs/release_1_0.rst` quotes the sign-off reports of the
 release, and `runs/ir_drop.rst` gives the static drop reports at 1.25 times peak power. The
