@@ -55,7 +55,7 @@ proc added_cell_kind {inst} {
     }
     foreach {pattern kind} {
         input* "port buffers" output* "port buffers"
-        clkbuf* "clock buffers" clkload* "clock buffers" core_clk_* "clock buffers" ring_clk_* "clock buffers"
+        clkbuf* "clock buffers" clkload* "clock buffers"
         *_clock_delay_* "clock buffers"
         load_slew* "repeaters, slew and load" max_cap* "repeaters, slew and load"
         max_length* "repeaters, slew and load" wire* "repeaters, slew and load"

@@ -8,17 +8,14 @@ load_stage $::env(HS_DIR)/5_place.odb
 read_flow_constraints
 run_hook cts
 
-# Gates at the centre of their registers, leaf buffers over clusters of 24 at most
-set roots {}
+# Gates at the centre of their registers, then the trees on regular-threshold buffers; the skew
+# bound keeps port registers near the mean arrival
 foreach port {core_clk ring_clk} {
-    lappend roots [[build_lower_levels $port] getName]
+    place_clock_gates $port
 }
-global_connect
 detailed_placement
-
-# Trunks from the ports, balanced against the gates and leaves below; regular-threshold buffers only
-clock_tree_synthesis -clk_nets $roots -root_buf BUFx16f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_skew 30 -max_slew 70
 detailed_placement
 
