@@ -20,10 +20,10 @@ detailed_placement
 read_top_constraints 1
 estimate_parasitics -placement
 
-# Input registers of the cluster ports ahead of the mean at the slow corner by 40 ps at most: up the
-# tree as far as 90 ps ahead, then back by delay buffers. The mean moves by some 10 to 20 ps once the
-# top is routed, and sign-off allows port registers 58.8 ps from it.
-foreach line [tap_input_gates core_clk 90 40] {
+# Input registers of the cluster ports ahead of the mean at the slow corner by 28 ps at most: up the
+# tree as far as 90 ps ahead, then back by delay buffers. Their lead grows by some 15 ps once the
+# top is routed, and sign-off allows port registers 58.8 ps from the mean.
+foreach line [tap_input_gates core_clk 90 28] {
     puts "clock: $line"
 }
 global_connect
