@@ -8,14 +8,17 @@ load_stage $::env(HS_DIR)/5_place.odb
 read_flow_constraints
 run_hook cts
 
-# Gates at the centre of their registers, then the trees on regular-threshold buffers; the skew
-# bound keeps port registers near the mean arrival
+# Gates at the centre of their registers, so that each gated branch starts at its loads
 foreach port {core_clk ring_clk} {
     place_clock_gates $port
 }
 detailed_placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+
+# Trees of regular-threshold BUFx4 and BUFx6f below a BUFx12f root. Branches that start at their
+# registers are short enough for these, and they draw far less internal power on each edge than
+# the BUFx12f and BUFx8 that the builder otherwise picks. The skew bound keeps port registers near
+# the mean arrival.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
     -max_skew 30 -max_slew 70
 detailed_placement
 
