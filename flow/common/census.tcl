@@ -56,7 +56,7 @@ proc added_cell_kind {inst} {
     foreach {pattern kind} {
         input* "port buffers" output* "port buffers"
         clkbuf* "clock buffers" clkload* "clock buffers"
-        *_clock_delay_* "clock buffers"
+        *_clock_delay* "clock buffers"
         load_slew* "repeaters, slew and load" max_cap* "repeaters, slew and load"
         max_length* "repeaters, slew and load" wire* "repeaters, slew and load"
         rebuffer* "setup repair" remap* "setup repair" split* "setup repair" clone* "setup repair"

@@ -106,7 +106,7 @@ proc tap_input_gates {clock lead limit} {
     foreach entry $moved {
         lassign $entry gate levels
         set delays {}
-        while {[mean_register_arrival $gate slow] < $mean - $limit && [llength $delays] < 2} {
+        while {[mean_register_arrival $gate slow] < $mean - $limit && [llength $delays] < 4} {
             set clock_pin [$gate findITerm CLK]
             set box [$gate getBBox]
             set name "[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_clock_delay_[llength $delays]"

@@ -9,10 +9,10 @@ read_top_constraints
 run_hook keitele_tsa_cts
 
 # The tree builder balances the top's registers against the tiles' clock pins plus the internal
-# insertion delay of the tile's Liberty view.
+# insertion delay of the tile's Liberty view. BUFx4 and BUFx6f below the root draw less internal
+# power on each edge than BUFx8 and BUFx12f, as in the tile.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
     -sink_clustering_enable -max_skew 30
 detailed_placement
 
@@ -21,7 +21,7 @@ read_top_constraints 1
 estimate_parasitics -placement
 
 # Input registers of the cluster ports ahead of the mean at the slow corner by 28 ps at most: up the
-# tree as far as 90 ps ahead, then back by delay buffers. Their lead grows by some 15 ps once the
+# tree as far as 90 ps ahead, then back by delay buffers. Their lead grows by up to 20 ps once the
 # top is routed, and sign-off allows port registers 58.8 ps from the mean.
 foreach line [tap_input_gates core_clk 90 28] {
     puts "clock: $line"
