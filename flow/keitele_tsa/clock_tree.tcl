@@ -131,3 +131,53 @@ proc tap_input_gates {clock lead limit} {
     }
     return $report
 }
+
+# Once the top is routed globally, a port whose registers lead the mean by more than cap at the
+# slow corner gets a weaker delay buffer in front of its gate, or one more. The lead estimated
+# here runs 10 to 15 ps above that of the routed layout.
+proc hold_port_window {clock cap} {
+    set block [ord::get_db_block]
+    set masters {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
+    set report {}
+    foreach gate [input_gates] {
+        set clock_pin [$gate findITerm CLK]
+        set mean [mean_clock_arrival $clock slow]
+        set lead [expr {$mean - [mean_register_arrival $gate slow]}]
+        set start $lead
+        set changes {}
+        while {$lead > $cap && [llength $changes] < 8} {
+            set driver {}
+            foreach iterm [[$clock_pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set current [regsub {_ASAP7_75t_R$} [[$driver getMaster] getName] {}]
+            set index [lsearch -exact $masters $current]
+            if {[string match *_clock_delay* [$driver getName]] && $index >= 0 && $index + 1 < [llength $masters]} {
+                set weaker [lindex $masters [expr {$index + 1}]]
+                $driver swapMaster [[ord::get_db] findMaster ${weaker}_ASAP7_75t_R]
+                lappend changes $weaker
+            } else {
+                set box [$gate getBBox]
+                set name "[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_clock_delay_window_[llength $changes]"
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
+                set net [odb::dbNet_create $block "${name}_clock"]
+                $net setSigType CLOCK
+                $inst setLocation [$box xMin] [$box yMax]
+                $inst setPlacementStatus PLACED
+                [$inst findITerm A] connect [$clock_pin getNet]
+                $clock_pin disconnect
+                $clock_pin connect $net
+                [$inst findITerm Y] connect $net
+                lappend changes "new BUFx16f"
+            }
+            estimate_parasitics -global_routing
+            set lead [expr {$mean - [mean_register_arrival $gate slow]}]
+        }
+        if {[llength $changes]} {
+            lappend report [format "%s %.1f ps ahead, now %.1f ps after %s" [$gate getName] $start $lead [join $changes ", "]]
+        }
+    }
+    return $report
+}

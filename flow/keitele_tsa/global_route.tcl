@@ -1,5 +1,6 @@
 # Global routing and repair on routed estimates
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 load_top_stage 6_cts
 read_top_constraints 1
@@ -11,6 +12,16 @@ run_hook keitele_tsa_global_route
 
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port registers back within 55 ps of the mean, which leaves the routed layout some 10 ps
+# inside sign-off's 58.8 ps
+foreach line [hold_port_window core_clk 55] {
+    puts "clock: $line"
+}
+global_connect
+detailed_placement
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
