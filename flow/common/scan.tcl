@@ -190,7 +190,7 @@ proc trace_chain {scan_in} {
         if {[llength $next] != 1} {
             error "chain from $scan_in: [llength $next] scan loads after [$net getName]"
         }
-        lassign [lindex $next 0] kind object load
+        lassign [lindex $next 0] kind object
         if {$kind eq "port"} break
         if {![llength $flops]} {
             set head [[$object findITerm SI] getNet]
@@ -198,7 +198,36 @@ proc trace_chain {scan_in} {
         lappend flops $object
         set net [[$object findITerm QN] getNet]
     }
-    list $head $flops $load
+    list $head $flops [chain_tail $object]
+}
+
+# The load that takes the scan output across to the chain's new last flop: walking back from the
+# port through cells that serve the port alone, the first pin on a net that other loads share.
+# Moving a buffer that also drives logic would give that logic another flop's value.
+proc chain_tail {port} {
+    set pin $port
+    set net [$port getNet]
+    while 1 {
+        set others 0
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && $iterm ne $pin} {
+                incr others
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {$bterm ne $pin} {
+                incr others
+            }
+        }
+        if {$others > 0 || $driver eq "" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
+            return $pin
+        }
+        set pin [$driver findITerm A]
+        set net [$pin getNet]
+    }
 }
 
 proc number_clock_tree {net} {
