@@ -337,3 +337,81 @@ changed or why nothing was, and the test or run that shows it.
      - The plan now argues from placed counts, by which 43 and 44 entries came
        nearest, and 44 breaks the chain limit.
      - *Flow-table size*, run tile-44-trial
+   * - I9
+     - In release 1.0 the cluster ports' input registers were clocked behind
+       their port's gate at the tree's mean arrival, which their input budget
+       counts from, with a minimum input delay of 0. Each of the 424 input bits
+       took about four hold buffers (1,949 in all).
+     - moderate
+     - After the tree is built, each port's input gate is moved up its branch
+       and held back by delay buffers, and after global routing a port too far
+       ahead gets a weaker one. Its registers are clocked 25 to 38 ps ahead of
+       the mean at SS, within sign-off's port window of 58.8 ps. The top's hold
+       buffers on functional paths fell from 2,603 to 1,521 and on ports from
+       355 to 39. The aim of a few tens was not reached, because it needs about
+       60 ps of lead at SS, which the window does not leave.
+     - *Clock structure and hold recovery*, run tree-1.1, sign-off ``clocks``
+       and ``slack`` of the top
+   * - I10
+     - 925 hold buffers on the tile's scan links and 277 on the top's. Links
+       between flops whose clock paths part near the root lose the 5% derates
+       on the unshared part, whatever their arrivals.
+     - minor
+     - The chains are stitched again after the tree, each column in the tree's
+       depth-first order. The tile has 245 scan hold buffers and the top 80.
+       The aim of fewer than 100 in the tile was not reached: the CTS stage
+       leaves 60, and the routed repair, which holds every end to 10 ps of hold
+       slack, adds the rest. The tile's wire grew by about 9%.
+     - *Clock structure and hold recovery*, ``make check-scan``, sign-off
+       ``slack`` in shift mode
+   * - I11
+     - The plan had no section on the clock trees. The tile's gates stood
+       beside their enable logic while their registers spread over up to 50 by
+       60 um, both trees were built mostly from BUFx12f and BUFx6f, and the
+       clock networks drew 41% of a tile's power and 27% of the top's own. The
+       tile's registers were clocked 266.9 to 287.9 ps after its pin at SS.
+     - minor
+     - The plan now describes both trees. Each tile gate is placed at the
+       centre of its registers, and both trees are built from BUFx4 and BUFx6f
+       below a BUFx12f root. The tile's registers are clocked 217.6 to
+       240.0 ps after its pin, and its clock network draws 1.021 mW instead of
+       1.287 mW on the peak window, the top's 1.455 mW instead of 1.739 mW. The
+       die's latest register is still at about 462 ps, above the 400 ps aimed
+       at.
+     - *Clock structure and hold recovery*, ``make clock-report``
+   * - I12
+     - The README's make table said that a release adds ``--record``, which the
+       sign-off command refuses in a release. The top's thread count reached the
+       tile's view rules through make's target variables.
+     - minor
+     - The README says what a release runs. Each level's rules carry their own
+       thread count, so a stage runs at one count whichever target starts it.
+     - ``make -n`` from a tile and a top target
+   * - I13
+     - ``make views`` read every view back but the GDS. Once it did, the top's
+       GDS reached 22 nm past its outline, from cell rows on the die edge, and
+       held the DEF's placement regions on a layer the kit's map lacks.
+     - moderate
+     - The GDS read-back checks the top cell, the outline against the LEF, the
+       layers and the cells. The top's core now stops one row short of the
+       south and north edges, and the merge leaves the regions out.
+     - *GDS read-back of the views*, ``make views``
+   * - I14
+     - The four-state check ran on the synthesized netlists only, and the own
+       checks wrote the kit's cell models with Yosys.
+     - minor
+     - The check also runs on each level's final netlist, and the cell models
+       come from the synthesis tool. An unknown on an asynchronous reset pin is
+       not seen by either set of models, which the checks' README states.
+     - *Four-state run of the final netlists*, ``make check-xprop``
+   * - I15
+     - Stitching the chains again after the tree moved the input of a repair
+       buffer that carried chain 65's scan output and also drove 18 pins of the
+       top's logic, so that logic saw another flop's value. The ``test=peak``
+       workload on the final netlist failed at cycle 151.
+     - serious
+     - The new stitching moves only the first pin, walking back from the scan
+       output port, that sits on a net other loads share. The workload passes
+       on the final netlists again.
+     - Sign-off ``power`` of the top, ``make ir``, *Clock structure and hold
+       recovery*

@@ -420,6 +420,90 @@ congest, because each tag bit fans out to every entry and the select and
 write-back buses gather from all of them under the power straps.
 
 
+Clock trees
+-----------
+
+Each clock enters a level at one pin. At the top, ``core_clk`` enters at the
+middle of the north edge, in the channel between tiles 1 and 2, and ``ring_clk``
+on the west edge beside the ring inputs. In the tile, ``core_clk`` enters on the
+spine edge with the crossbar port, and ``ring_clk`` on the west edge.
+
+In the tile, 7,140 of the 7,904 ``core_clk`` registers sit behind one of 235
+clock gates, and the other 764 and the 90 ``ring_clk`` registers are ungated.
+The registers of one gate are often spread widely: the 104 registers of a
+flow-table entry cover about 50 by 60 um, because each sits beside the compare
+and write-back logic of its bit. Before the tree is built, the layout script
+finds each gate and its registers by query and places the gate at the centre of
+its registers, so that the gated branch starts where its loads are and not
+beside the enable logic. The tree builder then builds both trees below a BUFx12f
+root from BUFx4 and BUFx6f only, with a skew bound of 30 ps, and balances the
+gated branches against the ungated registers. With the branches starting at
+their registers these small buffers suffice, and they draw much less internal
+power on each edge than the BUFx8 and BUFx12f that the builder otherwise picks.
+A register is reached through three to five cells.
+
+At the top, the tree builder reaches the eight tile clock pins on the spine and
+balances the top's own 2,802 ``core_clk`` registers against the tiles'
+registers, again from BUFx4 and BUFx6f below a BUFx12f root. Their target latency
+is the pin's arrival plus the tile's internal insertion delay, which the tile's
+Liberty view gives as its shortest and longest clock tree paths (about 200 and
+250 ps at the slow corner). The cluster ports' input registers are the
+exception. Their input budget counts from the mean arrival at the top's
+registers and their minimum input delay is 0, so a register clocked after that
+mean needs hold buffers on every input bit. After the tree is built, the script
+moves each port's input gate up its branch until its registers would lead that
+mean by 90 ps at the slow corner, and then puts up to four delay buffers in
+front of the gate, each the strongest that brings the lead back to 28 ps or
+less. Routing adds up to 30 ps to the lead, and sign-off allows port registers
+58.8 ps (5% of the period) from the mean, so the lead cannot be pushed further.
+The levels of the tree and the delay buffers each move it by 25 to 35 ps. Once
+the top is routed globally, a port whose registers lead the mean by more than
+55 ps by that estimate, which runs 10 to 15 ps above the routed layout's, gets a
+weaker delay buffer.
+
+Once the trees stand, the chains are stitched again in the same strips and
+columns, with the flops of each column in the depth-first order of the tree's
+nets. Neighbours in a chain then share most of their clock path, so the 5%
+derates on the part that they don't share cost little hold margin. Ordering by
+arrival alone did less, because the tree's arrivals differ by only 10 to 20 ps at
+the fast corner while the derates on an unshared path cost about as much (see the
+run record *Clock structure and hold recovery*).
+
+.. list-table:: Clock latency at the slow corner, midway between early and late
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Sinks
+     - Plan
+     - Release 1.0
+     - Measured
+   * - Tile registers
+     - below 250 ps, skew below 30 ps
+     - 266.9 to 287.9 ps
+     - 217.6 to 240.0 ps, skew 22.5 ps (tree-1.1)
+   * - Tile clock pins at the top
+     - about 200 ps
+     - 183.5 to 195.5 ps
+     - 214.7 to 222.3 ps (tree-1.1)
+   * - Top registers
+     - pin plus the tile's internal delay
+     - 413.4 to 437.5 ps
+     - 390.2 to 456.1 ps, mean 429.2 ps (tree-1.1)
+   * - Cluster port input registers
+     - 30 to 55 ps ahead of the top's mean
+     - at the mean
+     - 24.8 to 38.1 ps ahead of the mean (tree-1.1)
+
+The latest register of the die is clocked about 462 ps after ``core_clk`` at
+the slow corner, a tile pin at up to 222 ps plus the tile's own 240 ps. That is
+above the 400 ps that this plan aimed at. A tile's own tree takes up to 240 ps
+through three to five cells, the tree builder reaches the tile pins across up to
+260 um from the north edge in about 220 ps, and the top's registers are
+balanced to the tiles' registers. A trunk of our own from the port along the
+spine reached the pins no sooner (see the run record *Clock structure and hold
+recovery*).
+
+
 Size
 ----
 
@@ -433,20 +517,20 @@ Size
      - Run
    * - Tile cells
      - about 24,000
-     - 18,032 synthesized, 21,433 laid out
-     - tile-43, release-1.0
+     - 18,032 synthesized, 20,455 laid out
+     - tile-43, tree-1.1
    * - Top cells of its own
-     - about 17,000 (the layout needs about 19,000)
-     - 11,717 synthesized, 19,148 laid out
-     - release-1.0
+     - about 17,000
+     - 11,596 synthesized, 17,847 laid out
+     - tree-1.1
    * - Unique cells
      - about 41,000
-     - 40,581 laid out
-     - release-1.0
+     - 38,302 laid out
+     - tree-1.1
    * - Placed cells
      - about 209,000
-     - 190,612 (eight tiles and the top)
-     - release-1.0
+     - 181,487 (eight tiles and the top)
+     - tree-1.1
    * - ``FLOW_ENTRIES``
      - 32, allowed 24 to 48
      - 43
@@ -464,14 +548,16 @@ follows from the 43-entry floorplan (see `Derived sizes`_). SLVT cells are at
 most 32% of the cells of each level, and flops and clock buffers are RVT.
 
 The first estimate of the top's own cells counted its logic and a share for
-repair, and the layout needs about 19,000. Synthesis gives about 11,700 cells,
-and the layout adds some 7,400 (run release-1.0, ``reports/final_cells.txt``).
-The largest shares are hold buffers (3,235), most of them padding the cluster
-ports' input registers, whose clock comes from a gated branch later than the
-tree's mean arrival that the input budget counts from, and repeaters and port
-buffers (3,142) on wires that run along the 447 um spine. The tile's own
-added cells fell from 6,257 to 3,789 once the chains were stitched by clock
-group (see *Scan stitching by clock group*).
+repair. Synthesis gives about 11,600 cells (the count moves slightly with the
+tile's timing views, which synthesis reads), and the layout adds some 6,300
+(run tree-1.1, ``reports/final_cells.txt``). The largest shares are repeaters,
+port buffers and setup repair (4,270) on wires that run along the 447 um spine,
+and hold buffers (1,640). Release 1.0 had 3,235 hold buffers at the top, most of
+them padding the cluster ports' input registers, and 925 on each tile's scan
+links. Clocking those registers ahead of the mean and stitching the chains again
+along the trees removed most of them (see `Clock trees`_), so the placed count
+has moved further below the specification's 209,000. The removed cells served no
+function, and the design was neither padded nor cut to meet the count.
 
 The RTL is frozen at commit 77dd497. The tile's synthesized cell area is 3,558 um2
 (18,032 cells, 7,994 flops), which at 62% with scan flops in place of plain ones and
@@ -678,11 +764,11 @@ Each figure names the run that made it. The runs are listed in
      - Measured
      - Run
    * - Tile cells and flops
-     - 18,032 cells and 7,994 flops after synthesis, 21,433 cells laid out
-     - tile-43, release-1.0
+     - 18,032 cells and 7,994 flops after synthesis, 20,455 cells laid out
+     - tile-43, tree-1.1
    * - Top cells and flops
-     - 11,717 cells and 2,923 flops after synthesis, 19,148 cells laid out
-     - release-1.0
+     - 11,596 cells and 2,923 flops after synthesis, 17,847 cells laid out
+     - tree-1.1
    * - ``FLOW_ENTRIES``
      - 43. With 44 it is one of the two sizes that came nearest the
        specification's 24,000 placed cells (24,218 and 23,963 cells laid out
@@ -697,12 +783,13 @@ Each figure names the run that made it. The runs are listed in
        is. Spine 35.640 um, channels 5.184 um at the west and east edges and
        5.346 um between tiles, edge bands 4.320 um.
      - top-final
-   * - Accept loop slack at SS
-     - +98.0 ps, the top's worst setup path in sign-off
-     - release-1.0
+   * - Worst setup slack of the top at SS
+     - +121.0 ps, from tile 7's ``grant_valid`` through a grant allocator to
+       tile 6's ``grant_pop`` (+98.0 ps on the accept loop in release 1.0)
+     - tree-1.1, sign-off ``slack``
    * - SLVT share
-     - Tile 4.8% (1,036 of 21,433 cells). Top 10.3% (1,977 of 19,148 cells).
-     - release-1.0 (``check-targets``)
+     - Tile 7.0% (1,433 of 20,455 cells). Top 11.1% (1,978 of 17,847 cells).
+     - tree-1.1 (``check-targets``)
    * - Static drop of the tile at peak
      - 0.106% on both rails (0.744 mV on VSS), against 1.6%
      - release-1.0, sign-off
@@ -713,8 +800,8 @@ Each figure names the run that made it. The runs are listed in
        to cell, within the 1%, 2% and 3% shares.
      - release-1.0, sign-off and ``make ir``
    * - Tile power in the ``test=peak`` window
-     - 3.18 mW at TT, from 231.3 to 2348.1 ns
-     - release-1.0, sign-off
+     - 2.92 mW at TT, from 231.3 to 2348.1 ns (3.18 mW in release 1.0)
+     - tree-1.1, sign-off
    * - Grants a cycle in ``test=uniform``
      - 4.92 (4.94 with the bench of ``home_slice_try2``). The Python model
        gives 4.97 with or without a lookahead.

@@ -346,6 +346,26 @@ excluded.
      - 0
      - 19,148
      - 2,829.0
+   * - tree-1.1 (``home_slice``)
+     - ba6ff22
+     - final, views
+     - +26.9
+     - 0
+     - +8.7
+     - 2
+     - 0
+     - 20,455
+     - 4,403.1
+   * - tree-1.1 (``keitele_tsa``)
+     - ba6ff22
+     - final, views
+     - +119.1
+     - 0
+     - +12.4
+     - 20
+     - 0
+     - 17,847
+     - 2,660.8
    * - xprop-final
      - 2b39569
      - four-state run of both final netlists, PASS
@@ -391,6 +411,9 @@ Records
   277, with each level's added cells broken down by kind.
 * `Static drop at 1.25 times peak power <ir_drop.rst>`_: the drop reports and maps of both
   levels, checked against the 2%, 1% and 3% shares.
+* `Clock structure and hold recovery <clock_tree_1_1.rst>`_: the tile's gates at their registers,
+  both trees of BUFx4 and BUFx6f, chains stitched along the trees and the ports' input gates moved
+  ahead of the mean, with the settings tried and left out and the figures before and after.
 * `Release 1.0 sign-off <release_1_0.rst>`_: both levels to SIGNOFF PASS with the release bars
   from a clean checkout of 0a144d5, with the own checks and the drop reports on the same layouts.
 * `GDS read-back of the views <gds_readback.rst>`_: the release's top failed on cells and M9 up to

@@ -15,18 +15,55 @@ The picture is the routed top without its M7 to M9 supply straps, made by
 
 ## Status
 
-**Release 1.0.** Both levels are signed off at the frozen outline with timing closed. From a
-clean checkout of commit 0a144d5 with `build/` empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt
-both levels from the RTL and ran the whole sign-off of the tile and then of the top with the
-command's release bars. Both ended in SIGNOFF PASS (run release-1.0), with the outline goals on
-die area judged at both levels, and the project's own checks (scan shift through every chain,
-four-state run, flat timing, floorplan and scan targets) and the static drop reports at 1.25
-times peak power passed on the same layouts. While the tile's sign-off ran, the top's views and
-the drop reports were built by make in the same checkout. The figures below come from that
-run, and the later commits change documents only. The RTL is frozen at commit 77dd497.
+**Release 1.1.** @RELEASE@ Release 1.1 changes only the layout scripts and what they
+generate: the RTL (frozen at commit 77dd497), the outline, the pins, the specification's limits
+and the testbench are those of release 1.0, whose layouts stay reproducible from commit 0a144d5.
+The top's synthesized netlist moves slightly with the tile's timing views, which its synthesis
+reads.
+
+What changed since 1.0 (`runs/clock_tree_1_1.rst`, figures of runs release-1.0 and tree-1.1):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Tile cells laid out (clock buffers, scan-link hold buffers) | 21,433 (637, 925) | 20,455 (464, 245) |
+| Top's own cells laid out (hold buffers on functional paths, ports, scan links) | 19,148 (2,603, 355, 277) | 17,847 (1,521, 39, 80) |
+| Placed cells in all | 190,612 | 181,487 |
+| Tile `core_clk` latency at SS, min to max | 266.9 to 287.9 ps | 217.6 to 240.0 ps |
+| Top's registers' latency at SS, min to max (tile pins) | 413.4 to 437.5 ps (183.5 to 195.5 ps) | 390.2 to 456.1 ps (214.7 to 222.3 ps) |
+| Cluster port input registers against the top's mean at SS | at the mean | 25 to 38 ps ahead |
+| Power on `test=peak` at TT, tile and top's own cells (clock network) | 3.164 (1.287) and 6.549 (1.739) mW | 2.904 (1.021) and 5.948 (1.455) mW |
+| Setup and hold in sign-off, tile | +30.8, +7.1 ps | +28.4, +10.8 ps |
+| Setup and hold in sign-off, top | +98.0, +14.2 ps | +121.0, +12.5 ps |
+| Flat timing, setup and hold | +67.3, +10.8 ps | +92.7, +11.6 ps |
+
+- Each tile gate is placed at the centre of its registers before the tree is built, and both
+  levels' trees are built from BUFx4 and BUFx6f below a BUFx12f root, which draw less internal
+  power on each edge than the BUFx8 and BUFx12f used before.
+- The chains of both levels are stitched again after the tree, in its depth-first order.
+- The cluster ports' input gates are moved up the top's tree and held back by delay buffers, so
+  that their registers are clocked ahead of the mean arrival that their input budget counts from.
+- The plan (`doc/plan.rst`, *Clock trees*) describes both trees, and `make clock-report` measures
+  them.
+- `make views` also reads back the GDS. The top's core stops one row short of its south and north
+  edges, and the GDS merge leaves the DEF's regions out. The four-state check runs on the final
+  netlists too, the own checks take the kit's cell models from the synthesis tool, and each
+  level's stages run at the level's own thread count.
 
 Nothing is listed in `signoff/pending`. These are known and stay open:
 
+- The latest register of the die is clocked about 462 ps after `core_clk` at SS (a tile pin at
+  up to 222 ps plus the tile's own 240 ps), above the 400 ps aimed at. The tile's own tree takes
+  three to five cells, the top's tree reaches the tile pins across up to 260 um, and the top's
+  registers are balanced to the tiles' registers. A trunk of our own reached the tile pins no
+  sooner (`runs/clock_tree_1_1.rst`).
+- The top keeps 1,521 hold buffers on functional paths, most of them still at the cluster ports'
+  input registers, against an aim of a few tens. Sign-off allows port registers 58.8 ps from the
+  mean at every corner, and the lead that removes them would be about 60 ps at SS.
+- The tile keeps 245 hold buffers on scan links and the top 80, against an aim of under 100 in
+  each. The tile's CTS stage leaves 60, and the routed repair, which holds every end to 10 ps of hold slack, adds the rest.
+- Stitching along the tree adds about 9% to the tile's wire (144,740 against 132,915 um).
+- SLVT cells rose to 7.0% of the tile's and 11.1% of the top's cells (4.8% and 10.3% before),
+  within the limit of 32%.
 - The control mutant that drops `~snapshot_in_flight` from the tile's snapshot issue condition
   survives at the top (19 of 20 control mutants caught). The term changes no output in any
   reachable state, so no bench case can catch it (`doc/design_review.rst`, I3).
@@ -34,14 +71,12 @@ Nothing is listed in `signoff/pending`. These are known and stay open:
   request that reserves one grant-queue entry instead of two, are caught by `test=handover`.
 - The case that makes a replay record wait in the last slot depends on the number of records
   written before it in the same run.
-- The sign-off command does not record figures in a release run, so `runs/signoff.csv` was
-  written beforehand by runs of the recorded checks alone on the same layouts. Whole runs of
-  both levels with `--record` on the release's layouts afterwards also ended in SIGNOFF PASS and
-  wrote the same figures.
-- In release 1.0, about 2,600 of the top's hold buffers pad the cluster ports' input registers, whose clock
-  branch arrives later than the tree's mean arrival that the input budget counts from.
+- The four-state check's cell models treat an unknown asynchronous reset as inactive, so such a
+  fault is not seen (`checks/README.rst`).
+- The sign-off command does not record figures in a release run, so `runs/signoff.csv` is written
+  beforehand by runs of the recorded checks alone on the same layouts.
 
-`runs/README.rst` lists every run, `runs/release_1_0.rst` quotes the sign-off reports of the
+`runs/README.rst` lists every run, `runs/release_1_1.rst` quotes the sign-off reports of the
 release, and `runs/ir_drop.rst` gives the static drop reports at 1.25 times peak power. The
 interface is specified in `doc/interface.rst` and the plan, with its floorplan and clocking, in
 `doc/plan.rst`. `doc/integration.rst` is written for the chip team.
