@@ -209,17 +209,17 @@ drop in the bumps and the package is the chip's.
      - Top with eight tiles
      - Run
    * - Power in ``test=peak``, TT
-     - 3.18 mW
-     - 31.8 mW
-     - release-1.0, sign-off ``power``
+     - 2.92 mW
+     - 29.13 mW (31.81 mW in release 1.0)
+     - tree-1.1, sign-off ``power``
    * - Static drop at 1.25 times peak, VDD
-     - 0.121%
-     - 0.309% in the top grid, 0.430% from bump to cell
-     - release-1.0, ``make ir``
+     - 0.117%
+     - 0.289% in the top grid, 0.406% from bump to cell
+     - tree-1.1, ``make ir``
    * - Static drop at 1.25 times peak, VSS
-     - 0.136%
-     - 0.366% in the top grid, 0.501% from bump to cell
-     - release-1.0, ``make ir``
+     - 0.107%
+     - 0.321% in the top grid, 0.428% from bump to cell
+     - tree-1.1, ``make ir``
 
 The peak is the bench run ``test=peak``, in which all eight ports issue every cycle and every
 lookup matches. The drops are shares of the 0.70 V supply at TT, at which power is taken. The

@@ -212,7 +212,9 @@ chain tails described below. Layouts this close differ by a few hundred hold buf
 so the counts in this table say more about the trend than about each setting. Upsizing the buffers below a gate to reach the
 target was also tried, and moved the registers later, not earlier. The hold cells on
 functional paths follow the lead at FF closely: 12 to 24 ps of lead in the kept
-setting before the window step against 1 to 19 ps in the one before that. A few tens, as aimed at, would need
+setting before the window step against 1 to 19 ps in the one before that. In tree-1.1,
+1,034 of the top's hold buffers lie on paths into the ports' input registers, against
+1,949 in release 1.0. A few tens, as aimed at, would need
 about 30 ps at FF, some 60 ps at SS, which the window does not allow.
 
 The top's tree is built from BUFx4 and BUFx6f below a BUFx12f root, as the tile's. At

@@ -4,34 +4,34 @@ home_slice,bench_grants_per_cycle_uniform,4.92
 home_slice,bench_peak_end_ns,2348.09
 home_slice,bench_peak_start_ns,231.286
 home_slice,bench_round_trip_cycles,6
-home_slice,cell_area_um2,4538.51
+home_slice,cell_area_um2,4403.1
 home_slice,core_area_um2,6679.97
 home_slice,die_area_um2,6933.61
 home_slice,excepted_endpoints,16686
 home_slice,exceptions,9
-home_slice,hold_slack_ns,0.007109
+home_slice,hold_slack_ns,0.010842
 home_slice,max_delays_ns,11.176
 home_slice,period_ns,1.176
-home_slice,power_mw,3.18188
-home_slice,setup_slack_ns,0.030771
+home_slice,power_mw,2.91995
+home_slice,setup_slack_ns,0.028405
 home_slice,synth_cells,18032
 home_slice,timed_endpoints,40803
-home_slice,wire_length_um,132692
+home_slice,wire_length_um,144520
 keitele_tsa,bench_cycles,2658
 keitele_tsa,bench_grants_per_cycle_uniform,4.92
 keitele_tsa,bench_peak_end_ns,2348.09
 keitele_tsa,bench_peak_start_ns,231.286
 keitele_tsa,bench_round_trip_cycles,6
-keitele_tsa,cell_area_um2,2829
-keitele_tsa,core_area_um2,78378.3
+keitele_tsa,cell_area_um2,2660.82
+keitele_tsa,core_area_um2,78137.9
 keitele_tsa,die_area_um2,78758.5
 keitele_tsa,excepted_endpoints,7027
 keitele_tsa,exceptions,19
-keitele_tsa,hold_slack_ns,0.014207
+keitele_tsa,hold_slack_ns,0.012497
 keitele_tsa,max_delays_ns,26.882
 keitele_tsa,period_ns,1.176
-keitele_tsa,power_mw,31.8086
-keitele_tsa,setup_slack_ns,0.098006
-keitele_tsa,synth_cells,11717
+keitele_tsa,power_mw,29.13
+keitele_tsa,setup_slack_ns,0.121035
+keitele_tsa,synth_cells,11588
 keitele_tsa,timed_endpoints,16872
-keitele_tsa,wire_length_um,377120
+keitele_tsa,wire_length_um,367632

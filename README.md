@@ -49,18 +49,20 @@ What changed since 1.0 (`runs/clock_tree_1_1.rst`, figures of runs release-1.0 a
   netlists too, the own checks take the kit's cell models from the synthesis tool, and each
   level's stages run at the level's own thread count.
 
-Nothing is listed in `signoff/pending`. These are known and stay open:
+`signoff/pending` lists the first three items below, the aims of release 1.1 that were not
+reached, under keys of the project's own; no sign-off check is on it. These are known and stay open:
 
 - The latest register of the die is clocked about 462 ps after `core_clk` at SS (a tile pin at
   up to 222 ps plus the tile's own 240 ps), above the 400 ps aimed at. The tile's own tree takes
   three to five cells, the top's tree reaches the tile pins across up to 260 um, and the top's
   registers are balanced to the tiles' registers. A trunk of our own reached the tile pins no
   sooner (`runs/clock_tree_1_1.rst`).
-- The top keeps 1,521 hold buffers on functional paths, most of them still at the cluster ports'
-  input registers, against an aim of a few tens. Sign-off allows port registers 58.8 ps from the
+- The top keeps 1,521 hold buffers on functional paths, 1,034 of them on the paths into the
+  cluster ports' input registers (1,949 in release 1.0), against an aim of a few tens. Sign-off allows port registers 58.8 ps from the
   mean at every corner, and the lead that removes them would be about 60 ps at SS.
 - The tile keeps 245 hold buffers on scan links and the top 80, against an aim of under 100 in
-  each. The tile's CTS stage leaves 60, and the routed repair, which holds every end to 10 ps of hold slack, adds the rest.
+  each. The tile's CTS stage leaves 60, and the routed repair, which holds every end to 10 ps of
+  hold slack, adds the rest.
 - Stitching along the tree adds about 9% to the tile's wire (144,740 against 132,915 um).
 - SLVT cells rose to 7.0% of the tile's and 11.1% of the top's cells (4.8% and 10.3% before),
   within the limit of 32%.
@@ -121,6 +123,7 @@ Verilator runs the bench for sign-off. `make model` also needs Debian's `rumur`.
 | `make views-home_slice`, `make views-keitele_tsa` | one level's views |
 | `make signoff` | the views, the whole sign-off of the tile and then of the top, the project's own checks and the static drop reports; a release runs `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, and figures are recorded by a separate run with `--record` and its own `--out` |
 | `make ir` | static drop of both levels at 1.25 times peak power, with a report and a drop map of each rail, checked against the 2%, 1% and 3% shares |
+| `make clock-report` | on both levels' final layouts, the latency and skew of each clock and of each gate's registers at the slow and fast corners, the trees' cells, levels and wire, and the clock network's power on the peak window |
 | `make sim` | the twelve bench runs in Verilator |
 | `make model` | the two protocol models; `make model-python` the hash and throughput model |
 | `make check-scan check-xprop check-flat-timing check-targets` | the project's own checks (`checks/README.rst`) |
