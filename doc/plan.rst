@@ -521,7 +521,7 @@ Size
      - tile-43, tree-1.1
    * - Top cells of its own
      - about 17,000
-     - 11,596 synthesized, 17,847 laid out
+     - 11,588 synthesized, 17,847 laid out
      - tree-1.1
    * - Unique cells
      - about 41,000
@@ -767,7 +767,7 @@ Each figure names the run that made it. The runs are listed in
      - 18,032 cells and 7,994 flops after synthesis, 20,455 cells laid out
      - tile-43, tree-1.1
    * - Top cells and flops
-     - 11,596 cells and 2,923 flops after synthesis, 17,847 cells laid out
+     - 11,588 cells and 2,923 flops after synthesis, 17,847 cells laid out
      - tree-1.1
    * - ``FLOW_ENTRIES``
      - 43. With 44 it is one of the two sizes that came nearest the

@@ -26,7 +26,7 @@ share cost little hold margin.
 
 The settings were judged at the CTS stage, after its repair, from the same placement
 (scratch runs from ``5_place.odb``). Power is the tile's on the ``test=peak`` window at
-TT, with placement parasitics, so it runs a little below the routed figure. Latency is
+TT, with placement parasitics, which came within 1% of the routed figure for the kept setting. Latency is
 the earliest early and the latest late arrival at SS, derates included.
 
 .. list-table::
@@ -114,14 +114,15 @@ the earliest early and the latest late arrival at SS, derates included.
      - 58
      - +28.9
 
-Placing the gates at their registers alone raised the clock power, because the builder
-then chose even more BUFx12f for the shorter branches. Limiting it to small buffers
+Placing the gates at their registers alone raised the clock power: the builder then
+chose still more BUFx12f (232 against 147 in the routed run of commit ce03bb7). Limiting it to small buffers
 without moving the gates was worse still (910 buffers). Both together gave the lowest
 power with setup margin and the lowest latency. Neighbouring settings differ by more
 than their settings suggest (a BUFx8 root in place of the BUFx12f gave 1.20 mW and
-226 to 293 ps), so the choice rests on the routed run below, which confirmed it. Slew
-limits of 90 ps in place of 70 ps and ordering the chains by arrival at FF in steps of
-10 or 25 ps (159 to 171 scan hold cells) did less.
+226 to 293 ps), so the choice rests on the routed run below, which confirmed it. A slew
+limit of 90 ps in place of 70 ps moved the clock power by less than 0.1 mW either way,
+and ordering the chains by arrival at FF in steps of 10 or 25 ps left 159 to 171 scan
+hold cells against 47 for the tree order.
 
 Two trees of our own were tried and left out. A trunk of equal depth from the pin, the
 gates at their leaves and a strong buffer beside each gate with more than two leaves
@@ -146,11 +147,12 @@ and the minimum input delay is 0, since the specification gives the ports no hol
 budget. The input registers sat behind their port's clock gate, at or after the mean,
 so each of the 424 input bits took about four BUFx2. After the tree is built, the CTS
 stage (``flow/keitele_tsa/cts.tcl``) moves each port's input gate up its branch of the
-tree (``tap_input_gates`` in ``flow/keitele_tsa/clock_tree.tcl``), puts a delay buffer
-in front of it or upsizes the buffers below it, to bring its registers near a target
-lead at SS. Sign-off allows port registers 58.8 ps from the mean at every corner, and
-the lead moved by up to 15 ps either way between the CTS stage and the routed layout,
-so the lead cannot be pushed to the window's edge. The levels of the tree and the delay
+tree until its registers would lead the mean by 90 ps at SS, and then puts up to four
+delay buffers in front of it, each the strongest that brings the lead back to 28 ps or
+less (``tap_input_gates`` in ``flow/keitele_tsa/clock_tree.tcl``). Sign-off allows port
+registers 58.8 ps from the mean at every corner, and the lead moved by up to 30 ps
+between the CTS stage and the routed layout, so it cannot be pushed to the window's
+edge. The levels of the tree and the delay
 buffers are each 25 to 35 ps, which left gaps between the leads that can be reached:
 
 Each row is a routed top with the same tile views and the top's small-buffer tree;
@@ -202,20 +204,22 @@ the leads are those of the eight ports' registers after routing (``make clock-re
      - 1,521
      - 39
 
-The first two overshot the window once routed. The one before the kept setting left
-7 ps to the window by the flow's extraction, and sign-off, which extracts afresh and
-found the mean 5 ps later, measured 58.0 ps against its 58.8 ps. At the global-route
-stage the leads read 10 to 15 ps above the routed layout's, so a port over 55 ps there
-gets a weaker delay buffer, or one more (``hold_port_window``). That left the routed
-leads at 28 to 36 ps, and at 25 to 38 ps in tree-1.1, whose top differs only in the
-chain tails described below. Layouts this close differ by a few hundred hold buffers,
-so the counts in this table say more about the trend than about each setting. Upsizing the buffers below a gate to reach the
-target was also tried, and moved the registers later, not earlier. The hold cells on
-functional paths follow the lead at FF closely: 12 to 24 ps of lead in the kept
-setting before the window step against 1 to 19 ps in the one before that. In tree-1.1,
-1,034 of the top's hold buffers lie on paths into the ports' input registers, against
-1,949 in release 1.0. A few tens, as aimed at, would need
-about 30 ps at FF, some 60 ps at SS, which the window does not allow.
+The first two settings with delay buffers overshot the window once routed. The
+setting with four delay buffers and a 28 ps limit left 7 ps to the window by the flow's
+extraction, but sign-off, which extracts afresh and found the mean 5 ps later, measured
+58.0 ps against its 58.8 ps. At the global-route stage the leads read 10 to 15 ps above
+the routed layout's, so a port over 55 ps there now gets a weaker delay buffer, or one
+more (``hold_port_window``). That left the routed leads at 28 to 36 ps, and at 25 to
+38 ps in tree-1.1, whose top differs only in the chain tails described below. Layouts
+this close differ by a few hundred hold buffers, so the counts in this table show the
+trend more than each setting's worth. Upsizing the buffers below a gate to reach the
+target was also tried, and moved the registers later, not earlier.
+
+The hold cells on functional paths follow the lead at FF: 12 to 24 ps with four delay
+buffers and a 28 ps limit, against 2 to 18 ps with a 22 ps limit. In tree-1.1, 1,034 of
+the top's hold buffers lie on paths into the ports' input registers, against 1,949 in
+release 1.0. A few tens, as aimed at, would need about 30 ps of lead at FF, some 60 ps
+at SS, which the window does not allow.
 
 The top's tree is built from BUFx4 and BUFx6f below a BUFx12f root, as the tile's. At
 the CTS stage (scratch runs with the new tile views) this gave 1.45 mW of clock power on
@@ -377,4 +381,6 @@ What failed or was not checked
   because the top's tree is now built from smaller buffers, and the top's latest
   register moved from 437.5 to 456.1 ps with them.
 * ``runs/signoff.csv`` was written by sign-off runs of the recorded checks alone with
-  ``--record``, as in release 1.0, and not by whole runs.
+  ``--record``, as in release 1.0. A whole sign-off of the tile in the main build
+  afterwards, without ``--record``, ended in SIGNOFF PASS with its 20 recorded figures
+  matching; the top's whole sign-off ran only in the release (*Release 1.1 sign-off*).

@@ -8,6 +8,76 @@ of its eight tiles draws 1.25 times the tile's recorded sign-off power (``runs/s
 its supply pins.
 The percentages are of the 0.70 V TT supply, the corner at which power is taken.
 
+Run release-1.1
+---------------
+
+``make ir IR_RUN=release-1.1`` ran in the clean clone of b14284a of the release (see *Release 1.1
+sign-off*), on the layouts with the clock trees and chains of release 1.1. Each tile inside the
+top drew 1.25 times the 2.92 mW of the tile's recorded sign-off power, and the busiest tile of
+the window was again ``u_slice_7``. Every drop is lower than in release 1.0, with the tile's
+power 8% lower and the top's own cells 9% lower on the window. The worst cells are leaf clock
+buffers, in the tile one right of its centre, and at the top two near the east edge, where
+ports 4 to 7 sit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst cell
+   * - tile
+     - VDD
+     - 0.117% (0.821 mV)
+     - 2%
+     - ``clkbuf_leaf_12_core_clk`` (70.416, 42.930)
+   * - tile
+     - VSS
+     - 0.107% (0.750 mV)
+     - 2%
+     - ``clkbuf_leaf_12_core_clk`` (70.416, 42.660)
+   * - top grid
+     - VDD
+     - 0.289% (2.021 mV)
+     - 1%
+     - ``clkbuf_leaf_2__03382_`` (429.678, 98.820)
+   * - top grid
+     - VSS
+     - 0.321% (2.247 mV)
+     - 1%
+     - ``clkbuf_leaf_2__03374_`` (439.020, 73.170)
+   * - bump to cell
+     - VDD
+     - 0.406%
+     - 3%
+     -
+   * - bump to cell
+     - VSS
+     - 0.428%
+     - 3%
+     -
+
+From the reports::
+
+    power 3.629 mW analysed: cells 3.629 mW (2.903 mW on the window)
+    drop/VDD 0.1173 % 0.821 mV at clkbuf_leaf_12_core_clk (70.416, 42.930)
+    drop/VSS 0.1071 % 0.750 mV at clkbuf_leaf_12_core_clk (70.416, 42.660)
+    power 36.259 mW analysed: cells 7.059 mW (5.647 mW on the window), tiles 29.199 mW
+    drop/VDD 0.2887 % 2.021 mV at clkbuf_leaf_2__03382_ (429.678, 98.820)
+    drop/VDD/tiles 0.1080 % 0.756 mV at u_slice_5 (167.651, 36.680)
+    drop/VSS 0.3210 % 2.247 mV at clkbuf_leaf_2__03374_ (439.020, 73.170)
+    drop/VSS/tiles 0.1127 % 0.789 mV at u_slice_3 (389.622, 139.470)
+    IR PASS
+
+The drop maps of release 1.1, VDD on the left and VSS on the right, copied from
+``build/ir/LEVEL/`` where ``make ir`` draws them:
+
+.. image:: images/ir_home_slice_1_1.png
+
+.. image:: images/ir_keitele_tsa_1_1.png
+
 Run release-1.0
 ---------------
 

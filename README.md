@@ -85,30 +85,30 @@ interface is specified in `doc/interface.rst` and the plan, with its floorplan a
 
 ## Targets and results
 
-Figures come from run release-1.0 at commit 0a144d5 (folders `build/signoff/home_slice` and
+Figures come from run release-1.1 at commit b14284a (folders `build/signoff/home_slice` and
 `build/signoff/keitele_tsa` of that run, and `build/checks/` and `build/ir/` of its own checks).
 Slack is the worst over the functional and shift modes. Setup is taken at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast one, with 5% derates and the specification's uncertainty.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns), setup at SS, hold at FF | setup +30.8 ps, hold +7.1 ps | setup +98.0 ps, hold +14.2 ps | sign-off `slack` |
-| Flat timing across both levels | no negative slack | | setup +67.3 ps, hold +10.8 ps | `make check-flat-timing` |
-| Ring clock, scan shift | 100 MHz each | shift setup +5.37 ns | shift setup +1.23 ns | sign-off `slack` |
+| Core clock | 850 MHz (1.176 ns), setup at SS, hold at FF | setup +28.4 ps, hold +10.8 ps | setup +121.0 ps, hold +12.5 ps | sign-off `slack` |
+| Flat timing across both levels | no negative slack | | setup +92.7 ps, hold +11.6 ps | `make check-flat-timing` |
+| Ring clock, scan shift | 100 MHz each | shift setup +5.33 ns | shift setup @TOPSHIFT@ | sign-off `slack` |
 | Grants a cycle, uniform flows | at least 4 | | 4.92 (Python model 4.97) | `test=uniform` |
 | Round trip, uncontended | at most 10 cycles | | 6 cycles | `test=round_trip` |
-| Static drop at 1.25 times peak | tile 2%, top grid 1%, 3% bump to cell | VDD 0.121%, VSS 0.136% | top grid VDD 0.309%, VSS 0.366%; bump to cell 0.430%, 0.501% | `make ir` (`runs/ir_drop.rst`) |
-| Static drop at peak, sign-off | tile 1.6%, top 0.8% | 0.106% | 0.292% | sign-off `ir` |
-| Tile utilization | 62% | 62.41% at the floorplan, 68.4% routed | | `make check-targets`, sign-off |
+| Static drop at 1.25 times peak | tile 2%, top grid 1%, 3% bump to cell | VDD 0.117%, VSS 0.107% | top grid VDD 0.289%, VSS 0.321%; bump to cell 0.406%, 0.428% | `make ir` (`runs/ir_drop.rst`) |
+| Static drop at peak, sign-off | tile 1.6%, top 0.8% | 0.104% | @TOPIRSO@ | sign-off `ir` |
+| Tile utilization | 62% | 62.41% at the floorplan | | `make check-targets` |
 | Channels between tiles and to the edge | at most 10 um | | 5.346 um between tiles, 5.184 and 4.320 um to the edges | `make check-targets` |
-| SLVT cells | at most 32% | 4.8% | 10.3% | `make check-targets` |
+| SLVT cells | at most 32% | 7.0% | 11.1% | `make check-targets` |
 | Scan chains | at most 1,000 flops | 8 of 988, 1 of 90 | 64 of 988, 4 of 700, 1 of 839 | `make check-scan` |
-| Cells placed | about 24,000 a tile, 17,000 top, 209,000 in all | 21,433 (18,032 synthesized) | 19,148 own (11,717 synthesized), 190,612 in all | sign-off `placement`, `reports/final_cells.txt` |
+| Cells placed | about 24,000 a tile, 17,000 top, 209,000 in all | 20,455 (18,032 synthesized) | 17,847 own (11,588 synthesized), 181,487 in all | sign-off `placement`, `reports/final_cells.txt` |
 | Outline, frozen with the RTL | tile at most 6,934 um2, top at most 78,759 um2 | 105.246 x 65.880 um (6,933.6 um2) | 447.390 x 176.040 um (78,758.5 um2) | sign-off `goals` |
-| Power on `test=peak` | | 3.18 mW (TT) | 31.8 mW with eight tiles (TT) | sign-off `power` |
+| Power on `test=peak` | | 2.92 mW (TT) | 29.13 mW with eight tiles (TT) | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 95% | sign-off `mutants` |
-| Coverage | 90% of lines and of branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | @TOPMUT@ | sign-off `mutants` |
+| Coverage | 90% of lines and of branches | 100%, 100% | @TOPCOV@ | sign-off `coverage` |
 
 ## Building and checking
 
