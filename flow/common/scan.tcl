@@ -281,6 +281,18 @@ proc restitch_chain {scan_in columns} {
     llength $order
 }
 
+# Chains from scan_in[first] on, ordered along both clocks' trees; returns the link cells removed
+proc restitch_chains {first count columns} {
+    foreach port {core_clk ring_clk} {
+        number_clock_tree [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    set ::scan_link_cells {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        restitch_chain "scan_in\[$chain\]" $columns
+    }
+    remove_unloaded_link_cells
+}
+
 # Buffers that only served an old link
 proc remove_unloaded_link_cells {} {
     set removed 0

@@ -27,14 +27,7 @@ read_flow_constraints 1
 estimate_parasitics -placement
 
 # Chains again, in the order of the trees, four columns a chain as at stitching
-foreach port {core_clk ring_clk} {
-    number_clock_tree [[[ord::get_db_block] findBTerm $port] getNet]
-}
-set ::scan_link_cells {}
-for {set chain 0} {$chain < 9} {incr chain} {
-    restitch_chain "scan_in\[$chain\]" 4
-}
-puts "scan: chains ordered along the trees, [remove_unloaded_link_cells] link cells removed"
+puts "scan: chains ordered along the trees, [restitch_chains 0 9 4] link cells removed"
 detailed_placement
 
 estimate_parasitics -placement

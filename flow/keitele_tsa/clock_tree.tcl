@@ -69,8 +69,25 @@ proc input_gates {} {
     return $gates
 }
 
-proc tap_input_gates {clock lead limit} {
+# A BUFx16f in front of a gate's clock pin, beside the gate
+proc insert_clock_delay {gate suffix} {
     set block [ord::get_db_block]
+    set clock_pin [$gate findITerm CLK]
+    set box [$gate getBBox]
+    set name "[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_$suffix"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    $inst setLocation [$box xMin] [$box yMax]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+proc tap_input_gates {clock lead limit} {
     set mean [mean_clock_arrival $clock slow]
     set moved {}
     foreach gate [input_gates] {
@@ -107,18 +124,7 @@ proc tap_input_gates {clock lead limit} {
         lassign $entry gate levels
         set delays {}
         while {[mean_register_arrival $gate slow] < $mean - $limit && [llength $delays] < 4} {
-            set clock_pin [$gate findITerm CLK]
-            set box [$gate getBBox]
-            set name "[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_clock_delay_[llength $delays]"
-            set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
-            set net [odb::dbNet_create $block "${name}_clock"]
-            $net setSigType CLOCK
-            $inst setLocation [$box xMin] [$box yMax]
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect [$clock_pin getNet]
-            $clock_pin disconnect
-            $clock_pin connect $net
-            [$inst findITerm Y] connect $net
+            set inst [insert_clock_delay $gate "clock_delay_[llength $delays]"]
             foreach delay {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2} {
                 $inst swapMaster [[ord::get_db] findMaster ${delay}_ASAP7_75t_R]
                 estimate_parasitics -placement
@@ -136,7 +142,6 @@ proc tap_input_gates {clock lead limit} {
 # slow corner gets a weaker delay buffer in front of its gate, or one more. The lead estimated
 # here runs 10 to 15 ps above that of the routed layout.
 proc hold_port_window {clock cap} {
-    set block [ord::get_db_block]
     set masters {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
     set report {}
     foreach gate [input_gates] {
@@ -159,17 +164,7 @@ proc hold_port_window {clock cap} {
                 $driver swapMaster [[ord::get_db] findMaster ${weaker}_ASAP7_75t_R]
                 lappend changes $weaker
             } else {
-                set box [$gate getBBox]
-                set name "[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_clock_delay_window_[llength $changes]"
-                set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
-                set net [odb::dbNet_create $block "${name}_clock"]
-                $net setSigType CLOCK
-                $inst setLocation [$box xMin] [$box yMax]
-                $inst setPlacementStatus PLACED
-                [$inst findITerm A] connect [$clock_pin getNet]
-                $clock_pin disconnect
-                $clock_pin connect $net
-                [$inst findITerm Y] connect $net
+                insert_clock_delay $gate "clock_delay_window_[llength $changes]"
                 lappend changes "new BUFx16f"
             }
             estimate_parasitics -global_routing

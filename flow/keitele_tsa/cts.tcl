@@ -32,14 +32,7 @@ read_top_constraints 1
 estimate_parasitics -placement
 
 # The top's core chains again, in the order of the tree, eight columns a chain as at stitching
-foreach port {core_clk ring_clk} {
-    number_clock_tree [[[ord::get_db_block] findBTerm $port] getNet]
-}
-set ::scan_link_cells {}
-for {set chain 64} {$chain < 68} {incr chain} {
-    restitch_chain "scan_in\[$chain\]" 8
-}
-puts "scan: top chains ordered along the tree, [remove_unloaded_link_cells] link cells removed"
+puts "scan: top chains ordered along the tree, [restitch_chains 64 4 8] link cells removed"
 detailed_placement
 
 estimate_parasitics -placement
