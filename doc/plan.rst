@@ -791,14 +791,14 @@ Each figure names the run that made it. The runs are listed in
      - Tile 7.0% (1,433 of 20,455 cells). Top 11.1% (1,978 of 17,847 cells).
      - tree-1.1 (``check-targets``)
    * - Static drop of the tile at peak
-     - 0.106% on both rails (0.744 mV on VSS), against 1.6%
-     - release-1.0, sign-off
+     - 0.104% on VSS (0.725 mV) and 0.095% on VDD, against 1.6%
+     - release-1.1, sign-off
    * - Static drop of the top at peak
-     - 0.292% on VSS (2.04 mV) and 0.247% on VDD against 0.8%, with each tile
-       drawing the 3.18 mW of its own run (31.8 mW in all). At 1.25 times peak
-       the top grid drops 0.366% and the tile 0.136% on VSS, 0.501% from bump
+     - 0.256% on VSS (1.79 mV) and 0.232% on VDD against 0.8%, with each tile
+       drawing the 2.92 mW of its own run (29.13 mW in all). At 1.25 times peak
+       the top grid drops 0.321% and the tile 0.107% on VSS, 0.428% from bump
        to cell, within the 1%, 2% and 3% shares.
-     - release-1.0, sign-off and ``make ir``
+     - release-1.1, sign-off and ``make ir``
    * - Tile power in the ``test=peak`` window
      - 2.92 mW at TT, from 231.3 to 2348.1 ns (3.18 mW in release 1.0)
      - tree-1.1, sign-off

@@ -366,6 +366,26 @@ excluded.
      - 0
      - 17,847
      - 2,660.8
+   * - release-1.1 (``home_slice``)
+     - b14284a
+     - sign-off with release bars, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +10.8
+     - 2
+     - 0
+     - 20,455
+     - 4,403.1
+   * - release-1.1 (``keitele_tsa``)
+     - b14284a
+     - sign-off with release bars, SIGNOFF PASS
+     - +121.0
+     - 0
+     - +12.5
+     - 20
+     - 0
+     - 17,847
+     - 2,660.8
    * - xprop-final
      - 2b39569
      - four-state run of both final netlists, PASS
@@ -414,6 +434,9 @@ Records
 * `Clock structure and hold recovery <clock_tree_1_1.rst>`_: the tile's gates at their registers,
   both trees of BUFx4 and BUFx6f, chains stitched along the trees and the ports' input gates moved
   ahead of the mean, with the settings tried and left out and the figures before and after.
+* `Release 1.1 sign-off <release_1_1.rst>`_: both levels to SIGNOFF PASS with the release bars
+  from a clean checkout of b14284a, with the own checks and the drop reports on the same layouts;
+  a first attempt failed the tile's ``faults`` check when the disk filled.
 * `Release 1.0 sign-off <release_1_0.rst>`_: both levels to SIGNOFF PASS with the release bars
   from a clean checkout of 0a144d5, with the own checks and the drop reports on the same layouts.
 * `GDS read-back of the views <gds_readback.rst>`_: the release's top failed on cells and M9 up to

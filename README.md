@@ -15,7 +15,14 @@ The picture is the routed top without its M7 to M9 supply straps, made by
 
 ## Status
 
-**Release 1.1.** @RELEASE@ Release 1.1 changes only the layout scripts and what they
+**Release 1.1.** Both levels are signed off at the frozen outline with timing closed. From a
+clean checkout of commit b14284a with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels from the RTL and ran the whole sign-off of the tile and then of the top with
+the command's release bars. Both ended in SIGNOFF PASS (run release-1.1, `runs/release_1_1.rst`),
+and the project's own checks and the static drop reports passed on the same layouts. The first
+attempt failed the tile's `faults` check when the disk filled, and the second, in the same
+clone, passed. Later commits change documents and merge two pairs of repeated lines in the
+layout scripts, which leave both levels' final DEF and netlist byte for byte the same. Release 1.1 changes only the layout scripts and what they
 generate: the RTL (frozen at commit 77dd497), the outline, the pins, the specification's limits
 and the testbench are those of release 1.0, whose layouts stay reproducible from commit 0a144d5.
 The top's synthesized netlist moves slightly with the tile's timing views, which its synthesis
@@ -94,11 +101,11 @@ Slack is the worst over the functional and shift modes. Setup is taken at the sl
 |---|---|---|---|---|
 | Core clock | 850 MHz (1.176 ns), setup at SS, hold at FF | setup +28.4 ps, hold +10.8 ps | setup +121.0 ps, hold +12.5 ps | sign-off `slack` |
 | Flat timing across both levels | no negative slack | | setup +92.7 ps, hold +11.6 ps | `make check-flat-timing` |
-| Ring clock, scan shift | 100 MHz each | shift setup +5.33 ns | shift setup @TOPSHIFT@ | sign-off `slack` |
+| Ring clock, scan shift | 100 MHz each | shift setup +5.33 ns | shift setup +4.95 ns | sign-off `slack` |
 | Grants a cycle, uniform flows | at least 4 | | 4.92 (Python model 4.97) | `test=uniform` |
 | Round trip, uncontended | at most 10 cycles | | 6 cycles | `test=round_trip` |
 | Static drop at 1.25 times peak | tile 2%, top grid 1%, 3% bump to cell | VDD 0.117%, VSS 0.107% | top grid VDD 0.289%, VSS 0.321%; bump to cell 0.406%, 0.428% | `make ir` (`runs/ir_drop.rst`) |
-| Static drop at peak, sign-off | tile 1.6%, top 0.8% | 0.104% | @TOPIRSO@ | sign-off `ir` |
+| Static drop at peak, sign-off | tile 1.6%, top 0.8% | 0.104% | 0.256% | sign-off `ir` |
 | Tile utilization | 62% | 62.41% at the floorplan | | `make check-targets` |
 | Channels between tiles and to the edge | at most 10 um | | 5.346 um between tiles, 5.184 and 4.320 um to the edges | `make check-targets` |
 | SLVT cells | at most 32% | 7.0% | 11.1% | `make check-targets` |
@@ -107,8 +114,8 @@ Slack is the worst over the functional and shift modes. Setup is taken at the sl
 | Outline, frozen with the RTL | tile at most 6,934 um2, top at most 78,759 um2 | 105.246 x 65.880 um (6,933.6 um2) | 447.390 x 176.040 um (78,758.5 um2) | sign-off `goals` |
 | Power on `test=peak` | | 2.92 mW (TT) | 29.13 mW with eight tiles (TT) | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | @TOPMUT@ | sign-off `mutants` |
-| Coverage | 90% of lines and of branches | 100%, 100% | @TOPCOV@ | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 95% | sign-off `mutants` |
+| Coverage | 90% of lines and of branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 
 ## Building and checking
 
