@@ -769,6 +769,14 @@ a write to the same register in a later frame returns the written value.
      - r
      - 0
      - Snapshot of the number of error responses, 16 bits, wrapping
+   * - 0x07
+     - PEAK_ENTRIES
+     - r
+     - 0
+     - Snapshot of the largest number of flow-table entries in use in any
+       core clock cycle of the window that the snapshot closes (*Peak
+       entries*). Added in release 1.2; up to release 1.1 the address is
+       unmapped and reads zero
 
 The counts start from zero at a core reset. The response counts include the
 deferred responses and the replays, each counted once by the slice that writes
@@ -791,9 +799,56 @@ A read of a snapshot register while a snapshot is in flight returns the previous
 snapshot. A write to SNAPSHOT while a snapshot is in flight requests one more
 snapshot, which starts when the current one has landed. Further writes before
 that add nothing. Bit 0 reads 1 only when no snapshot is in flight or waiting.
-A snapshot taken during a core reset completes and shows the cleared counts. A
-ring reset abandons a snapshot in flight, and the snapshot registers then read
-zero until the next snapshot lands.
+A snapshot taken during a core reset completes and shows the cleared counts,
+once the slice has been held in reset for one core clock cycle: a capture in the
+first cycle of the reset still shows the counts of that cycle. A ring reset
+abandons a snapshot in flight, and the snapshot registers then read zero until
+the next snapshot lands.
+
+
+Peak entries
+~~~~~~~~~~~~
+
+PEAK_ENTRIES of a tile node gives the high-water mark of the tile's flow table
+between two snapshots of that node, which ENTRIES, a single sample, does not.
+Release 1.2 added it. Up to release 1.1, address 0x07 of a tile node is unmapped
+and reads zero. The top node has no such register, and its address 0x07 reads
+zero in every release.
+
+The count of a core clock cycle is the number of flow-table entries in use
+during that cycle: those allocated at an earlier rising edge of ``core_clk`` and
+not freed at an earlier one. The core side captures a snapshot in one core clock
+cycle, its capture cycle. ENTRIES takes the count of the capture cycle, and
+PEAK_ENTRIES the largest count of the cycles of the window that the capture
+closes. That window runs from the capture cycle of the node's previous capture,
+included, to this capture cycle, included. Each capture therefore closes one
+window and opens the next, which starts from the count in use at that capture.
+Before the first capture after a core reset, the window starts at the end of the
+reset, as below.
+
+So a snapshot's PEAK_ENTRIES is never below its ENTRIES and never above 43, the
+size of the table. An entry counts in every cycle in which it is in use, so an
+entry allocated and freed again between two captures, even in one cycle of use,
+raises PEAK_ENTRIES to the count of that cycle.
+
+A core reset clears the count and the window at the end of each core clock
+cycle in which the slice is held in reset. The largest count of a window that is
+open when a core reset begins is lost. A capture in a later cycle of the reset
+shows ENTRIES and PEAK_ENTRIES zero, and the first capture after the reset
+shows the largest count since the reset ended. A capture in the first cycle of
+the reset still shows that cycle's count and the window before it, as ENTRIES
+does.
+
+The capture of a snapshot that a ring reset abandons closes a window, and so
+does the capture that a ring reset itself can cause when it returns the request
+toggle to its reset value. The values of these captures are never shown. Such
+captures take place within a few core clock cycles of the ring reset's start,
+and a ring reset lasts at least four ``ring_clk`` cycles, so the first snapshot
+after a ring reset covers at least every cycle from the ring reset's release to
+its own capture, and at most every cycle since the last capture before the ring
+reset. A ring reset leaves the core side's count and window as they are, and
+PEAK_ENTRIES reads zero after it until the next snapshot lands, as the other
+snapshot registers do.
 
 
 Seed

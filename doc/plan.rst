@@ -750,6 +750,83 @@ about 0.6 lookups a tile a cycle, which is why the peak is not taken from
 ``peak_end_ns`` figures.
 
 
+Release 1.2 change order
+------------------------
+
+Release 1.2 adds PEAK_ENTRIES (address 0x07) to each tile's ring node, as
+*Peak entries* in *Keitele-TSA interface* defines it, by a functional change
+order on the routed tile of release 1.1. The top is not laid out again. The
+release 1.1 sources stay as they are under ``rtl/`` and ``tb/``, and the change
+is carried in ``eco/`` beside them.
+
+.. list-table:: Registers added in each tile
+   :header-rows: 1
+   :widths: 22 8 12 22 36
+
+   * - Register
+     - Bits
+     - Clock
+     - Reset
+     - Next state
+   * - ``u_status.window_peak``
+     - 6
+     - ``core_clk``
+     - core reset, to 0
+     - At a capture, the count of the capture cycle; otherwise the larger of
+       itself and the count. It holds the largest count of the open window
+       before the current cycle.
+   * - ``u_status.held_peak``
+     - 6
+     - ``core_clk``
+     - none, as the other held counts
+     - At a capture, the larger of ``window_peak`` and the count; otherwise
+       unchanged
+   * - ``u_ring.snapshot_peak``
+     - 6
+     - ``ring_clk``
+     - ring reset, to 0
+     - At the snapshot copy, ``held_peak``; otherwise unchanged
+
+The count is the existing ``u_status.entries`` register, and a capture is the
+existing cycle in which the synchronized request toggle differs from the answer
+toggle, in which ``held_entries`` loads. ``held_peak`` therefore loads in the
+same cycle as ``held_entries`` and is never below it.
+
+- Crossing. ``held_peak`` crosses to the ring clock as the other held counts do:
+  it changes only at a capture, and the ring copies it in the cycle in which
+  the synchronized answer toggle arrives, with no new request issued before
+  that copy. The ECO's sign-off configuration lists it with them as a qualified
+  crossing.
+- Resets. ``window_peak`` clears in each cycle of core reset, as the count does.
+  ``held_peak`` has no reset, so a capture during a core reset completes as for
+  the other counts. ``snapshot_peak`` clears with the ring reset. A ring reset
+  can cause a capture at the core side (when it returns the request toggle from
+  1 to 0); that capture closes a window whose values are never shown, as
+  *Peak entries* states.
+- Read path. The tile's ring read multiplexer gains the case 0x07, which
+  returns ``snapshot_peak`` zero-extended to 16 bits. The frame logic of the
+  node is unchanged. The top node is unchanged and reads 0x07 as zero.
+- Scan. The 18 flops are SDFH scan flops like the rest. The twelve
+  ``core_clk`` flops join the tile's core chain that passes nearest them, and
+  the six ``ring_clk`` flops the tile's ring chain, so that no chain mixes
+  clocks. The core chains had 988 flops each, so a chain stays within 1,000
+  even if it takes all twelve. The tile's ring chain grows from 90 to 96 flops,
+  and the top's ring chain through the eight tiles by 48.
+- Clocks. Each new flop hangs on the clock leaf net of the registers it sits
+  beside (``window_peak`` by ``entries``, ``held_peak`` by ``held_entries``,
+  ``snapshot_peak`` by ``snapshot_entries``). No clock gate is added.
+- What the top sees. The tile's outline, pins and abstract stay as they were.
+  Its Liberty views change where the ring ports' arcs reach the new logic
+  (``ring_in_data`` into the read multiplexer), its netlist, parasitics and GDS
+  with the new cells. The ring ports have a budget of 4 ns of the 10 ns ring
+  cycle at the tile, and the core paths touched are a 6-bit comparison beside
+  the count. The top's netlist, placement, pins and wiring stay as in release
+  1.1, and its sign-off of release 1.2 takes the ECO tile's views.
+
+The change order's stages, its functional patch and its figures are in
+*Release 1.2 change order* of *Keitele-TSA runs*.
+
+
 Measured figures
 ----------------
 
