@@ -769,25 +769,25 @@ is carried in ``eco/`` beside them.
      - Reset
      - Next state
    * - ``u_status.window_peak``
-     - 6
+     - 7
      - ``core_clk``
      - core reset, to 0
      - At a capture, the count of the capture cycle; otherwise the larger of
        itself and the count. It holds the largest count of the open window
        before the current cycle.
    * - ``u_status.held_peak``
-     - 6
+     - 7
      - ``core_clk``
      - none, as the other held counts
      - At a capture, the larger of ``window_peak`` and the count; otherwise
        unchanged
    * - ``u_ring.snapshot_peak``
-     - 6
+     - 7
      - ``ring_clk``
      - ring reset, to 0
      - At the snapshot copy, ``held_peak``; otherwise unchanged
 
-The count is the existing ``u_status.entries`` register, and a capture is the
+The count is the existing 7-bit ``u_status.entries`` register, and a capture is the
 existing cycle in which the synchronized request toggle differs from the answer
 toggle, in which ``held_entries`` loads. ``held_peak`` therefore loads in the
 same cycle as ``held_entries`` and is never below it.
@@ -806,12 +806,13 @@ same cycle as ``held_entries`` and is never below it.
 - Read path. The tile's ring read multiplexer gains the case 0x07, which
   returns ``snapshot_peak`` zero-extended to 16 bits. The frame logic of the
   node is unchanged. The top node is unchanged and reads 0x07 as zero.
-- Scan. The 18 flops are SDFH scan flops like the rest. The twelve
-  ``core_clk`` flops join the tile's core chain that passes nearest them, and
-  the six ``ring_clk`` flops the tile's ring chain, so that no chain mixes
-  clocks. The core chains had 988 flops each, so a chain stays within 1,000
-  even if it takes all twelve. The tile's ring chain grows from 90 to 96 flops,
-  and the top's ring chain through the eight tiles by 48.
+- Scan. The 21 flops are SDFH scan flops like the rest. Each of the 14
+  ``core_clk`` flops joins the tile's core chain that passes nearest it, and
+  the seven ``ring_clk`` flops join the tile's ring chain, so that no chain
+  mixes clocks. The core chains have 988 flops each, so one chain can take at
+  most 12 of them and the 14 are spread over at least two chains. The tile's
+  ring chain grows from 90 to 97 flops, and the top's ring chain through the
+  eight tiles by 56.
 - Clocks. Each new flop hangs on the clock leaf net of the registers it sits
   beside (``window_peak`` by ``entries``, ``held_peak`` by ``held_entries``,
   ``snapshot_peak`` by ``snapshot_entries``). No clock gate is added.
