@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/home_slice/home_slice.mk
 -include flow/keitele_tsa/keitele_tsa.mk
 -include flow/eco/home_slice_eco.mk
+-include flow/eco/keitele_tsa_eco.mk
 -include flow/ir/ir.mk
 -include flow/common/clock_report.mk
 -include checks/checks.mk

@@ -92,3 +92,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/ready_ignores_credits.patch"
 fails = "bench"
+
+# The change order starts from the routed tile of release 1.1. Its wires are redrawn on every
+# layer near the new cells, so no layer is held.
+[frozen]
+start = "build/home_slice/final.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_status.window_peak*", "u_status.held_peak*", "u_ring.snapshot_peak*", "_18967_", "_18968_", "_18974_", "_18975_", "_18976_", "_18977_", "_18982_", "_18983_", "_18988_", "_18989_", "_18994_", "_18995_", "_19000_", "_19001_", "_19006_", "_19007_", "_19012_", "_19013_"]
+reason = "the new registers join the clock tree's leaves; the listed cells are the old read multiplexer of the ring node, which the patch left without loads and swept"
