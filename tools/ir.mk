@@ -16,15 +16,25 @@ $(ACTIVITY_DIR)/models/asap7sc7p5t_%_SLVT_TT_201020.v: $(ACTIVITY_KIT_MODELS)/as
 	mkdir -p $(@D)
 	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# Netlists without fillers and taps, which have no function
-$(ACTIVITY_DIR)/netlists/%.v: $(abspath $(BUILD))/%/final.v
-	mkdir -p $(@D)
-	grep -v -E '^\s+(FILLER|TAPCELL)\S* \S+ \(\);$$' $< > $@
+# Netlists without fillers and taps, which have no function; a change order gives its own
+# netlists and bench
+ACTIVITY_TILE_NETLIST ?= $(abspath $(BUILD))/home_slice/final.v
+ACTIVITY_TOP_NETLIST ?= $(abspath $(BUILD))/keitele_tsa/final.v
+ACTIVITY_BENCH_LIST ?= tb/keitele_tsa_tb.f
+ACTIVITY_BENCH = $(shell cat $(ACTIVITY_BENCH_LIST))
+
+define activity_netlist
+$(ACTIVITY_DIR)/netlists/$(1).v: $(2)
+	mkdir -p $$(@D)
+	grep -v -E '^\s+(FILLER|TAPCELL)\S* \S+ \(\);$$$$' $$< > $$@
+endef
+$(eval $(call activity_netlist,home_slice,$(ACTIVITY_TILE_NETLIST)))
+$(eval $(call activity_netlist,keitele_tsa,$(ACTIVITY_TOP_NETLIST)))
 
 ACTIVITY_NETLISTS := $(ACTIVITY_DIR)/netlists/home_slice.v $(ACTIVITY_DIR)/netlists/keitele_tsa.v
 
-$(ACTIVITY_DIR)/sim.f: $(ACTIVITY_MODELS) $(ACTIVITY_NETLISTS) $(SIM_BENCH) tb/keitele_tsa_tb.f flow/ir/peak_window.sv
-	printf '%s\n' $(ACTIVITY_MODELS) $(ACTIVITY_NETLISTS) $(SIM_BENCH) flow/ir/peak_window.sv > $@
+$(ACTIVITY_DIR)/sim.f: $(ACTIVITY_MODELS) $(ACTIVITY_NETLISTS) $(ACTIVITY_BENCH) $(ACTIVITY_BENCH_LIST) flow/ir/peak_window.sv
+	printf '%s\n' $(ACTIVITY_MODELS) $(ACTIVITY_NETLISTS) $(ACTIVITY_BENCH) flow/ir/peak_window.sv > $@
 
 # The four-state simulator runs the routed netlists from X, without delays. Verilator's tracing of
 # this bench stops on an internal error (V3Localize, at the fork of the clocks).
