@@ -109,10 +109,10 @@ what = "constant_output"
 names = ["cluster0_grant_data[23]", "cluster0_grant_data[22]", "cluster0_grant_data[21]", "cluster1_grant_data[23]", "cluster1_grant_data[22]", "cluster2_grant_data[23]", "cluster2_grant_data[21]", "cluster3_grant_data[23]", "cluster4_grant_data[22]", "cluster4_grant_data[21]", "cluster5_grant_data[22]", "cluster6_grant_data[21]"]
 reason = "the cluster bits of a grant word are the port's own number, so the bits that are zero in that number are zero in every grant"
 
-# The top is not laid out again: its netlist, cells, pins, outline and every layer's wires stay as
-# in release 1.1
+# The top is not laid out again. Its final DEF equals release 1.1's byte for byte, and the frozen
+# check takes no start that equals the final layout, so it is given the release's netlist and
+# judges ports, netlist and clock tree; the project's own byte comparison covers the layout.
 [frozen]
-start = "build/keitele_tsa/final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = "release 1.2 changes the tiles alone; the top keeps the layout of release 1.1"
+start = "build/keitele_tsa/final.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "release 1.2 changes the tiles alone; the top keeps the netlist and layout of release 1.1"

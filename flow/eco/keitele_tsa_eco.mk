@@ -7,7 +7,7 @@ TOP_ECO_LOGS := $(TOP_ECO_DIR)/logs
 TOP_ECO_TILE := TILE_LEF=$(ECO_VIEWS)/home_slice.lef TILE_LIB_SLOW=$(ECO_VIEWS)/home_slice_slow.lib \
   TILE_LIB_FAST=$(ECO_VIEWS)/home_slice_fast.lib
 
-.PHONY: keitele_tsa-eco views-keitele_tsa-eco
+.PHONY: keitele_tsa-eco views-keitele_tsa-eco check-eco-top-unchanged
 
 $(TOP_ECO_DIR)/.dirs:
 	mkdir -p $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
@@ -43,3 +43,50 @@ $(TOP_ECO_REPORTS)/views_read_gds.summary: $(TOP_VIEWS)/keitele_tsa.lef $(TOP_EC
 	@cat $@
 
 views-keitele_tsa-eco: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_REPORTS)/views_read_gds.summary
+
+# The top's layout, netlist and parasitics against release 1.1's, byte for byte. The sign-off's
+# frozen check takes no start that equals the final layout, so this stands in for its layout kinds.
+ECO_TOP_RELEASE ?= $(TOP_DIR)
+
+check-eco-top-unchanged: $(TOP_ECO_DIR)/final.odb
+	@for file in final.def final.v final.spef; do \
+	  cmp $(ECO_TOP_RELEASE)/$$file $(TOP_ECO_DIR)/$$file \
+	  || { echo "top change order: FAIL, $$file differs from release 1.1"; exit 1; }; done
+	@echo "top change order: PASS, final.def, final.v and final.spef equal release 1.1's"
+
+# The project's own checks and the static drop on the change order's layouts, each in a folder
+# of its own
+ECO_CHECKS = CHECK_TILE_DIR=$(ECO_DIR) CHECK_TOP_DIR=$(TOP_ECO_DIR) CHECKS_DIR=$(abspath $(BUILD))/checks-eco \
+  CHECK_RTL="$(sort $(TOP_RTL) $(ECO_RTL))" CHECK_SYNTH="$(TOP_DIR)/synth.v $(ECO_DIR)/synth.v"
+ECO_IR = IR_DIR=$(abspath $(BUILD))/ir-eco IR_BUILD_home_slice=$(ECO_DIR) IR_BUILD_keitele_tsa=$(TOP_ECO_DIR) \
+  IR_TILE_VIEWS=$(ECO_VIEWS) IR_TILE_RECORD=home_slice-eco ACTIVITY_DIR=$(abspath $(BUILD))/activity-eco \
+  ACTIVITY_TILE_NETLIST=$(ECO_DIR)/final.v ACTIVITY_TOP_NETLIST=$(TOP_ECO_DIR)/final.v \
+  ACTIVITY_BENCH_LIST=eco/tb/keitele_tsa_tb.f
+
+.PHONY: check-eco ir-eco
+
+check-eco: check-eco-top-unchanged
+	$(MAKE) -k $(ECO_CHECKS) check-scan check-xprop check-flat-timing check-targets-home_slice-layout \
+	  check-targets-keitele_tsa
+
+ir-eco:
+	$(MAKE) $(ECO_IR) ir
+
+# Whole sign-off of both configurations of the change order, tile first, then the own checks and
+# the drop. A release runs with SIGNOFF_FLAGS=--release.
+.PHONY: signoff-eco signoff-home_slice-eco signoff-keitele_tsa-eco release-1.2
+
+signoff-eco: signoff-home_slice-eco signoff-keitele_tsa-eco
+	$(MAKE) check-eco ir-eco
+
+signoff-home_slice-eco: views-home_slice-eco
+	signoff run signoff/home_slice-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-keitele_tsa-eco: views-keitele_tsa-eco signoff-home_slice-eco
+	signoff run signoff/keitele_tsa-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 1.2 from a clean checkout: release 1.1's layouts and views, the change order on them,
+# and the release sign-off of the change order
+release-1.2:
+	$(MAKE) views
+	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
