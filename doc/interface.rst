@@ -826,13 +826,23 @@ window and opens the next, which starts from the count in use at that capture.
 Before the first capture after a core reset, the window starts at the end of the
 reset, as below.
 
+The capture cycle is not tied to a port. It begins two to three ``core_clk``
+edges after the ``ring_clk`` edge at which the node sends the request, which is
+the edge that takes the SNAPSHOT write from the ring, or for a waiting request
+an edge after the previous snapshot lands. Exact values are
+therefore known from the ports only while the table holds still around the
+capture. At any time these hold: ENTRIES is at most PEAK_ENTRIES, which is at
+most 43, and with no reset between two snapshots of a node, the second one's
+PEAK_ENTRIES is at least the first one's ENTRIES.
+
 So a snapshot's PEAK_ENTRIES is never below its ENTRIES and never above 43, the
 size of the table. An entry counts in every cycle in which it is in use, so an
 entry allocated and freed again between two captures, even in one cycle of use,
 raises PEAK_ENTRIES to the count of that cycle.
 
 A core reset clears the count and the window at the end of each core clock
-cycle in which the slice is held in reset. The largest count of a window that is
+cycle in which the slice is held in reset. The slice is held in reset from the
+first ``core_clk`` edge after ``core_rst_n`` falls (*Resets*). The largest count of a window that is
 open when a core reset begins is lost. A capture in a later cycle of the reset
 shows ENTRIES and PEAK_ENTRIES zero, and the first capture after the reset
 shows the largest count since the reset ended. A capture in the first cycle of
@@ -840,13 +850,17 @@ the reset still shows that cycle's count and the window before it, as ENTRIES
 does.
 
 The capture of a snapshot that a ring reset abandons closes a window, and so
-does the capture that a ring reset itself can cause when it returns the request
-toggle to its reset value. The values of these captures are never shown. Such
-captures take place within a few core clock cycles of the ring reset's start,
-and a ring reset lasts at least four ``ring_clk`` cycles, so the first snapshot
-after a ring reset covers at least every cycle from the ring reset's release to
-its own capture, and at most every cycle since the last capture before the ring
-reset. A ring reset leaves the core side's count and window as they are, and
+does the capture that a ring reset itself causes when it returns the request
+toggle from 1 to its reset value of 0, which happens after an odd number of
+snapshots of the node. The values of these captures are never shown. Such
+captures take place within two ``ring_clk`` cycles and three ``core_clk``
+cycles of the ring reset's start, and a ring reset lasts at least four
+``ring_clk`` cycles. The first snapshot after a ring reset therefore covers at
+least every cycle from the ring reset's release to its own capture, and at most
+every cycle since the last capture before the ring reset. Software that needs
+the peak across a ring reset can't have it, and software that needs a known
+start takes one snapshot after each ring reset and discards its PEAK_ENTRIES. A
+ring reset leaves the core side's count and window as they are, and
 PEAK_ENTRIES reads zero after it until the next snapshot lands, as the other
 snapshot registers do.
 

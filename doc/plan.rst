@@ -820,7 +820,7 @@ same cycle as ``held_entries`` and is never below it.
   Its Liberty views change where the ring ports' arcs reach the new logic
   (``ring_in_data`` into the read multiplexer), its netlist, parasitics and GDS
   with the new cells. The ring ports have a budget of 4 ns of the 10 ns ring
-  cycle at the tile, and the core paths touched are a 6-bit comparison beside
+  cycle at the tile, and the core paths touched are a 7-bit comparison beside
   the count. The top's netlist, placement, pins and wiring stay as in release
   1.1, and its sign-off of release 1.2 takes the ECO tile's views.
 

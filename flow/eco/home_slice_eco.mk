@@ -52,7 +52,7 @@ define eco_compare
 	  --cut $(ECO_DIR)/new_registers.txt $(2:%=--cut %)
 	sed -e "s|@LIBERTY@|$(HS_EQUIV_LIBS)|" -e 's|@THREADS@|$(HS_THREADS)|' \
 	  $(EQUIV_JOBS)/changed_registers.yaml.in > $(ECO_COMPARE)/$(1)/job.yaml
-	cd $(ECO_COMPARE)/$(1) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$$$? > exit_code; }
+	cd $(ECO_COMPARE)/$(1) && { $(call ECO_TIME,compare_$(1)) $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
 	python3 $(EQUIV_JOBS)/differences.py $(ECO_COMPARE)/$(1)/report.json $(ECO_COMPARE)/$(1)/differences.txt $(3) \
 	  || (tail -20 $(ECO_COMPARE)/$(1)/run.log; exit 1)
 endef
