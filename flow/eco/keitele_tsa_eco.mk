@@ -32,17 +32,48 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/final.def $(ECO_DIR)/final.gds flow/com
 
 keitele_tsa-eco: $(TOP_ECO_DIR)/final.gds
 
-# The merged GDS read back against the top's abstract
-$(TOP_ECO_REPORTS)/views_read_gds.summary: $(TOP_VIEWS)/keitele_tsa.lef $(TOP_ECO_DIR)/final.gds flow/views/read_gds.py
+# The top's views with the changed tiles' timing, written and read back as the release's
+TOP_ECO_VIEWS := $(TOP_ECO_DIR)/views
+TOP_ECO_VIEW_FILES := $(addprefix $(TOP_ECO_VIEWS)/keitele_tsa,.lef $(TOP_CORNERS:%=_%.lib) $(TOP_MODES:%=_%.sdc))
+TOP_ECO_ENV = TOP_DIR=$(TOP_ECO_DIR) TOP_REPORTS=$(TOP_ECO_REPORTS) TILE_VIEWS=$(ECO_VIEWS) $(TOP_ECO_TILE)
+
+$(TOP_ECO_DIR)/timing_model.sdc: $(TOP_SDC) $(TOP_ECO_DIR)/.dirs
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+top_eco_views = mkdir -p $(TOP_ECO_VIEWS) && env $(TOP_ECO_ENV) VIEW_STEP=$(1) $(TOP_PNR) -log $(TOP_ECO_LOGS)/views_$(1).log \
+  flow/keitele_tsa/views.tcl > /dev/null 2>&1 || (tail -20 $(TOP_ECO_LOGS)/views_$(1).log; exit 1)
+
+TOP_ECO_VIEW_INPUTS := $(TOP_ECO_DIR)/final.odb $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/timing_model.sdc \
+  flow/keitele_tsa/views.tcl flow/views/mode_sdc.tcl
+
+$(TOP_ECO_VIEWS)/keitele_tsa.lef: $(TOP_ECO_VIEW_INPUTS)
+	$(call top_eco_views,abstract)
+
+$(TOP_ECO_VIEWS)/keitele_tsa_%.lib: $(TOP_ECO_VIEW_INPUTS)
+	$(call top_eco_views,$*)
+
+$(TOP_ECO_VIEWS)/keitele_tsa_%.sdc: $(TOP_ECO_VIEW_INPUTS)
+	$(call top_eco_views,$*)
+	@cat $(TOP_ECO_REPORTS)/views_$*.summary
+
+$(TOP_ECO_REPORTS)/views_read_%.summary: $(TOP_ECO_VIEW_FILES) $(ECO_VIEW_FILES) flow/views/read_views.tcl
+	rm -f $@
+	env READ_DESIGN=keitele_tsa READ_VIEWS=$(TOP_ECO_VIEWS) READ_CORNER=$* READ_MACROS=home_slice \
+	  READ_MACRO_VIEWS=$(ECO_VIEWS) READ_SUMMARY=$@ $(TOP_PNR) -log $(TOP_ECO_LOGS)/views_read_$*.log \
+	  flow/views/read_views.tcl > /dev/null 2>&1 || (tail -20 $(TOP_ECO_LOGS)/views_read_$*.log; exit 1)
+	@cat $@
+
+$(TOP_ECO_REPORTS)/views_read_gds.summary: $(TOP_ECO_VIEWS)/keitele_tsa.lef $(TOP_ECO_DIR)/final.gds flow/views/read_gds.py
 	rm -f $@ $@.part
-	$(GDS_READ) flow/views/read_gds.py -rd design=keitele_tsa -rd gds=$(TOP_ECO_DIR)/final.gds \
-	  -rd final_gds=$(TOP_ECO_DIR)/final.gds -rd lef=$(TOP_VIEWS)/keitele_tsa.lef -rd lyt=$(KIT_LYT) -rd kit_gds="$(KIT_GDS)" \
+	$(GDS_READ) flow/views/read_gds.py -rd design=keitele_tsa -rd gds=$(TOP_ECO_VIEWS)/keitele_tsa.gds \
+	  -rd final_gds=$(TOP_ECO_DIR)/final.gds -rd lef=$(TOP_ECO_VIEWS)/keitele_tsa.lef -rd lyt=$(KIT_LYT) -rd kit_gds="$(KIT_GDS)" \
 	  -rd top_layer=M9 -rd summary=$@.part > $(TOP_ECO_LOGS)/views_read_gds.log 2>&1 \
 	  || (cat $(TOP_ECO_LOGS)/views_read_gds.log; exit 1)
 	mv $@.part $@
 	@cat $@
 
-views-keitele_tsa-eco: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_REPORTS)/views_read_gds.summary
+views-keitele_tsa-eco: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_VIEW_FILES) $(TOP_CORNERS:%=$(TOP_ECO_REPORTS)/views_read_%.summary) \
+  $(TOP_ECO_REPORTS)/views_read_gds.summary
 
 # The top's layout, netlist and parasitics against release 1.1's, byte for byte. The sign-off's
 # frozen check takes no start that equals the final layout, so this stands in for its layout kinds.
