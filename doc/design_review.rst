@@ -415,3 +415,97 @@ changed or why nothing was, and the test or run that shows it.
        on the final netlists again.
      - Sign-off ``power`` of the top, ``make ir``, *Clock structure and hold
        recovery*
+
+
+Release 1.2 change order
+------------------------
+
+The interface text of PEAK_ENTRIES and the plan's section on the change order
+were read against the requirements before the RTL changed, with the cases
+worked through a two-clock simulation of the changed status and ring modules
+and a reference model of the window over 400,000 cycles with random core
+resets. E7 was found later, by the equivalence run of the changed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The release 1.1 bench reads tile addresses from 0x07 up as unmapped
+       and expects zero. On the changed RTL, 3 of 40 ``test=random`` seeds
+       failed ("node 2 register 07 read 0008, expected 0000"), the two seeds
+       that the bench runs passed, and no case read PEAK_ENTRIES.
+     - serious
+     - The change order's bench (``eco/tb``) starts the unmapped range at 0x08
+       for tile nodes, its model answers 0x07, every status check reads it,
+       and new cases fill and drain the table, reset the core in mid-window
+       and reset the ring with a snapshot in flight.
+     - ``test=directed``, ``test=core_reset``, ``test=ring_reset`` and the
+       status checks of every run, on ``home_slice-eco`` and
+       ``keitele_tsa-eco``; the planted faults ``peak_*``
+   * - E2
+     - A ring reset returns the request toggle to 0. After an odd number of
+       snapshots that is a change, so the core captures once more and a
+       window closes unseen: entries going 0, 10, 2 and then a ring reset
+       give PEAK_ENTRIES 2 after an odd count of snapshots and 10 after an
+       even one.
+     - moderate
+     - Specified: the first snapshot after a ring reset covers at least the
+       cycles since the ring reset's release and at most those since the
+       last capture before it, and software that needs a known start takes
+       one snapshot after each ring reset. The toggle is not changed, since
+       holding it through a ring reset would leave the loop without a reset
+       value in four-state simulation.
+     - ``test=ring_reset``, which checks the bounds
+   * - E3
+     - The capture cycle is tied to no port, so a bench that sees only ports
+       can't predict exact values under traffic, and the text gave no bound
+       to check instead.
+     - moderate
+     - The interface states when the capture falls (two to three ``core_clk``
+       edges after the node sends the request) and the invariants that hold
+       at any time: ENTRIES at most PEAK_ENTRIES, at most 43, and a later
+       snapshot's PEAK_ENTRIES at least an earlier one's ENTRIES with no
+       reset between.
+     - The bench's status checks in every run
+   * - E4
+     - "The first cycle of the reset" named the slice's own reset, which no
+       port shows.
+     - minor
+     - The interface ties it to the first ``core_clk`` edge after
+       ``core_rst_n`` falls.
+     - ``test=core_reset``
+   * - E5
+     - The text placed the captures that a ring reset causes "within a few
+       core clock cycles" of its start; the toggle returns only at the
+       second ``ring_clk`` edge. The plan still spoke of a 6-bit comparison.
+     - minor
+     - Both corrected (two ``ring_clk`` and three ``core_clk`` cycles; 7
+       bits).
+     - Reading of the text
+   * - E6
+     - The change order named no configuration for the top, so the top's
+       sign-off of release 1.2 would have timed the release 1.1 tile, and
+       the block's scan figures (988 flops a core chain, 839 on chain 68)
+       were release 1.1's.
+     - moderate
+     - ``keitele_tsa-eco`` takes the changed tile's views, and the
+       integration notes give the new chain lengths.
+     - Sign-off of ``keitele_tsa-eco``, ``make check-eco`` (chain 68 of 895
+       flops, every chain at most 1,000)
+   * - E7
+     - The first patch clocked each new flop from the nearest flop's leaf
+       net. For ``u_status.held_peak[0]`` that was a flow-table entry's
+       gated clock, so the register loaded only when that entry did, and
+       the changed tile's netlist was not equivalent to the changed RTL.
+     - serious
+     - A new flop takes the clock of the nearest flop whose clock comes from
+       the same source as in synthesis, the clock port or the same clock
+       gate, traced back through the tree's buffers.
+     - ``make equiv-home_slice-eco``, sign-off ``equiv`` and ``rtl`` of
+       ``home_slice-eco``

@@ -8,6 +8,58 @@ specified in *Keitele-TSA interface*, and its floorplan and power grid in
 and supply the block.
 
 
+Release 1.2
+-----------
+
+Release 1.2 adds one read-only register to each tile's ring node, PEAK_ENTRIES
+at address 0x07, the high-water mark of the tile's flow table between two
+snapshots (*Peak entries* in *Keitele-TSA interface*). Address 0x07 of a tile
+node read zero up to release 1.1. Nothing else seen at the ports changes, and
+the top node is as it was.
+
+The change was made on the routed tile of release 1.1, and the top was not laid
+out again. The views that differ from release 1.1 are listed below; the
+abstracts of both levels are equal to release 1.1's byte for byte, so the
+block's outline, pins and obstructions stand. ``make views`` still builds
+release 1.1, and ``make views-home_slice-eco views-keitele_tsa-eco`` builds
+release 1.2's views into ``build/home_slice-eco/views`` and
+``build/keitele_tsa-eco/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - Tile (``home_slice``)
+     - Top (``keitele_tsa``)
+   * - GDS
+     - Changed: 174 cells added, 18 removed, one resized, wires redrawn on
+       348 nets near them
+     - Changed: the eight tiles are release 1.2's, the top's own shapes are
+       release 1.1's
+   * - LEF
+     - Unchanged
+     - Unchanged
+   * - Liberty
+     - Changed values at every corner (the ring ports' arcs see the new read
+       multiplexer)
+     - Changed values at every corner, through the tiles' views
+   * - Netlist
+     - Changed: 21 flops and their logic, the new flops on scan chains 2, 3
+       and 8 of the tile
+     - Unchanged
+   * - SPEF
+     - Changed
+     - Unchanged
+   * - SDC
+     - Rewritten from the new tile's timing session
+     - Rewritten, equal in content to release 1.1's
+
+In release 1.2 the tile's core chains 2 and 3 hold 993 and 997 flops and its
+ring chain 97, so the block's chains 8 *t* + 2 and 8 *t* + 3 are that long and
+chain 68 holds 895 flops.
+
+
 Views
 -----
 
