@@ -92,3 +92,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/ready_ignores_credits.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_window_not_restarted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_kept_through_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_reads_entries.patch"
+fails = "bench"
