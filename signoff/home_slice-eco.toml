@@ -93,6 +93,18 @@ fails = "bench"
 patch = "tests/cases/faults/ready_ignores_credits.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/faults/peak_window_not_restarted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_kept_through_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_reads_entries.patch"
+fails = "bench"
+
 # The change order starts from the routed tile of release 1.1. Its wires are redrawn on every
 # layer near the new cells, so no layer is held.
 [frozen]
