@@ -461,7 +461,9 @@ resets. E7 was found later, by the equivalence run of the changed layout.
        one snapshot after each ring reset. The toggle is not changed, since
        holding it through a ring reset would leave the loop without a reset
        value in four-state simulation.
-     - ``test=ring_reset``, which checks the bounds
+     - ``test=ring_reset``, which resets the ring with slice 5's snapshot in
+       flight and checks the bounds on the next snapshot. No case sets the
+       two parities side by side.
    * - E3
      - The capture cycle is tied to no port, so a bench that sees only ports
        can't predict exact values under traffic, and the text gave no bound
