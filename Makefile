@@ -57,6 +57,7 @@ ci: ci-function ci-flow ci-early ci-targets
 
 ci-function:
 	signoff run signoff/keitele_tsa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
+	signoff run signoff/keitele_tsa-eco.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/function_eco
 
 ci-flow: home_slice-ci
 

@@ -386,6 +386,26 @@ excluded.
      - 0
      - 17,847
      - 2,660.8
+   * - eco-1.2 (``home_slice``)
+     - af1445e
+     - change order from release 1.1's routed tile to final, views
+     - +26.9
+     - 0
+     - +8.7
+     - not measured
+     - 0
+     - 20,611
+     - 4,422.0
+   * - eco-1.2 (``keitele_tsa``)
+     - 0c29c21
+     - release 1.1's final top with the changed tile's views, views
+     - +119.1
+     - 0
+     - +12.4
+     - not measured
+     - 0
+     - 17,847
+     - 2,660.8
    * - xprop-final
      - 2b39569
      - four-state run of both final netlists, PASS
@@ -407,6 +427,10 @@ difference between the GDS files of either level, although their bytes differ.
 Records
 -------
 
+* `Release 1.2 change order <eco_1_2.rst>`_: PEAK_ENTRIES patched into the routed tile of
+  release 1.1 (161 cells added, 18 swept, 13 hold buffers, no unchanged cell moved) in 43 s
+  from the routed database, the top unchanged; the changed registers found by an equivalence
+  run of the two synthesized netlists, and what failed on the way.
 * `Flow-table size <tile_table_size.rst>`_: 32, then 48, then trials at 43 and 44, and 43
   adopted, nearest the planned placed count with 44 and the largest table whose core flops fit
   eight scan chains of 1,000.
