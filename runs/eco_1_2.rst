@@ -160,3 +160,9 @@ What was not checked
 - The sign-off ``mutants`` check drew no mutant on the new peak logic at its default draw; the
   three planted faults ``tests/cases/faults/peak_*.patch``, which the ``faults`` check of
   ``home_slice-eco`` runs, stand in for it.
+- The duplicates tool, run on the change since release 1.1, lists the full copies in ``eco/``
+  against ``rtl/`` and ``tb/``, which are kept so that ``diff`` reads as the change, and two
+  pieces of ``flow/eco`` that repeat release scripts (``final.tcl``, and the chain tracing of
+  ``eco.tcl`` against ``flow/common/scan.tcl`` with a deeper link). The release scripts are
+  inputs of release 1.1's stages, and changing them would rebuild those stages, so the repeats
+  were kept.

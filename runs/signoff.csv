@@ -17,6 +17,24 @@ home_slice,setup_slack_ns,0.028405
 home_slice,synth_cells,18032
 home_slice,timed_endpoints,40803
 home_slice,wire_length_um,144520
+home_slice-eco,bench_cycles,2734
+home_slice-eco,bench_grants_per_cycle_uniform,4.92
+home_slice-eco,bench_peak_end_ns,2348.09
+home_slice-eco,bench_peak_start_ns,231.286
+home_slice-eco,bench_round_trip_cycles,6
+home_slice-eco,cell_area_um2,4421.95
+home_slice-eco,core_area_um2,6679.97
+home_slice-eco,die_area_um2,6933.61
+home_slice-eco,excepted_endpoints,16756
+home_slice-eco,exceptions,9
+home_slice-eco,hold_slack_ns,0.011126
+home_slice-eco,max_delays_ns,11.176
+home_slice-eco,period_ns,1.176
+home_slice-eco,power_mw,2.93941
+home_slice-eco,setup_slack_ns,0.026527
+home_slice-eco,synth_cells,18158
+home_slice-eco,timed_endpoints,40908
+home_slice-eco,wire_length_um,145633
 keitele_tsa,bench_cycles,2658
 keitele_tsa,bench_grants_per_cycle_uniform,4.92
 keitele_tsa,bench_peak_end_ns,2348.09
