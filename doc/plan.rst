@@ -813,9 +813,9 @@ same cycle as ``held_entries`` and is never below it.
   most 12 of them and the 14 are spread over at least two chains. The tile's
   ring chain grows from 90 to 97 flops, and the top's ring chain through the
   eight tiles by 56.
-- Clocks. Each new flop hangs on the clock leaf net of the registers it sits
-  beside (``window_peak`` by ``entries``, ``held_peak`` by ``held_entries``,
-  ``snapshot_peak`` by ``snapshot_entries``). No clock gate is added.
+- Clocks. Each new flop hangs on the clock leaf net of the nearest flop whose
+  clock comes from the same source as in synthesis, which for all 21 is the
+  clock port itself, so no gated leaf is taken. No clock gate is added.
 - What the top sees. The tile's outline, pins and abstract stay as they were.
   Its Liberty views change where the ring ports' arcs reach the new logic
   (``ring_in_data`` into the read multiplexer), its netlist, parasitics and GDS
@@ -847,6 +847,11 @@ Each figure names the run that made it. The runs are listed in
    * - Top cells and flops
      - 11,588 cells and 2,923 flops after synthesis, 17,847 cells laid out
      - tree-1.1
+   * - Cells in release 1.2
+     - Tile 20,611 laid out after the change order (174 added, 18 removed,
+       18,158 cells and 8,015 flops after synthesis of the changed RTL), top
+       unchanged, 182,735 placed in all
+     - eco-1.2
    * - ``FLOW_ENTRIES``
      - 43. With 44 it is one of the two sizes that came nearest the
        specification's 24,000 placed cells (24,218 and 23,963 cells laid out
