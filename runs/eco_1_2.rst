@@ -97,6 +97,33 @@ What failed on the way
   ``top_layout_frozen``). That comparison was seen to fail on a copy of the release DEF with
   one cell moved.
 
+Bench and models
+----------------
+
+The change order's bench (``eco/tb``) keeps every case of release 1.1's and adds the new
+ones, inside the twelve runs that sign-off allows: the table filled to 43 and drained between
+snapshots, with the next window starting from the capture's count (``test=directed``), a core
+reset in mid-window (``test=core_reset``) and a ring reset with a snapshot in flight
+(``test=ring_reset``). Every status check reads 0x07 of each node and fails a snapshot whose
+PEAK_ENTRIES is below its ENTRIES or above 43. The one existing case that changed is the
+background read of unmapped tile addresses, which now starts at 0x08 and expects 0x07 to
+return the last snapshot. The bench's model follows the entry count and bounds PEAK_ENTRIES
+from the SNAPSHOT writes, landings and resets it sees; the bounds meet at every quiet status
+check. The Python model has no ring registers and is unchanged.
+
+In the sign-off of ``home_slice-eco`` the twelve runs pass in 14 s together, line and branch
+coverage are 100%, and the mutants check catches 30 of 30 and 20 of 20 control mutants, none of
+which falls on the new peak logic at the default draw. Three planted faults on the new logic
+(``tests/cases/faults/peak_*.patch``: the window not restarted at a capture, the window kept
+through a core reset, 0x07 returning ENTRIES) are each caught by the bench in the ``faults``
+check. Two further draws (``--seed 11`` and ``--seed 12``) put three mutants on the new logic
+(the decode of 0x07, the window's reset value and the snapshot copy of the peak), and all three
+were caught. The draw of seed 12 fell short of the bar for all mutants (25 of 30, against 25.5)
+on five survivors in release 1.1's logic of the slice input, lookup and update, and one control
+mutant survived that loads ``held_errors`` in every cycle rather than at the capture only. The
+last one moves the sample within the time the interface leaves open, so no check at the ports
+can see it; the others are listed in the README as open.
+
 The top
 -------
 
