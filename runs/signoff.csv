@@ -53,3 +53,21 @@ keitele_tsa,setup_slack_ns,0.121035
 keitele_tsa,synth_cells,11588
 keitele_tsa,timed_endpoints,16872
 keitele_tsa,wire_length_um,367632
+keitele_tsa-eco,bench_cycles,2734
+keitele_tsa-eco,bench_grants_per_cycle_uniform,4.92
+keitele_tsa-eco,bench_peak_end_ns,2348.09
+keitele_tsa-eco,bench_peak_start_ns,231.286
+keitele_tsa-eco,bench_round_trip_cycles,6
+keitele_tsa-eco,cell_area_um2,2660.82
+keitele_tsa-eco,core_area_um2,78137.9
+keitele_tsa-eco,die_area_um2,78758.5
+keitele_tsa-eco,excepted_endpoints,7027
+keitele_tsa-eco,exceptions,19
+keitele_tsa-eco,hold_slack_ns,0.012497
+keitele_tsa-eco,max_delays_ns,26.882
+keitele_tsa-eco,period_ns,1.176
+keitele_tsa-eco,power_mw,29.2857
+keitele_tsa-eco,setup_slack_ns,0.121035
+keitele_tsa-eco,synth_cells,11588
+keitele_tsa-eco,timed_endpoints,16872
+keitele_tsa-eco,wire_length_um,367632
