@@ -406,6 +406,26 @@ excluded.
      - 0
      - 17,847
      - 2,660.8
+   * - release-1.2 (``home_slice-eco``)
+     - e2cd355
+     - change order and sign-off with release bars, SIGNOFF PASS
+     - +26.5
+     - 0
+     - +11.1
+     - not measured
+     - 0
+     - 20,611
+     - 4,422.0
+   * - release-1.2 (``keitele_tsa-eco``)
+     - e2cd355
+     - sign-off with release bars, SIGNOFF PASS
+     - +121.0
+     - 0
+     - +12.5
+     - not measured
+     - 0
+     - 17,847
+     - 2,660.8
    * - xprop-final
      - 2b39569
      - four-state run of both final netlists, PASS
@@ -427,6 +447,9 @@ difference between the GDS files of either level, although their bytes differ.
 Records
 -------
 
+* `Release 1.2 sign-off <release_1_2.rst>`_: from a clean checkout of e2cd355, release 1.1's
+  layouts, the change order on the tile and both change order configurations to SIGNOFF PASS
+  with the release bars, with the own checks and the drop reports on the same layouts.
 * `Release 1.2 change order <eco_1_2.rst>`_: PEAK_ENTRIES patched into the routed tile of
   release 1.1 (161 cells added, 18 swept, 13 hold buffers, no unchanged cell moved) in 43 s
   from the routed database, the top unchanged; the changed registers found by an equivalence

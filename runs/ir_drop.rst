@@ -8,6 +8,64 @@ of its eight tiles draws 1.25 times the tile's recorded sign-off power (``runs/s
 its supply pins.
 The percentages are of the 0.70 V TT supply, the corner at which power is taken.
 
+Run release-1.2
+---------------
+
+``make release-1.2 IR_RUN=release-1.2`` ran ``make ir-eco`` in the clean clone of e2cd355 (see
+*Release 1.2 sign-off*), on the change order's tile and the unchanged top with the eight changed
+tiles. The activity is that of the change order's bench on the routed netlists, and each tile
+inside the top drew 1.25 times the 2.94 mW of ``home_slice-eco``'s recorded sign-off power.
+Every share equals release 1.1's to the reported digit (the top grid's worst drops are 2 uV
+higher), and the worst cells are the same leaf clock buffers: the new flops and their logic sit
+near the tile's south edge, away from the worst cell right of its centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst cell
+   * - tile
+     - VDD
+     - 0.117% (0.821 mV)
+     - 2%
+     - ``clkbuf_leaf_12_core_clk`` (70.416, 42.930)
+   * - tile
+     - VSS
+     - 0.107% (0.750 mV)
+     - 2%
+     - ``clkbuf_leaf_12_core_clk`` (70.416, 42.660)
+   * - top grid
+     - VDD
+     - 0.289% (2.023 mV)
+     - 1%
+     - ``clkbuf_leaf_2__03382_`` (429.678, 98.820)
+   * - top grid
+     - VSS
+     - 0.321% (2.249 mV)
+     - 1%
+     - ``clkbuf_leaf_2__03374_`` (439.020, 73.170)
+   * - bump to cell
+     - VDD
+     - 0.406%
+     - 3%
+     -
+   * - bump to cell
+     - VSS
+     - 0.428%
+     - 3%
+     -
+
+.. image:: images/ir_home_slice_1_2.png
+
+.. image:: images/ir_keitele_tsa_1_2.png
+
+The drop maps are copies of the run's ``ir_home_slice.png`` and ``ir_keitele_tsa.png``, written
+by ``flow/ir/ir.py``.
+
 Run release-1.1
 ---------------
 

@@ -15,106 +15,126 @@ The picture is the routed top without its M7 to M9 supply straps, made by
 
 ## Status
 
-**Release 1.1.** Both levels are signed off at the frozen outline with timing closed. From a
-clean checkout of commit b14284a with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt both levels from the RTL and ran the whole sign-off of the tile and then of the top with
-the command's release bars. Both ended in SIGNOFF PASS (run release-1.1, `runs/release_1_1.rst`),
-and the project's own checks and the static drop reports passed on the same layouts. The first
-attempt failed the tile's `faults` check when the disk filled, and the second, in the same
-clone, passed. Later commits change documents and merge two pairs of repeated lines in the
-layout scripts, which leave both levels' final DEF and netlist byte for byte the same. Release 1.1 changes only the layout scripts and what they
-generate: the RTL (frozen at commit 77dd497), the outline, the pins, the specification's limits
-and the testbench are those of release 1.0, whose layouts stay reproducible from commit 0a144d5.
-The top's synthesized netlist moves slightly with the tile's timing views, which its synthesis
-reads.
+**Release 1.2.** Each tile's ring node has a new read-only register, PEAK_ENTRIES at address
+0x07: the largest number of flow-table entries in use between two snapshots of the node
+(`doc/interface.rst`, *Peak entries*). It was added as a functional change order on the routed
+tile of release 1.1, as a block gets a late change: the changed registers' logic was patched
+into the routed database, and the top was not laid out again. From a clean checkout of commit
+e2cd355 with `build/` empty, `make release-1.2` built release 1.1's layouts, applied the
+change order and ran the whole sign-off of both change order configurations
+(`signoff/home_slice-eco.toml`, `signoff/keitele_tsa-eco.toml`) with the command's release bars.
+Both ended in SIGNOFF PASS (run release-1.2, `runs/release_1_2.rst`), the tile with 30 checks and
+the top with 32, and the project's own checks and the static drop reports passed on the same
+layouts. The top is signed off with its release 1.1 layout and the changed tiles' views; the
+`frozen` checks hold the tile's placement and clock tree but for the new cells, and the top's
+ports, netlist and clock tree (see the first open item for its layout).
 
-What changed since 1.0 (`runs/clock_tree_1_1.rst`, figures of runs release-1.0 and tree-1.1):
+Release 1.1 stays as it was and is still built the same way: `rtl/`, `tb/`, `designs/*.json`,
+the layout scripts and `make views` or `make signoff` build and sign off release 1.1 (run
+release-1.1, `runs/release_1_1.rst`). The change is carried beside it in `eco/` (the three
+changed RTL files, the bench and its model, each a full copy, so that `diff` against `rtl/` and
+`tb/` reads as the change), and `flow/eco/` holds the change order's stages. `make
+views-home_slice-eco views-keitele_tsa-eco` builds release 1.2's views, `make signoff-eco` its
+sign-off, and `doc/integration.rst` lists what the chip team receives anew.
 
-| Figure | Release 1.0 | Release 1.1 |
+What changed since 1.1 (`runs/eco_1_2.rst`; figures of runs release-1.1 and release-1.2):
+
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Tile cells laid out (clock buffers, scan-link hold buffers) | 21,433 (637, 925) | 20,455 (464, 245) |
-| Top's own cells laid out (hold buffers on functional paths, ports, scan links) | 19,148 (2,603, 355, 277) | 17,847 (1,521, 39, 80) |
-| Placed cells in all | 190,612 | 181,487 |
-| Tile `core_clk` latency at SS, min to max | 266.9 to 287.9 ps | 217.6 to 240.0 ps |
-| Top's registers' latency at SS, min to max (tile pins) | 413.4 to 437.5 ps (183.5 to 195.5 ps) | 390.2 to 456.1 ps (214.7 to 222.3 ps) |
-| Cluster port input registers against the top's mean at SS | at the mean | 25 to 38 ps ahead |
-| Power on `test=peak` at TT, tile and top's own cells (clock network) | 3.164 (1.287) and 6.549 (1.739) mW | 2.904 (1.021) and 5.948 (1.455) mW |
-| Setup and hold in sign-off, tile | +30.8, +7.1 ps | +28.4, +10.8 ps |
-| Setup and hold in sign-off, top | +98.0, +14.2 ps | +121.0, +12.5 ps |
-| Flat timing, setup and hold | +67.3, +10.8 ps | +92.7, +11.6 ps |
+| Tile registers, cells after synthesis | 7,994, 18,032 | 8,015, 18,158 |
+| Tile cells laid out | 20,455 | 20,611 (161 added by the patch, 13 hold buffers, 18 removed, one resized, none moved) |
+| Top's own cells, netlist, placement and wires | 17,847 | unchanged, the final DEF, netlist and parasitics equal byte for byte |
+| Nets rerouted in the tile, layers touched | | 348, on M1 to M6 |
+| Tile scan chains | 8 of 988, 1 of 90 | 6 of 988, 993, 997, 1 of 97 |
+| Top ring chain (chain 68) | 839 | 895 |
+| Setup and hold in sign-off, tile | +28.4, +10.8 ps | +26.5, +11.1 ps |
+| Setup and hold in sign-off, top | +121.0, +12.5 ps | +121.0, +12.5 ps |
+| Flat timing, setup and hold | +92.7, +11.6 ps | +92.7, +11.6 ps |
+| Power on `test=peak` at TT, tile and whole block | 2.92 and 29.13 mW | 2.94 and 29.29 mW |
+| Static drop at 1.25 times peak, tile, top grid, bump to cell (VSS) | 0.107%, 0.321%, 0.428% | 0.107%, 0.321%, 0.428% |
+| Layout time of the tile | 115 s from synthesis to GDS | 43 s from release 1.1's routed tile |
 
-- Each tile gate is placed at the centre of its registers before the tree is built, and both
-  levels' trees are built from BUFx4 and BUFx6f below a BUFx12f root, which draw less internal
-  power on each edge than the BUFx8 and BUFx12f used before.
-- The chains of both levels are stitched again after the tree, in its depth-first order.
-- The cluster ports' input gates are moved up the top's tree and held back by delay buffers, so
-  that their registers are clocked ahead of the mean arrival that their input budget counts from.
-- The plan (`doc/plan.rst`, *Clock trees*) describes both trees, and `make clock-report` measures
-  them.
-- `make views` also reads back the GDS. The top's core stops one row short of its south and north
-  edges, and the GDS merge leaves the DEF's regions out. The four-state check runs on the final
-  netlists too, the own checks take the kit's cell models from the synthesis tool, and each
-  level's stages run at the level's own thread count.
+- The registers whose next state changed were found by an equivalence run of release 1.1's
+  synthesized netlist against the changed one (seven bits of the ring node's read data, plus 21
+  new registers), and their logic cones were copied from the new netlist into the routed tile.
+  The new flops take the clock leaf of their nearest neighbour on the same clock and join the
+  nearest scan chain of their clock. Unchanged cells stayed locked; no cell of release 1.1 moved.
+- The tile's abstract and the top's are unchanged. The top is signed off with the new tile's
+  views, and its netlist, placement and wires are release 1.1's.
+- The bench keeps release 1.1's cases (its unmapped-address reads now start at 0x08) and adds a
+  fill and drain, a core reset in mid-window and a ring reset with a snapshot in flight; every
+  snapshot it reads is checked for ENTRIES at most PEAK_ENTRIES at most 43.
 
-`signoff/pending` lists the first three items below, the aims of release 1.1 that were not
-reached, under keys of the project's own; no sign-off check is on it. These are known and stay open:
+`signoff/pending` lists the first four items below under keys of the project's own; no sign-off
+check is on it. These are known and stay open:
 
+- The top's sign-off `frozen` check stops when the final DEF equals its start byte for byte,
+  which is the case for the top in release 1.2. It is given release 1.1's netlist, so it proves
+  the top's ports, netlist and clock tree unchanged, and `make check-eco-top-unchanged`, a byte
+  comparison of the top's DEF, netlist and parasitics with release 1.1's, stands in for the
+  placement, pins, outline and layers.
 - The latest register of the die is clocked about 462 ps after `core_clk` at SS (a tile pin at
-  up to 222 ps plus the tile's own 240 ps), above the 400 ps aimed at. The tile's own tree takes
-  three to five cells, the top's tree reaches the tile pins across up to 260 um, and the top's
-  registers are balanced to the tiles' registers. A trunk of our own reached the tile pins no
-  sooner (`runs/clock_tree_1_1.rst`).
-- The top keeps 1,521 hold buffers on functional paths, 1,034 of them on the paths into the
-  cluster ports' input registers (1,949 in release 1.0), against an aim of a few tens. Sign-off allows port registers 58.8 ps from the
-  mean at every corner, and the lead that removes them would be about 60 ps at SS.
-- The tile keeps 245 hold buffers on scan links and the top 80, against an aim of under 100 in
-  each. The tile's CTS stage leaves 60, and the routed repair, which holds every end to 10 ps of
-  hold slack, adds the rest.
-- Stitching along the tree adds about 9% to the tile's wire (144,740 against 132,915 um).
-- SLVT cells rose to 7.0% of the tile's and 11.1% of the top's cells (4.8% and 10.3% before),
-  within the limit of 32%.
+  up to 222 ps plus the tile's own 240 ps), above the 400 ps aimed at (`runs/clock_tree_1_1.rst`).
+- The top keeps 1,521 hold buffers on functional paths, 1,034 of them into the cluster ports'
+  input registers, against an aim of a few tens; the lead that removes them would be about 60 ps
+  at SS, beyond sign-off's port window of 58.8 ps.
+- The tile keeps 245 hold buffers on scan links (258 in release 1.2 with the change order's
+  13) and the top 80, against an aim of under 100 in each.
+- The change order redrew wires on all six of the tile's layers near the new cells; no layer was
+  held.
+- At its default draw the mutants check put no mutant on the new peak logic. Two more draws put
+  three there, all caught, and three planted faults on it are caught. The draw of seed 12 fell
+  short of the bar for all mutants (25 of 30) on five survivors in release 1.1's slice input,
+  lookup and update logic, and a control mutant that loads `held_errors` in every cycle survived,
+  since it moves the sample only within the time the interface leaves open.
+- At the top, the change order's default draw leaves one mutant of 30 alive (29 caught, above
+  the bar of 85%): the clock input of the waiter-table link gate of core 11 in tile 3 held at 1,
+  so that the link registers behind it never load. No bench run makes core 11 wait on tile 3's
+  link in a way that its responses show.
+- The ring reset case covers one parity of the snapshot count; the case in which a ring reset
+  itself closes a window is specified but not set side by side with the other.
 - The control mutant that drops `~snapshot_in_flight` from the tile's snapshot issue condition
   survives at the top (19 of 20 control mutants caught). The term changes no output in any
-  reachable state, so no bench case can catch it (`doc/design_review.rst`, I3).
-- The bench's credit count sees only gross credit faults from the ports; subtler ones, such as a
-  request that reserves one grant-queue entry instead of two, are caught by `test=handover`.
-- The case that makes a replay record wait in the last slot depends on the number of records
-  written before it in the same run.
+  reachable state (`doc/design_review.rst`, I3).
+- The bench's credit count sees only gross credit faults from the ports; subtler ones are caught
+  by `test=handover`. The case that makes a replay record wait in the last slot depends on the
+  number of records written before it in the same run.
 - The four-state check's cell models treat an unknown asynchronous reset as inactive, so such a
   fault is not seen (`checks/README.rst`).
 - The sign-off command does not record figures in a release run, so `runs/signoff.csv` is written
-  beforehand by runs of the recorded checks alone on the same layouts.
+  beforehand by whole runs with `--record` on the same layouts.
 
-`runs/README.rst` lists every run, `runs/release_1_1.rst` quotes the sign-off reports of the
-release, and `runs/ir_drop.rst` gives the static drop reports at 1.25 times peak power. The
-interface is specified in `doc/interface.rst` and the plan, with its floorplan and clocking, in
-`doc/plan.rst`. `doc/integration.rst` is written for the chip team.
+`runs/README.rst` lists every run, `runs/eco_1_2.rst` describes the change order and
+`runs/release_1_2.rst` quotes the sign-off reports of the release. The interface is specified in
+`doc/interface.rst` and the plan, with its floorplan and clocking, in `doc/plan.rst`.
+`doc/integration.rst` is written for the chip team.
 
 ## Targets and results
 
-Figures come from run release-1.1 at commit b14284a (folders `build/signoff/home_slice` and
-`build/signoff/keitele_tsa` of that run, and `build/checks/` and `build/ir/` of its own checks).
-Slack is the worst over the functional and shift modes. Setup is taken at the slow corner (SS,
-0.63 V, 100 C) and hold at the fast one, with 5% derates and the specification's uncertainty.
+Figures come from run release-1.2 at commit e2cd355 (folders `build/signoff/home_slice-eco` and
+`build/signoff/keitele_tsa-eco` of that run, and `build/checks-eco/` and `build/ir-eco/` of its
+own checks). Slack is the worst over the functional and shift modes. Setup is taken at the slow
+corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% derates and the specification's
+uncertainty.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns), setup at SS, hold at FF | setup +28.4 ps, hold +10.8 ps | setup +121.0 ps, hold +12.5 ps | sign-off `slack` |
+| Core clock | 850 MHz (1.176 ns), setup at SS, hold at FF | setup +26.5 ps, hold +11.1 ps | setup +121.0 ps, hold +12.5 ps | sign-off `slack` |
 | Flat timing across both levels | no negative slack | | setup +92.7 ps, hold +11.6 ps | `make check-flat-timing` |
-| Ring clock, scan shift | 100 MHz each | shift setup +5.33 ns | shift setup +4.95 ns | sign-off `slack` |
+| Ring clock, scan shift | 100 MHz each | shift setup +5.05 ns | shift setup +4.95 ns | sign-off `slack` |
 | Grants a cycle, uniform flows | at least 4 | | 4.92 (Python model 4.97) | `test=uniform` |
 | Round trip, uncontended | at most 10 cycles | | 6 cycles | `test=round_trip` |
-| Static drop at 1.25 times peak | tile 2%, top grid 1%, 3% bump to cell | VDD 0.117%, VSS 0.107% | top grid VDD 0.289%, VSS 0.321%; bump to cell 0.406%, 0.428% | `make ir` (`runs/ir_drop.rst`) |
+| Static drop at 1.25 times peak | tile 2%, top grid 1%, 3% bump to cell | VDD 0.117%, VSS 0.107% | top grid VDD 0.289%, VSS 0.321%; bump to cell 0.406%, 0.428% | `make ir-eco` (`runs/ir_drop.rst`) |
 | Static drop at peak, sign-off | tile 1.6%, top 0.8% | 0.104% | 0.256% | sign-off `ir` |
 | Tile utilization | 62% | 62.41% at the floorplan | | `make check-targets` |
-| Channels between tiles and to the edge | at most 10 um | | 5.346 um between tiles, 5.184 and 4.320 um to the edges | `make check-targets` |
-| SLVT cells | at most 32% | 7.0% | 11.1% | `make check-targets` |
-| Scan chains | at most 1,000 flops | 8 of 988, 1 of 90 | 64 of 988, 4 of 700, 1 of 839 | `make check-scan` |
-| Cells placed | about 24,000 a tile, 17,000 top, 209,000 in all | 20,455 (18,032 synthesized) | 17,847 own (11,588 synthesized), 181,487 in all | sign-off `placement`, `reports/final_cells.txt` |
+| Channels between tiles and to the edge | at most 10 um | | 5.346 um between tiles, 5.184 and 4.320 um to the edges | `make check-eco` |
+| SLVT cells | at most 32% | 7.0% | 11.1% | `make check-eco` |
+| Scan chains | at most 1,000 flops | 6 of 988, 1 of 993, 1 of 997, 1 of 97 | 48 of 988, 8 of 993, 8 of 997, 4 of 700, 1 of 895 | `make check-eco` |
+| Cells placed | about 24,000 a tile, 17,000 top, 209,000 in all | 20,611 (18,158 synthesized) | 17,847 own (11,588 synthesized), 182,735 in all | sign-off `placement`, `reports/final_cells.txt` |
 | Outline, frozen with the RTL | tile at most 6,934 um2, top at most 78,759 um2 | 105.246 x 65.880 um (6,933.6 um2) | 447.390 x 176.040 um (78,758.5 um2) | sign-off `goals` |
-| Power on `test=peak` | | 2.92 mW (TT) | 29.13 mW with eight tiles (TT) | sign-off `power` |
+| Power on `test=peak` | | 2.94 mW (TT) | 29.29 mW with eight tiles (TT) | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 95% | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 97%, 95% | sign-off `mutants` |
 | Coverage | 90% of lines and of branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 
 ## Building and checking
@@ -130,6 +150,9 @@ Verilator runs the bench for sign-off. `make model` also needs Debian's `rumur`.
 | `make views-home_slice`, `make views-keitele_tsa` | one level's views |
 | `make signoff` | the views, the whole sign-off of the tile and then of the top, the project's own checks and the static drop reports; a release runs `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, and figures are recorded by a separate run with `--record` and its own `--out` |
 | `make ir` | static drop of both levels at 1.25 times peak power, with a report and a drop map of each rail, checked against the 2%, 1% and 3% shares |
+| `make release-1.2` | release 1.1's layouts and views, the change order on the tile, and the whole sign-off of both change order configurations with the release bars, then the own checks and drop reports on the change order's layouts |
+| `make views-home_slice-eco views-keitele_tsa-eco` | release 1.2's views of both levels, each read back |
+| `make signoff-eco`, `make check-eco`, `make ir-eco` | release 1.2's sign-off, own checks and static drop |
 | `make clock-report` | on both levels' final layouts, the latency and skew of each clock and of each gate's registers at the slow and fast corners, the trees' cells, levels and wire, and the clock network's power on the peak window |
 | `make sim` | the twelve bench runs in Verilator |
 | `make model` | the two protocol models; `make model-python` the hash and throughput model |
@@ -145,10 +168,11 @@ elsewhere, and every result is rebuilt from the committed files.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module a file |
+| `eco/` | release 1.2's change: the changed RTL files and the bench, full copies |
 | `tb/` | self-checking testbench and its reference model |
 | `model/` | protocol and pipeline models, and the Python reference model |
 | `constraints/` | SDC of each level, one file a mode |
-| `flow/` | layout scripts, one a stage, for each level; hand-off views and static drop |
+| `flow/` | layout scripts, one a stage, for each level and for the change order; hand-off views and static drop |
 | `tools/` | tool command lines, synthesis script and hooks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `designs/` | design descriptions read by the sign-off command |
