@@ -42,31 +42,133 @@ is not a netlist difference: it follows the registers.
    setup and hold on the extracted wires as the release's own routed repair does and routes the
    changed nets again, and ``final.tcl`` fills, extracts and writes the layout.
 
-The patch, and the layout's cells against release 1.1 (``reports/final_patch_cells.txt``):
+The patch by kind of cell, and the layout's cells against release 1.1
+(``reports/final_patch_cells.txt``; kinds without the ``ASAP7_75t`` in their names). One hold
+buffer of release 1.1 was resized from BUFx2 to BUFx4 by the repair, and no cell of release
+1.1 moved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 22 22
 
-   * - Cells
-     - Count
-     - Kinds
-   * - Added by the patch
-     - 161
-     - 21 SDFHx1, 52 INVx1 (the flops have only an inverted output), 18 AO32x1, 8 each of
-       OA211x2, OA332x1 and OAI22x1, 6 each of AO332x1 and NOR2x1, 34 others of 15 kinds
-   * - Added by the repair
-     - 13
-     - BUFx2 hold buffers, on scan links into and out of the new flops
-   * - Removed
-     - 18
-     - 8 AO221x1, 6 AO332x1, 2 AND4x1, 1 AND3x1, 1 AO21x1
-   * - Resized
-     - 1
-     - a hold buffer, BUFx2 to BUFx4
-   * - Moved
-     - 0
+   * - Cell
+     - Added by the patch
+     - Added by the repair
+     - Removed
+   * - ``AND2x2_R``
+     - 5
      -
+     -
+   * - ``AND3x1_R``
+     - 2
+     -
+     - 1
+   * - ``AND4x1_R``
+     - 2
+     -
+     - 2
+   * - ``AND5x1_R``
+     - 2
+     -
+     -
+   * - ``AO21x1_R``
+     -
+     -
+     - 1
+   * - ``AO221x1_R``
+     - 2
+     -
+     - 8
+   * - ``AO22x2_SL``
+     - 1
+     -
+     -
+   * - ``AO32x1_R``
+     - 18
+     -
+     -
+   * - ``AO331x1_R``
+     - 1
+     -
+     -
+   * - ``AO332x1_R``
+     - 6
+     -
+     - 6
+   * - ``AO33x2_R``
+     - 1
+     -
+     -
+   * - ``BUFx2_R``
+     -
+     - 13
+     -
+   * - ``INVx1_R``
+     - 52
+     -
+     -
+   * - ``INVx1_SL``
+     - 1
+     -
+     -
+   * - ``INVx5_SL``
+     - 1
+     -
+     -
+   * - ``NAND2x1_R``
+     - 3
+     -
+     -
+   * - ``NOR2x1_R``
+     - 6
+     -
+     -
+   * - ``OA211x2_R``
+     - 8
+     -
+     -
+   * - ``OA21x2_R``
+     - 1
+     -
+     -
+   * - ``OA332x1_R``
+     - 8
+     -
+     -
+   * - ``OAI22x1_R``
+     - 8
+     -
+     -
+   * - ``OR2x2_R``
+     - 4
+     -
+     -
+   * - ``OR3x1_R``
+     - 4
+     -
+     -
+   * - ``OR4x1_R``
+     - 1
+     -
+     -
+   * - ``OR5x1_R``
+     - 2
+     -
+     -
+   * - ``SDFHx1_R``
+     - 21
+     -
+     -
+   * - ``XNOR2x2_R``
+     - 1
+     -
+     -
+   * - Total
+     - 161
+     - 13
+     - 18
+
+The repair's 13 BUFx2 are hold buffers on the scan links into and out of the new flops.
 
 Of the 14 new ``core_clk`` flops, 5 joined core chain 2 (now 993 flops) and 9 core chain 3
 (997); the seven ``ring_clk`` flops joined the tile's ring chain (97). Wires were redrawn on
@@ -136,8 +238,8 @@ GDS, and the top's Liberty views are written again, since their arcs through the
 Figures
 -------
 
-Slack from the flow's own timing (``reports/final.summary``) and from the project's flat timing;
-sign-off figures are in *Release 1.2 sign-off*.
+Slack from the flow's own timing (``reports/final.summary``), the project's flat timing and
+sign-off; the sign-off figures of release 1.2 are those of *Release 1.2 sign-off*.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +269,21 @@ sign-off figures are in *Release 1.2 sign-off*.
    * - Tile wire
      - 144,740 um
      - 145,633 um
+   * - Setup and hold in sign-off, tile (runs release-1.1, release-1.2)
+     - +28.4 ps, +10.8 ps
+     - +26.5 ps, +11.1 ps
+   * - Setup and hold in sign-off, top
+     - +121.0 ps, +12.5 ps
+     - +121.0 ps, +12.5 ps
+   * - Power on ``test=peak`` at TT, tile and whole block (sign-off)
+     - 2.92 mW, 29.13 mW
+     - 2.94 mW, 29.29 mW
+   * - Static drop at 1.25 times peak, VSS: tile, top grid, bump to cell (``make ir``)
+     - 0.107%, 0.321%, 0.428%
+     - 0.107%, 0.321%, 0.428%
+   * - Outline, pins and abstract of both levels
+     -
+     - unchanged (``frozen``, and the LEF files equal byte for byte)
 
 Run time
 --------
