@@ -185,13 +185,13 @@ What failed on the way
   the final netlist against the changed RTL failed (``make equiv-home_slice-eco``, 4,642
   points). The flop now takes the clock of the nearest flop with the same source, traced back
   through the tree's buffers (review row E7).
-- The chains could not be traced at first: after the routed repair a link holds up to five hold
-  buffers, more than the four that the release's tracing allows, so the change order traces
-  with a depth of 16.
+- The chains could not be traced at first: after the routed repair a link can pass five
+  buffers (the first link of chain 1: its input buffer and four hold buffers), more than the
+  four that the release's tracing allows, so the change order traces with a depth of 16.
 - A first try inserted a ring flop after ``u_ring.u_answer_sync.first_stage``; a synchronizer's
   first stage must feed its second stage alone, so such flops are skipped as insertion points.
 - New logic on a port's net at first left the port's input buffer without a load, and the
-  sweep removed six of them. Leaves on ports now take the net behind the input buffer.
+  sweep removed seven of them. Leaves on ports now take the net behind the input buffer.
 - The top's frozen check stops with "frozen.start is the final layout itself" when given release
   1.1's DEF, since the top's final DEF is that DEF byte for byte. It is given release 1.1's
   netlist instead and judges ports, netlist and clock tree, and ``make check-eco-top-unchanged``
