@@ -12,13 +12,12 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/home_slice/home_slice.mk
 -include flow/keitele_tsa/keitele_tsa.mk
--include flow/eco/home_slice_eco.mk
--include flow/eco/keitele_tsa_eco.mk
 -include flow/ir/ir.mk
 -include flow/common/clock_report.mk
 -include checks/checks.mk
 
-.PHONY: readme-picture all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets
+.PHONY: readme-picture all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets \
+  release-1.1 release-1.2
 
 all: views
 
@@ -42,6 +41,26 @@ signoff-home_slice: views-home_slice
 signoff-keitele_tsa: views-keitele_tsa signoff-home_slice
 	signoff run signoff/keitele_tsa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Earlier releases, each built and signed off from its own commit in a checkout beside this one
+RELEASE_1_1_COMMIT := b14284a
+RELEASE_1_2_COMMIT := e2cd355
+RELEASE_ROOT ?= $(abspath ..)
+
+# release_checkout NAME, COMMIT
+define release_checkout
+	rm -rf $(RELEASE_ROOT)/keitele-$(1)
+	git worktree prune
+	git worktree add --detach $(RELEASE_ROOT)/keitele-$(1) $(2)
+endef
+
+release-1.1:
+	$(call release_checkout,release-1.1,$(RELEASE_1_1_COMMIT))
+	$(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.1 signoff SIGNOFF_FLAGS=--release
+
+release-1.2:
+	$(call release_checkout,release-1.2,$(RELEASE_1_2_COMMIT))
+	$(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.2 release-1.2
+
 # The README's picture of the routed top, committed with this rule as its generator
 doc/images/keitele_tsa.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa/picture.tcl
 	mkdir -p $(@D)
@@ -57,7 +76,6 @@ ci: ci-function ci-flow ci-early ci-targets
 
 ci-function:
 	signoff run signoff/keitele_tsa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
-	signoff run signoff/keitele_tsa-eco.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/function_eco
 
 ci-flow: home_slice-ci
 

@@ -276,6 +276,7 @@ module home_slice #(
     wire        snapshot_request;
     wire        snapshot_answer;
     wire [INDEX_BITS:0] held_entries;
+    wire [INDEX_BITS:0] held_peak;
     wire [15:0] held_grants;
     wire [15:0] held_retries;
     wire [15:0] held_errors;
@@ -293,6 +294,7 @@ module home_slice #(
         .snapshot_request (snapshot_request),
         .snapshot_answer  (snapshot_answer),
         .held_entries     (held_entries),
+        .held_peak        (held_peak),
         .held_grants      (held_grants),
         .held_retries     (held_retries),
         .held_errors      (held_errors)
@@ -310,6 +312,7 @@ module home_slice #(
         .snapshot_request (snapshot_request),
         .snapshot_answer  (snapshot_answer),
         .held_entries     (held_entries),
+        .held_peak        (held_peak),
         .held_grants      (held_grants),
         .held_retries     (held_retries),
         .held_errors      (held_errors)

@@ -1,5 +1,5 @@
 // Ring registers of the slice: SNAPSHOT (0x02) and the snapshot of the status
-// counts (0x03 to 0x06), reached through the tile's ring node. A snapshot
+// counts (0x03 to 0x07), reached through the tile's ring node. A snapshot
 // request crosses to the core clock as a toggle. The core holds the counts and
 // returns the toggle, and the ring then copies the held counts in one cycle.
 module slice_ring #(
@@ -16,6 +16,7 @@ module slice_ring #(
     output reg         snapshot_request,
     input  wire        snapshot_answer,
     input  wire [INDEX_BITS:0] held_entries,
+    input  wire [INDEX_BITS:0] held_peak,
     input  wire [15:0] held_grants,
     input  wire [15:0] held_retries,
     input  wire [15:0] held_errors
@@ -26,6 +27,7 @@ module slice_ring #(
     localparam ADDRESS_GRANTS   = 6'h04;
     localparam ADDRESS_RETRIES  = 6'h05;
     localparam ADDRESS_ERRORS   = 6'h06;
+    localparam ADDRESS_PEAK     = 6'h07;
 
     wire        reg_write;
     wire [5:0]  reg_address;
@@ -95,15 +97,18 @@ module slice_ring #(
     reg [15:0] snapshot_grants;
     reg [15:0] snapshot_retries;
     reg [15:0] snapshot_errors;
+    reg [INDEX_BITS:0] snapshot_peak;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             snapshot_entries <= {(INDEX_BITS+1){1'b0}};
+            snapshot_peak    <= {(INDEX_BITS+1){1'b0}};
             snapshot_grants  <= 16'd0;
             snapshot_retries <= 16'd0;
             snapshot_errors  <= 16'd0;
         end else if (snapshot_copy) begin
             snapshot_entries <= held_entries;
+            snapshot_peak    <= held_peak;
             snapshot_grants  <= held_grants;
             snapshot_retries <= held_retries;
             snapshot_errors  <= held_errors;
@@ -118,6 +123,7 @@ module slice_ring #(
             ADDRESS_GRANTS:   reg_read_data = snapshot_grants;
             ADDRESS_RETRIES:  reg_read_data = snapshot_retries;
             ADDRESS_ERRORS:   reg_read_data = snapshot_errors;
+            ADDRESS_PEAK:     reg_read_data = {{(15-INDEX_BITS){1'b0}}, snapshot_peak};
             default:          reg_read_data = 16'd0;
         endcase
     end

@@ -1,6 +1,7 @@
-// Core-side status of the slice: entries in use and response counts by status.
-// A snapshot request arrives as a toggle from the ring clock. The counts are
-// copied into held registers and the toggle is returned as the answer.
+// Core-side status of the slice: entries in use, their peak since the last
+// capture and response counts by status. A snapshot request arrives as a toggle
+// from the ring clock. The counts are copied into held registers and the toggle
+// is returned as the answer.
 module slice_status #(
     parameter INDEX_BITS = 5
 ) (
@@ -16,6 +17,7 @@ module slice_status #(
     input  wire        snapshot_request,
     output reg         snapshot_answer,
     output reg  [INDEX_BITS:0] held_entries,
+    output reg  [INDEX_BITS:0] held_peak,
     output reg  [15:0] held_grants,
     output reg  [15:0] held_retries,
     output reg  [15:0] held_errors
@@ -52,13 +54,33 @@ module slice_status #(
 
     // The receiver and the held counts ignore the core reset. The answer
     // follows the synchronized toggle, and the ring may be copying the counts.
+    wire capture = request_synchronized != snapshot_answer;
+
     always @(posedge clk) begin
         snapshot_answer <= request_synchronized;
     end
 
+    // peak of the open window
+    // window_peak holds the largest count of the window before this cycle, so
+    // the peak that a capture takes is the larger of it and this cycle's count.
+    // The capture cycle opens the next window with its own count.
+    reg  [INDEX_BITS:0] window_peak;
+    wire [INDEX_BITS:0] peak = (entries > window_peak) ? entries : window_peak;
+
     always @(posedge clk) begin
-        if (request_synchronized != snapshot_answer) begin
+        if (in_reset) begin
+            window_peak <= {(INDEX_BITS+1){1'b0}};
+        end else if (capture) begin
+            window_peak <= entries;
+        end else begin
+            window_peak <= peak;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (capture) begin
             held_entries <= entries;
+            held_peak    <= peak;
             held_grants  <= grants;
             held_retries <= retries;
             held_errors  <= errors;

@@ -68,8 +68,8 @@ reason = "snapshot request and answer toggles, each through a two-flop synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status.held_entries", "u_status.held_grants", "u_status.held_retries", "u_status.held_errors"]
-to = ["u_ring.snapshot_entries", "u_ring.snapshot_grants", "u_ring.snapshot_retries", "u_ring.snapshot_errors"]
+from = ["u_status.held_entries", "u_status.held_peak", "u_status.held_grants", "u_status.held_retries", "u_status.held_errors"]
+to = ["u_ring.snapshot_entries", "u_ring.snapshot_peak", "u_ring.snapshot_grants", "u_ring.snapshot_retries", "u_ring.snapshot_errors"]
 reason = "status words held in the core domain until the answer toggle, which the ring side synchronizes before it loads them"
 
 # Branches that no input reaches
@@ -89,4 +89,16 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/ready_ignores_credits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_window_not_restarted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_kept_through_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/peak_reads_entries.patch"
 fails = "bench"

@@ -150,6 +150,20 @@ package keitele_tsa_model;
     // how often each rule decided a response
     int rule_count[string];
 
+    // PEAK_ENTRIES of each tile. The bench knows a capture cycle only to lie
+    // between the SNAPSHOT write and the landing it sees, so it keeps bounds:
+    // window_high is the largest count since the earliest cycle at which the
+    // open window can have started, window_low the largest since the latest
+    // one, or -1 while no such cycle is known. At a quiet snapshot they meet.
+    int window_high[SLICES];
+    int window_low[SLICES];
+    int next_high[SLICES];
+    int closing_low[SLICES];
+    bit capture_due[SLICES];
+    bit ring_resetting;
+    int shown_low[SLICES];
+    int shown_high[SLICES];
+
     // Requests that each slice must hold, seen from the cluster ports: the edge by
     // which a request has left its port, the requests that may still wait in
     // each port (oldest first), and a count for each of the slice's last edges
@@ -181,6 +195,10 @@ package keitele_tsa_model;
         grants[slice] = 0;
         retries[slice] = 0;
         errors[slice] = 0;
+        window_high[slice] = 0;
+        window_low[slice] = 0;
+        next_high[slice] = 0;
+        closing_low[slice] = 0;
       end
       next_serial = 0;
       accepted = 0;
@@ -197,6 +215,100 @@ package keitele_tsa_model;
           held_edge[slice][cycle] = -1;
         end
       end
+    endfunction
+
+    // peak of the open window
+
+    function void count_changed(int slice);
+      if (entries[slice] > window_high[slice]) begin
+        window_high[slice] = entries[slice];
+      end
+      if (entries[slice] > next_high[slice]) begin
+        next_high[slice] = entries[slice];
+      end
+      if (window_low[slice] >= 0 && entries[slice] > window_low[slice]) begin
+        window_low[slice] = entries[slice];
+      end
+    endfunction
+
+    // With no request of the slice in flight the design's count is the
+    // model's, so it lies in a window that has certainly begun.
+    function bit slice_idle(int slice);
+      for (int core = 0; core < CORES; core++) begin
+        for (int index = 0; index < pending[core].size(); index++) begin
+          if (pending[core][index].slice == slice) begin
+            return 0;
+          end
+        end
+      end
+      return 1;
+    endfunction
+
+    function void settle(int slice);
+      if (window_low[slice] < 0 && !capture_due[slice] && !ring_resetting && slice_idle(slice)) begin
+        window_low[slice] = entries[slice];
+      end
+    endfunction
+
+    // A write taken for the tile's SNAPSHOT. The capture closes the window at
+    // some later cycle, so counts from now on are not sure to fall inside it.
+    // A second write before the landing makes the window shown start at an
+    // unknown capture.
+    function void snapshot_requested(int slice);
+      if (!capture_due[slice]) begin
+        closing_low[slice] = window_low[slice];
+        next_high[slice] = entries[slice];
+        capture_due[slice] = 1;
+      end else begin
+        closing_low[slice] = -1;
+      end
+      window_low[slice] = -1;
+    endfunction
+
+    // SNAPSHOT read 1 after the last write: the bounds of the window shown
+    // are kept for the reads that follow, and the next window is open.
+    function void snapshot_landed(int slice);
+      if (!capture_due[slice]) begin
+        return;
+      end
+      shown_low[slice] = closing_low[slice];
+      shown_high[slice] = window_high[slice];
+      window_high[slice] = next_high[slice];
+      capture_due[slice] = 0;
+      settle(slice);
+    endfunction
+
+    // A snapshot in flight may be dropped before its capture, and the reset
+    // may capture by itself, so only window_high stays good.
+    function void ring_reset_started();
+      ring_resetting = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        capture_due[slice] = 0;
+        window_low[slice] = -1;
+        shown_low[slice] = 0;
+        shown_high[slice] = 0;
+      end
+    endfunction
+
+    function void ring_reset_released();
+      ring_resetting = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        settle(slice);
+      end
+    endfunction
+
+    // PEAK_ENTRIES and ENTRIES of one snapshot, read after its landing
+    function string judge_peak(int slice, int shown_entries, int shown_peak);
+      int low;
+      low = shown_low[slice] > shown_entries ? shown_low[slice] : shown_entries;
+      if (shown_peak < low || shown_peak > shown_high[slice]) begin
+        if (low == shown_high[slice]) begin
+          return $sformatf("slice %0d PEAK_ENTRIES read %0d, expected %0d", slice, shown_peak, low);
+        end
+        return $sformatf("slice %0d PEAK_ENTRIES read %0d, expected %0d to %0d", slice, shown_peak, low,
+                         shown_high[slice]);
+      end
+      return "";
     endfunction
 
     function int outstanding();
@@ -493,6 +605,7 @@ package keitele_tsa_model;
       if (flow.count == 0) begin
         flows.delete(key);
         entries[slice]--;
+        count_changed(slice);
       end else begin
         flows[key] = flow;
       end
@@ -506,6 +619,7 @@ package keitele_tsa_model;
       flows[key] = flow;
       entries[slice]++;
       allocations[slice]++;
+      count_changed(slice);
     endfunction
 
     function void commit(pending_t entry);
@@ -520,6 +634,7 @@ package keitele_tsa_model;
           // a hand-over's switch grant that follows allocates the entry again
           flows.delete(key);
           entries[entry.slice]--;
+          count_changed(entry.slice);
         end
       end else if (request.flow_type == ORDERED) begin
         if (request.op == SWITCH) begin
@@ -664,6 +779,7 @@ package keitele_tsa_model;
         RETRY: retries[matched.slice]++;
         default: errors[matched.slice]++;
       endcase
+      settle(matched.slice);
 
       // holder exclusivity as the ports see it
       if (message == "" && matched.request.flow_type == ATOMIC && matched.request.op == SWITCH

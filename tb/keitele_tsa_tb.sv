@@ -25,6 +25,7 @@ module keitele_tsa_tb;
   localparam bit [5:0] GRANTS = 6'h04;
   localparam bit [5:0] RETRIES = 6'h05;
   localparam bit [5:0] ERRORS = 6'h06;
+  localparam bit [5:0] PEAK_ENTRIES = 6'h07;
   localparam int RING_NODES = 9;
   // synchronizer, then two register stages: the top node takes frames from the fifth edge
   localparam int RING_FIRST_EDGE = 5;
@@ -53,6 +54,7 @@ module keitele_tsa_tb;
   localparam int FAMILY_MODEL = 7;
   localparam int FAMILY_TABLE = 8;
   localparam int FAMILY_SWEEP = 9;
+  localparam int FAMILY_PEAK_ENTRIES = 10;
 
   // run options
   string test_name = "random";
@@ -791,9 +793,18 @@ module keitele_tsa_tb;
     return frame;
   endfunction
 
-  // the bench's copy of the top node's seed register
+  longint snapshot_write_edge[RING_NODES] = '{default: -1};
+
+  // the bench's copy of the top node's seed register, and snapshot requests of the tiles
   function automatic void ring_taken(frame_t frame);
-    if (frame.done || frame.hops != 0 || !frame.write) begin
+    if (frame.done || !frame.write) begin
+      return;
+    end
+    if (frame.hops >= 1 && frame.hops < RING_NODES && frame.address == SNAPSHOT) begin
+      snapshot_write_edge[frame.hops] = ring_edge;
+      model.snapshot_requested(int'(frame.hops) - 1);
+    end
+    if (frame.hops != 0) begin
       return;
     end
     if (frame.address == SEED_LO) begin
@@ -843,6 +854,12 @@ module keitele_tsa_tb;
         end
         if (output_frame !== expected) begin
           fail($sformatf("ring frame %h came out as %h, expected %h", sent, ring_out_data, expected));
+        end
+
+        // a tile's SNAPSHOT read 1 after its last write: the snapshot has landed
+        if (!sent.done && !sent.write && sent.hops >= 1 && sent.hops < RING_NODES && sent.address == SNAPSHOT
+            && output_frame.data[0] === 1'b1 && sent_edge > snapshot_write_edge[sent.hops]) begin
+          model.snapshot_landed(int'(sent.hops) - 1);
         end
         ring_results.push_back(output_frame);
       end else if (ring_dropped_edge.size() != 0 && ring_dropped_edge[0] + RING_NODES == ring_edge) begin
@@ -958,9 +975,19 @@ module keitele_tsa_tb;
   // the registers that a status check compares
   function automatic bit status_register(int node, int address);
     if (node == 0) begin
-      return address != SNAPSHOT && address < 6;
+      return address != SNAPSHOT && (address < 6 || address == PEAK_ENTRIES);
     end
-    return address >= ENTRIES && address <= ERRORS;
+    return address >= ENTRIES && address <= PEAK_ENTRIES;
+  endfunction
+
+  // the snapshot registers as the last status check read them
+  bit [15:0] last_snapshot[RING_NODES][8];
+
+  function automatic void check_peak_bounds(int node, bit [15:0] entries, bit [15:0] peak, string label);
+    if (peak < entries || peak > FLOW_ENTRIES) begin
+      fail($sformatf("%s: node %0d PEAK_ENTRIES %0d with ENTRIES %0d, outside ENTRIES to %0d", label, node, peak,
+                     entries, FLOW_ENTRIES));
+    end
   endfunction
 
   // Snapshot of every node, read once all have landed. The first polls follow
@@ -1005,6 +1032,9 @@ module keitele_tsa_tb;
     foreach (results[index]) begin
       values[frames[index].hops][frames[index].address[2:0]] = results[index].data;
     end
+    for (int node = 1; node < RING_NODES; node++) begin
+      check_peak_bounds(node, values[node][ENTRIES], values[node][PEAK_ENTRIES], "snapshot");
+    end
   endtask
 
   // At quiescence the snapshot registers must equal the model's counts.
@@ -1021,6 +1051,7 @@ module keitele_tsa_tb;
       fail($sformatf("%s: bench sent requests while the snapshot was taken", label));
     end
     for (int node = 0; node < RING_NODES; node++) begin
+      string message;
       for (int address = 0; address < 8; address++) begin
         expected[address] = 0;
       end
@@ -1036,14 +1067,20 @@ module keitele_tsa_tb;
         expected[GRANTS] = 16'(model.grants[node - 1]);
         expected[RETRIES] = 16'(model.retries[node - 1]);
         expected[ERRORS] = 16'(model.errors[node - 1]);
+        message = model.judge_peak(node - 1, int'(values[node][ENTRIES]), int'(values[node][PEAK_ENTRIES]));
+        if (message != "") begin
+          fail($sformatf("%s: node %0d %s", label, node, message));
+        end
       end
       for (int address = 0; address < 8; address++) begin
-        if (status_register(node, address) && values[node][address] !== expected[address]) begin
+        if (status_register(node, address) && (node == 0 || address != PEAK_ENTRIES)
+            && values[node][address] !== expected[address]) begin
           fail($sformatf("%s: node %0d register %02h read %0d (%04h), expected %0d (%04h)", label, node, address,
                          values[node][address], values[node][address], expected[address], expected[address]));
         end
       end
     end
+    last_snapshot = values;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1107,6 +1144,12 @@ module keitele_tsa_tb;
     @(ring_tick);
     #(phase_in);
     ring_rst_n = 0;
+    model.ring_reset_started();
+    for (int node = 1; node < RING_NODES; node++) begin
+      for (int address = ENTRIES; address <= PEAK_ENTRIES; address++) begin
+        last_snapshot[node][address] = 16'd0;
+      end
+    end
     ring_flight.delete();
     ring_flight_edge.delete();
     ring_dropped_edge.delete();
@@ -1119,6 +1162,7 @@ module keitele_tsa_tb;
     #(phase_out);
     ring_rst_n = 1;
     ring_release_edge = ring_edge;
+    model.ring_reset_released();
     seed_register = DEFAULT_SEED;
     pending_seed = DEFAULT_SEED;
   endtask
@@ -2337,6 +2381,202 @@ module keitele_tsa_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // PEAK_ENTRIES
+
+  function automatic bit [31:0] peak_flow(int slice, int index);
+    return tag_in_slice(FAMILY_PEAK_ENTRIES, slice * 64 + index, slice, active_seed);
+  endfunction
+
+  function automatic int peak_holder(int slice, int index);
+    return (slice * FLOW_ENTRIES + index) % CORES;
+  endfunction
+
+  // Atomic flows first[s] to last[s] - 1 of each slice s, switched onto or
+  // released by their holders, at most one request a core in each wave
+  task automatic peak_flows(int first[SLICES], int last[SLICES], bit [1:0] op, string label);
+    int slices[$];
+    int indices[$];
+    int wave_slices[$];
+    int wave_indices[$];
+    bit busy[CORES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = first[slice]; index < last[slice]; index++) begin
+        slices.push_back(slice);
+        indices.push_back(index);
+      end
+    end
+    while (slices.size() != 0) begin
+      busy = '{default: 0};
+      wave_slices.delete();
+      wave_indices.delete();
+      for (int item = 0; item < slices.size(); item++) begin
+        int core;
+        core = peak_holder(slices[item], indices[item]);
+        if (!busy[core]) begin
+          busy[core] = 1;
+          wave_slices.push_back(slices[item]);
+          wave_indices.push_back(indices[item]);
+          slices.delete(item);
+          indices.delete(item);
+          item--;
+        end
+      end
+      foreach (wave_slices[item]) begin
+        send(peak_holder(wave_slices[item], wave_indices[item]), peak_flow(wave_slices[item], wave_indices[item]),
+             ATOMIC, op, 14'(wave_indices[item]));
+      end
+      foreach (wave_slices[item]) begin
+        expect_grant(peak_holder(wave_slices[item], wave_indices[item]), op, GRANTED, 14'(wave_indices[item]), label);
+      end
+    end
+  endtask
+
+  // a tile's registers as the last status check read them
+  function automatic void expect_peak(int slice, int entries, int peak_low, int peak_high, string label);
+    bit [15:0] shown_entries;
+    bit [15:0] shown_peak;
+    shown_entries = last_snapshot[slice + 1][ENTRIES];
+    shown_peak = last_snapshot[slice + 1][PEAK_ENTRIES];
+    if (shown_entries != 16'(entries) || shown_peak < 16'(peak_low) || shown_peak > 16'(peak_high)) begin
+      fail($sformatf("%s: slice %0d showed ENTRIES %0d and PEAK_ENTRIES %0d, expected %0d and %0d to %0d", label, slice,
+                     shown_entries, shown_peak, entries, peak_low, peak_high));
+    end
+  endfunction
+
+  // Slice 1's table filled to its last entry and drained to ten between two
+  // snapshots, each other slice s given s + 1 flows and drained to one. Each
+  // capture opens the next window with its own count.
+  task automatic case_peak_fill_and_drain();
+    int none[SLICES];
+    int kept[SLICES];
+    int filled[SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      none[slice] = 0;
+      kept[slice] = slice == 1 ? 10 : 1;
+      filled[slice] = slice == 1 ? FLOW_ENTRIES : slice + 1;
+    end
+    peak_flows(none, filled, SWITCH, "peak entries: tables filled");
+    peak_flows(kept, filled, RELEASE, "peak entries: tables drained");
+    check_status("peak entries: filled and drained");
+    expect_peak(1, 10, FLOW_ENTRIES, FLOW_ENTRIES, "peak entries: full table drained to ten");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice != 1) begin
+        expect_peak(slice, 1, slice + 1, slice + 1, "peak entries: drained to one");
+      end
+    end
+
+    check_status("peak entries: no traffic since the last capture");
+    expect_peak(1, 10, 10, 10, "peak entries: window opened by the last capture");
+    expect_peak(4, 1, 1, 1, "peak entries: window opened by the last capture");
+
+    peak_flows(none, kept, RELEASE, "peak entries: tables emptied");
+    check_status("peak entries: tables emptied");
+    expect_peak(1, 0, 10, 10, "peak entries: emptied from ten");
+    expect_peak(7, 0, 1, 1, "peak entries: emptied from one");
+  endtask
+
+  // Twenty flows held in slice 3 when a core reset falls. The window's
+  // largest count is lost, and the next snapshot shows the three flows
+  // allocated after the reset, one of them freed.
+  task automatic case_peak_core_reset();
+    int none[SLICES];
+    int held[SLICES];
+    int freed[SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      none[slice] = 0;
+      held[slice] = slice == 3 ? 20 : (slice == 0 ? 6 : 0);
+      freed[slice] = 0;
+    end
+    peak_flows(none, held, SWITCH, "peak entries: flows before the core reset");
+    pulse_core_reset(6, 0.3, 0.4);
+    wait_cycles(20);
+
+    held[0] = 0;
+    held[3] = 3;
+    freed[3] = 1;
+    peak_flows(none, held, SWITCH, "peak entries: flows after the core reset");
+    peak_flows(none, freed, RELEASE, "peak entries: flows after the core reset");
+    check_status("peak entries: core reset in mid-window");
+    expect_peak(3, 2, 3, 3, "peak entries: core reset in mid-window");
+    expect_peak(0, 0, 0, 0, "peak entries: core reset in mid-window");
+    peak_flows(freed, held, RELEASE, "peak entries: flows after the core reset");
+  endtask
+
+  // A snapshot of slice 5's node abandoned by a ring reset. The registers
+  // read zero until the next snapshot lands, which may cover every cycle
+  // since the capture before the reset, and covers at least those since its
+  // release.
+  task automatic case_peak_ring_reset();
+    int none[SLICES];
+    int held[SLICES];
+    int kept[SLICES];
+    longint taken;
+    frame_t frames[$];
+    bit [15:0] expected[$];
+
+    // a peak shown before the reset, then a higher count of the window it opens
+    for (int slice = 0; slice < SLICES; slice++) begin
+      none[slice] = 0;
+      held[slice] = slice == 5 ? 12 : (slice == 0 ? 4 : 0);
+    end
+    peak_flows(none, held, SWITCH, "peak entries: flows before a ring reset");
+    peak_flows(none, held, RELEASE, "peak entries: flows before a ring reset");
+    check_status("peak entries: before a ring reset");
+    expect_peak(5, 0, 12, 12, "peak entries: before a ring reset");
+    held[5] = 8;
+    held[0] = 3;
+    peak_flows(none, held, SWITCH, "peak entries: flows before a ring reset");
+    peak_flows(none, held, RELEASE, "peak entries: flows before a ring reset");
+
+    // Node 6 takes the write five edges after the top node and sends the
+    // request at the sixth. The reset falls just after that edge.
+    while (ring_busy || ring_queue.size() != 0 || ring_flight.size() != 0) begin
+      @(ring_tick);
+    end
+    ring_busy = 1;
+    ring_queue.push_back(make_frame(1, 6, SNAPSHOT, 16'd0));
+    while (ring_flight.size() == 0) begin
+      @(ring_tick);
+    end
+    taken = ring_flight_edge[0];
+    while (ring_edge < taken + 5) begin
+      @(ring_tick);
+    end
+    pulse_ring_reset(4, 0.5, 0.5);
+    ring_busy = 0;
+    repeat (RING_FIRST_EDGE) @(ring_tick);
+    for (int node = 1; node < RING_NODES; node++) begin
+      for (int address = SNAPSHOT; address <= PEAK_ENTRIES; address++) begin
+        frames.push_back(make_frame(0, node, 6'(address), 16'd0));
+        expected.push_back(address == SNAPSHOT ? 16'd1 : 16'd0);
+      end
+    end
+    expect_batch(frames, expected, "peak entries: snapshot registers after a ring reset");
+
+    // traffic after the release, and still no snapshot shown
+    for (int slice = 0; slice < SLICES; slice++) begin
+      held[slice] = slice == 5 ? 5 : (slice == 0 ? 2 : 0);
+      kept[slice] = slice == 5 ? 3 : held[slice];
+    end
+    peak_flows(none, held, SWITCH, "peak entries: flows after a ring reset");
+    peak_flows(kept, held, RELEASE, "peak entries: flows after a ring reset");
+    frames.delete();
+    expected.delete();
+    for (int address = ENTRIES; address <= PEAK_ENTRIES; address++) begin
+      frames.push_back(make_frame(0, 6, 6'(address), 16'd0));
+      expected.push_back(16'd0);
+    end
+    expect_batch(frames, expected, "peak entries: no snapshot since the ring reset");
+
+    check_status("peak entries: first snapshot after a ring reset");
+    expect_peak(5, 3, 5, 8, "peak entries: first snapshot after a ring reset");
+    expect_peak(0, 2, 2, 3, "peak entries: first snapshot after a ring reset");
+    note($sformatf("peak entries: after the ring reset slice 5 showed %0d of 5 to 8, slice 0 %0d of 2 to 3",
+                   last_snapshot[6][PEAK_ENTRIES], last_snapshot[1][PEAK_ENTRIES]));
+    peak_flows(none, kept, RELEASE, "peak entries: flows after a ring reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
 
   task automatic test_directed();
@@ -2354,6 +2594,7 @@ module keitele_tsa_tb;
     case_full_tables();
     sweep_parked_releases();
     check_status("directed");
+    case_peak_fill_and_drain();
   endtask
 
   task automatic test_model_cases();
@@ -2494,7 +2735,17 @@ module keitele_tsa_tb;
       case (random_below(4))
         0: expect_register(0, SEED_LO, seed_register[15:0], "background read");
         1: expect_register(0, SEED_HI, seed_register[31:16], "background read");
-        2: expect_register(1 + random_below(8), 6'h07 + 6'(random_below(40)), 16'd0, "background unmapped read");
+        2: begin
+          int node;
+          bit [5:0] address;
+          node = 1 + random_below(8);
+          address = PEAK_ENTRIES + 6'(random_below(41));
+          if (address == PEAK_ENTRIES) begin
+            expect_register(node, address, last_snapshot[node][PEAK_ENTRIES], "background PEAK_ENTRIES read");
+          end else begin
+            expect_register(node, address, 16'd0, "background unmapped read");
+          end
+        end
         default: expect_register(9 + random_below(7), 6'(random_below(64)), 16'd0, "background frame past the end");
       endcase
       repeat (random_below(10)) @(ring_tick);
@@ -2927,6 +3178,7 @@ module keitele_tsa_tb;
     wait_cycles(20);
     check_status("tables empty after the core reset");
     core_reset_in_test_mode();
+    case_peak_core_reset();
   endtask
 
   task automatic test_ring_reset();
@@ -3010,6 +3262,7 @@ module keitele_tsa_tb;
       fail("ring reset: the bench expected the default seed");
     end
     check_status("default seed after a ring reset and a core reset");
+    case_peak_ring_reset();
   endtask
 
   localparam int PORT_FLOWS = 6;
@@ -3234,7 +3487,7 @@ module keitele_tsa_tb;
     pulse_ring_reset(4, 0.5, 0.5);
     ring_busy = 0;
     repeat (RING_FIRST_EDGE) @(ring_tick);
-    for (int address = SNAPSHOT; address <= ERRORS; address++) begin
+    for (int address = SNAPSHOT; address <= PEAK_ENTRIES; address++) begin
       frames.push_back(make_frame(0, 7, 6'(address), 16'd0));
       expected.push_back(address == SNAPSHOT ? 16'd1 : 16'd0);
     end
