@@ -734,6 +734,13 @@ a write to the same register in a later frame returns the written value.
      - 0
      - Snapshot of the number of requests taken by all eight ports, 16 bits,
        wrapping
+   * - 0x06
+     - REVISION
+     - r
+     - the release
+     - The release of the layout, major number in bits [15:8] and minor
+       number in bits [7:0]: 0x0103 in release 1.3. Added in release 1.3; up
+       to release 1.2 the address is unmapped and reads zero
 
 .. list-table:: Tile node registers (hops 1 to 8)
    :header-rows: 1
@@ -863,6 +870,19 @@ start takes one snapshot after each ring reset and discards its PEAK_ENTRIES. A
 ring reset leaves the core side's count and window as they are, and
 PEAK_ENTRIES reads zero after it until the next snapshot lands, as the other
 snapshot registers do.
+
+
+Revision
+~~~~~~~~
+
+REVISION of the top node tells software which layout a die carries. Its value
+is set in the layout, not by a register, so a ring reset, a core reset and
+writes leave it as it is, and it reads the same in every cycle. Each of its
+sixteen bits comes from its own pair of tie cells, and a later release that
+changes metal and vias alone sets the bits to its own number (see
+*Keitele-TSA integration notes*). Release 1.3 reads 0x0103. Up to release 1.2
+address 0x06 of the top node is unmapped and reads zero, and the tile nodes'
+address 0x06 is ERRORS in every release.
 
 
 Seed
