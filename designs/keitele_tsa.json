@@ -21,6 +21,7 @@
     "rtl/cluster_port.v",
     "rtl/request_allocator.v",
     "rtl/grant_allocator.v",
+    "rtl/revision_cells.v",
     "rtl/top_ring_registers.v",
     "rtl/keitele_tsa.v"
   ],

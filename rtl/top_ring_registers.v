@@ -181,6 +181,13 @@ module top_ring_registers (
         end
     end
 
+    // release number
+    wire [15:0] revision;
+
+    revision_cells u_revision (
+        .revision (revision)
+    );
+
     // read data
     always @(*) begin
         case (reg_address)
@@ -190,6 +197,7 @@ module top_ring_registers (
             6'h03: reg_read_data = snapshot_seed[15:0];
             6'h04: reg_read_data = snapshot_seed[31:16];
             6'h05: reg_read_data = snapshot_count;
+            6'h06: reg_read_data = revision;
             default: reg_read_data = 16'd0;
         endcase
     end

@@ -18,10 +18,11 @@ TOP_THREADS ?= 4
 
 TOP_RTL := rtl/keitele_tsa.v rtl/cluster_port.v rtl/request_queue.v rtl/tag_hash.v \
   rtl/request_allocator.v rtl/grant_allocator.v rtl/round_robin_arbiter.v rtl/ring_node.v \
-  rtl/top_ring_registers.v rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v
+  rtl/top_ring_registers.v rtl/revision_cells.v rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v
 TOP_SDC := constraints/keitele_tsa_func.sdc
 TOP_SHIFT_SDC := constraints/keitele_tsa_shift.sdc
-TOP_TCL := $(wildcard flow/keitele_tsa/*.tcl) $(wildcard flow/common/*.tcl)
+TOP_TCL := $(wildcard flow/keitele_tsa/*.tcl) $(wildcard flow/common/*.tcl) flow/common/spare_cells.csv \
+  flow/keitele_tsa/spare_clusters.csv
 
 # Tile abstract and timing views from the tile's flow
 TILE_VIEWS ?= $(abspath $(BUILD))/home_slice/views
