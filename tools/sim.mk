@@ -7,8 +7,8 @@ SIM_RTL ?= $(sort $(wildcard rtl/*.v))
 SIM_BENCH := $(shell cat tb/keitele_tsa_tb.f)
 SIM_PERIOD_NS ?= 1.176
 
-# Sign-off brings the kit's clock gate model; our own runs use this one.
-SIM_CELLS := tb/ICGx1_ASAP7_75t_R.v
+# Sign-off brings the kit's cell models; our own runs use these.
+SIM_CELLS := tb/ICGx1_ASAP7_75t_R.v tb/TIEHIx1_ASAP7_75t_R.v tb/TIELOx1_ASAP7_75t_R.v
 
 # a run is TEST or TEST.SEED
 SIM_RUNS ?= uniform peak round_trip directed handover model_cases core_reset ring_reset seed ring random.1 random.2
