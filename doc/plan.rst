@@ -828,6 +828,115 @@ The change order's stages, its functional patch and its figures are in
 *Release 1.2 change order* of *Keitele-TSA runs*.
 
 
+Release 1.3 base for metal-only changes
+---------------------------------------
+
+Release 1.3 lays out both levels again from the RTL, so that a die taped out on it
+can take later fixes in metal and vias alone. The outline, pins, clocks,
+constraints and clock structure of release 1.1 stay. Two RTL changes go in, each
+for its own reason:
+
+- The release 1.2 change order is folded into ``rtl/`` and ``tb/``, so that the
+  base carries PEAK_ENTRIES (*Release 1.2 change order*). ``slice_status``,
+  ``slice_ring`` and ``home_slice`` are release 1.2's.
+- The top node gets REVISION at address 0x06, so that software can tell which
+  metal revision a die carries (*Revision* in *Keitele-TSA interface*).
+  ``top_ring_registers`` reads it from ``revision_cells``.
+
+The tile's floorplan no longer derives its outline from the synthesized area. It
+is fixed at the 240 rows of 1,909 sites that release 1.1 froze, so the new
+registers and the spares raise the tile's utilization instead of its size. The
+top's outline follows from the tile's, as before.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Each REVISION bit has a pair of cells, a TIEHIx1 and a TIELOx1, abutted in one row
+with the high cell on the west. The bit's net is drawn to the output of one of
+them, and the other output stays open. The instances are
+``u_ring_registers.u_revision.bit_pair[N].u_high`` and ``.u_low`` for bit N. The
+RTL marks the cells and their nets ``keep``, so synthesis keeps all 32 cells and
+maps the read multiplexer onto the sixteen nets without folding their values.
+The layout places the pairs after global placement, fixed and marked
+``dont_touch``, on the rows nearest the centre of the top ring node's registers
+and clear of the M3 straps, before the tie repair runs. A later release sets a
+bit by moving its net from one output pin of the pair to the other, which
+changes M1 to M3 and their vias inside a 0.33 um wide pair. Nothing else in the
+read path changes, since case 0x06 of the read multiplexer reads the net.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level gets clusters of the same 17 cells: 15 spares and two tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Cells
+     - Count
+     - Use in a metal-only change
+   * - SDFHx1 scan flop
+     - 2
+     - A register added or split. Its clock is taken from the nearest leaf net of
+       the same clock, and it joins a scan chain by metal or stays out of scan
+       with its scan enable tied.
+   * - INVx1, INVx3
+     - 2, 1
+     - Polarity fixes, and a stronger inverter for a long net
+   * - BUFx2, BUFx4f
+     - 1, 1
+     - A hold buffer on a short path, and a driver for a net that a fix lengthens.
+       BUFx2 is the smallest buffer outside the platform's dont-use list.
+   * - NAND2x1, NOR2x1
+     - 1, 1
+     - Any function in a few cells
+   * - AND2x2, OR2x2
+     - 1, 1
+     - A gating term or an extra case in one cell
+   * - AO32x1, OA211x2, OAI22x1, OA332x1
+     - 1 each
+     - The complex gates that the release 1.2 change order used most after the
+       inverters (18, 8, 8 and 8 of its 140 gates, *Release 1.2 change order* in
+       *Keitele-TSA runs*). AO332x1, which it used six times, is left out because
+       the top excludes it.
+   * - TIELOx1, TIEHIx1
+     - 1, 1
+     - The low cell drives every input of the cluster, clocks, scan enables and
+       scan inputs included, so that no spare switches. The high cell's output
+       is open, as a constant one for a change that needs it.
+
+Outputs stay open. The spares' gates and the tie cells and net are marked
+``dont_touch``. The flops are not, because the tree builder stops on a
+``dont_touch`` register, but they are fixed, and no stage after placement removes,
+resizes or moves a fixed cell. They are left out of the chains, which are
+stitched before the spares are placed. ``make check-spares`` finds every spare of
+the plan in the final layout, with its inputs on its cluster's tie-low net, its
+outputs without a load, and every register within 20 um (Manhattan) of a spare.
+
+The reach of 20 um sets the count, and the 1% of placed cells is a floor:
+
+- Tile. The registers are spread evenly over the whole core (100 to 160 in each
+  10 um square of the release 1.2 tile), so the clusters stand on an even grid of
+  six columns and four rows, 17.18 um by 16.20 um apart. No point of the core is
+  farther than 16.7 um from a cluster centre. The flow table fills the west 60%
+  of the core (x up to 62 um), so three columns stand inside it and the fourth
+  (x 61.2 um) at its east edge. The outer clusters stand 8 um or more inside the
+  edges, out of the pin fields. That makes 24 clusters and 360 spares.
+- Top. The top's own logic lies in the spine, between the tile rows (y 70.2 to
+  105.8 um), and the channels and edge bands hold no registers. Two rows of
+  clusters run along the spine at y 78.6 and 97.4 um, with 20 clusters 22.28 um
+  apart in the lower row and 21 in the upper row, staggered by half a pitch and
+  with one at each end. A register at the spine's edge then lies within 19.6 um
+  of a cluster centre. The end clusters stand 12 um in from the die edges, out of
+  the cluster ports' pin fields. That makes 41 clusters and 615 spares.
+
+Cells are placed row by row from the cluster centre outward, within 4 um of it in
+x, on free sites whose span keeps 20 nm clear of the level's vertical straps (M5 in
+the tile, M3 at the top). The via stacks under those straps block the lower
+layers there, and a spare's pins must stay reachable. The clusters are fixed
+before detailed placement, which legalizes the other cells around them.
+
 Measured figures
 ----------------
 

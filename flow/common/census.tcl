@@ -50,6 +50,12 @@ proc hold_kind {inst} {
 
 proc added_cell_kind {inst} {
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            return "spare clusters, tie cells"
+        }
+        return "spare clusters, spares"
+    }
     if {[string match TIE* [[$inst getMaster] getName]]} {
         return "tie cells"
     }

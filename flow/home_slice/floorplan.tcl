@@ -8,8 +8,7 @@ load_netlist $::env(HS_DIR)/synth.v home_slice
 read_flow_constraints
 run_hook floorplan
 
-# Outline: cell area with each flop counted as its scan twin, at the planned utilization,
-# 1.6 times as wide as high, wide side along the spine
+# Cell area with each flop counted as its scan twin
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,11 +20,9 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization 0.62
-set aspect 1.6
-set core_area [expr {$cell_area / $utilization}]
 
-# Core on the site grid: whole rows, and a width in whole sites
+# Outline frozen with the RTL of release 1.1, when 62% of its cell area and an aspect of 1.6
+# gave 240 rows of 1,909 sites
 foreach lib [$db getLibs] {
     set found [$lib findSite asap7sc7p5t]
     if {$found ne "NULL"} {
@@ -34,8 +31,8 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set rows 240
+set sites 1909
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

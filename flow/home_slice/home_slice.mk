@@ -64,7 +64,7 @@ endef
 $(eval $(call hs_stage,2_floorplan,$(HS_DIR)/synth.v flow/common/scan.tcl flow/home_slice/pins.tcl,flow/home_slice/floorplan.tcl))
 $(eval $(call hs_stage,3_pdn,$(HS_DIR)/2_floorplan.odb,flow/home_slice/pdn.tcl))
 $(eval $(call hs_stage,4_scan,$(HS_DIR)/3_pdn.odb flow/common/scan.tcl flow/home_slice/pins.tcl,flow/home_slice/scan.tcl))
-$(eval $(call hs_stage,5_place,$(HS_DIR)/4_scan.odb,flow/home_slice/place.tcl))
+$(eval $(call hs_stage,5_place,$(HS_DIR)/4_scan.odb flow/common/spares.tcl flow/common/spare_cells.csv flow/home_slice/spare_clusters.csv,flow/home_slice/place.tcl))
 $(eval $(call hs_stage,6_cts,$(HS_DIR)/5_place.odb flow/common/clock_tree.tcl flow/common/scan.tcl,flow/home_slice/cts.tcl))
 $(eval $(call hs_stage,7_grt,$(HS_DIR)/6_cts.odb,flow/home_slice/grt.tcl))
 $(eval $(call hs_stage,8_route,$(HS_DIR)/7_grt.odb,flow/home_slice/route.tcl))

@@ -1,6 +1,7 @@
 # Timing-driven placement, port buffers and design repair
 
 source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 
 load_stage $::env(HS_DIR)/4_scan.odb
 read_flow_constraints
@@ -16,11 +17,8 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
-detailed_placement
-optimize_mirroring
-check_placement
 
-# No endpoint without a constraint, and no cell without its supplies
+# No endpoint without a constraint. The spare flops' clocks are tied, so they come after this check.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_faults [string trim [sta::redirect_string_end]]
@@ -28,6 +26,14 @@ if {$setup_faults ne ""} {
     puts $setup_faults
     error "the constraints leave endpoints or clocks unchecked"
 }
+
+# Spare clusters, fixed clear of the M5 straps before the cells are legalized around them
+place_spare_clusters $::env(FLOW_COMMON)/spare_cells.csv [file dirname [info script]]/spare_clusters.csv M5
+detailed_placement
+optimize_mirroring
+check_placement
+
+# No cell without its supplies
 global_connect
 set open_supplies 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,5 +1,6 @@
 # Placement of the spine and the edge bands
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_COMMON)/spares.tcl
 
 load_top_stage 4_pdn
 read_top_constraints
@@ -112,10 +113,16 @@ for {set slice 0} {$slice < 8} {incr slice} {
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -skip_io
 
+# The revision's tie pairs beside the ring node's registers, kept from the tie repair below
+place_revision_pairs {u_ring_registers.u_revision.*} {u_ring_*} M3
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+
+# Spare clusters, fixed clear of the M3 straps before the cells are legalized around them
+place_spare_clusters $::env(FLOW_COMMON)/spare_cells.csv [file dirname [info script]]/spare_clusters.csv M3
 detailed_placement
 improve_placement
 check_placement
