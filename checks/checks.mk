@@ -1,4 +1,4 @@
-# The project's own checks beside sign-off: scan shift, four-state run, flat timing and layout targets.
+# The project's own checks beside sign-off: scan shift, four-state run, flat timing, layout targets, spare cells.
 # Each reads what the flows have built and never starts a flow; a missing input fails the check.
 
 include tools/checks.mk
@@ -21,7 +21,8 @@ CHECK_CELLS = $(CHECKS_DIR)/cells/kit_cells.v $(abspath checks/kit_clock_gates.v
 .PHONY: check-scan check-scan-home_slice check-scan-keitele_tsa check-xprop check-xprop-rtl check-xprop-netlist \
   check-xprop-final \
   check-flat-timing check-targets check-targets-home_slice check-targets-home_slice-floorplan \
-  check-targets-home_slice-layout check-targets-keitele_tsa check-targets-ci
+  check-targets-home_slice-layout check-targets-keitele_tsa check-targets-ci \
+  check-spares check-spares-home_slice check-spares-keitele_tsa check-spares-cases check-spares-release-1.2
 
 $(CHECKS_DIR)/cells/kit_cells.v: flow/common/platform.mk tools/checks.mk
 	mkdir -p $(@D)
@@ -143,3 +144,55 @@ check-targets-keitele_tsa:
 check-targets-ci:
 	$(call check_targets,home_slice,floorplan,$(CHECK_TILE_DIR)/2_floorplan.odb,home_slice_floorplan)
 	$(call check_targets,home_slice,layout,$(CHECK_TILE_DIR)/5_place.odb,home_slice_placed)
+
+# Spare-cell clusters of each level's final layout against the plan
+CHECK_SPARE_CELLS ?= flow/common/spare_cells.csv
+CHECK_TILE_SPARES ?= flow/home_slice/spare_clusters.csv
+CHECK_TOP_SPARES ?= flow/keitele_tsa/spare_clusters.csv
+
+# check_spares NAME, LAYOUT, CELL MIX, CLUSTERS, REPORT, more options
+check_spares = $(PYTHON) checks/spares.py --level $(1) --def $(2) --mix $(3) --clusters $(4) \
+  $(foreach lef,$(KIT_CELL_LEFS),--lef $(lef)) --report $(5) $(6)
+
+# Both levels are judged even when the tile fails
+check-spares:
+	$(MAKE) -k check-spares-home_slice check-spares-keitele_tsa
+
+check-spares-home_slice:
+	@$(call check_spares,home_slice,$(CHECK_TILE_DIR)/final.def,$(CHECK_SPARE_CELLS),$(CHECK_TILE_SPARES),\
+	  $(CHECKS_DIR)/spares/home_slice/report.txt)
+
+check-spares-keitele_tsa:
+	@$(call check_spares,keitele_tsa,$(CHECK_TOP_DIR)/final.def,$(CHECK_SPARE_CELLS),$(CHECK_TOP_SPARES),\
+	  $(CHECKS_DIR)/spares/keitele_tsa/report.txt,--macro home_slice)
+
+# Seen to fail: small layouts against a plan of two clusters, and release 1.2's layouts against the
+# plan, which hold no spares. A case passes when the check passes on it (EXPECT pass) or fails with EXPECT.
+CHECK_SPARES_CASES = tests/cases/checks/spares
+CHECK_SPARES_RELEASE ?= $(RELEASE_ROOT)/keitele-release-1.2/$(BUILD)
+
+# spares_case NAME, LAYOUT, CELL MIX, CLUSTERS, EXPECT, more options
+spares_case = out=$$($(call check_spares,$(1),$(2),$(3),$(4),$(CHECKS_DIR)/spares/cases/$(1).txt,$(6))); \
+  status=$$?; echo "$$out"; \
+  if [ "$(5)" = pass ]; then \
+    [ $$status -eq 0 ] || { echo "spares case $(1): FAIL, the check fails"; exit 1; }; \
+    echo "spares case $(1): PASS"; \
+  else \
+    [ $$status -ne 0 ] || { echo "spares case $(1): FAIL, expected \"$(5)\" but the check passes"; exit 1; }; \
+    echo "$$out" | grep -qF -- "$(5)" || { echo "spares case $(1): FAIL, failed but not with \"$(5)\""; exit 1; }; \
+    echo "spares case $(1): PASS, fails as expected with \"$(5)\""; \
+  fi
+
+check-spares-cases:
+	@$(call spares_case,good,$(CHECK_SPARES_CASES)/good.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
+	  $(CHECK_SPARES_CASES)/spare_clusters.csv,pass)
+	@$(call spares_case,cluster_removed,$(CHECK_SPARES_CASES)/cluster_removed.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
+	  $(CHECK_SPARES_CASES)/spare_clusters.csv,cluster c01: 14 of 14 planned cells missing)
+	@$(call spares_case,output_loaded,$(CHECK_SPARES_CASES)/output_loaded.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
+	  $(CHECK_SPARES_CASES)/spare_clusters.csv,spare_c01_nand2_0/Y has a load on net)
+
+check-spares-release-1.2:
+	@$(call spares_case,release_1_2_home_slice,$(CHECK_SPARES_RELEASE)/home_slice-eco/final.def,$(CHECK_SPARE_CELLS),\
+	  $(CHECK_TILE_SPARES),is in the layout)
+	@$(call spares_case,release_1_2_keitele_tsa,$(CHECK_SPARES_RELEASE)/keitele_tsa/final.def,$(CHECK_SPARE_CELLS),\
+	  $(CHECK_TOP_SPARES),is in the layout,--macro home_slice)

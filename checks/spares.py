@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+"""Spare-cell clusters of one level's final layout against the plan."""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+PLACEMENT_LIMIT = 8.0
+REGISTER_LIMIT = 20.0
+SHARE_LIMIT = 0.01
+CLUSTER_CELLS = (12, 20)
+REGISTER_PREFIXES = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+TIES = ("tie_low", "tie_high")
+SHOWN = 20
+
+
+class Unreadable(Exception):
+    pass
+
+
+def nonempty(path, what):
+    path = Path(path)
+    if not path.is_file():
+        raise Unreadable(f"no {what} {path}")
+    if path.stat().st_size == 0:
+        raise Unreadable(f"empty {what} {path}")
+    return path
+
+
+def read_table(path, what, columns):
+    path = nonempty(path, what)
+    with open(path, newline="") as stream:
+        rows = [[field.strip() for field in row] for row in csv.reader(stream)]
+    if not rows or rows[0] != list(columns):
+        raise Unreadable(f"{path}:1: header is not {','.join(columns)}")
+    table = []
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) != len(columns) or not all(row):
+            raise Unreadable(f"{path}:{number}: cannot parse {','.join(row)}")
+        table.append((number, row))
+    if not table:
+        raise Unreadable(f"{path}: no rows")
+    return path, table
+
+
+def read_mix(path):
+    path, table = read_table(path, "cell mix", ("kind", "master", "count"))
+    mix = {}
+    for number, (kind, master, count) in table:
+        if not re.fullmatch(r"\w+", kind) or kind in mix:
+            raise Unreadable(f"{path}:{number}: bad or repeated kind {kind}")
+        if not count.isdigit() or int(count) < 1:
+            raise Unreadable(f"{path}:{number}: bad count {count}")
+        mix[kind] = (master, int(count))
+    for kind in TIES:
+        if kind not in mix:
+            raise Unreadable(f"{path}: no {kind} row")
+        if mix[kind][1] != 1:
+            raise Unreadable(f"{path}: a cluster must hold exactly one {kind} cell")
+    return mix
+
+
+def read_clusters(path):
+    path, table = read_table(path, "cluster plan", ("cluster", "x_um", "y_um"))
+    clusters = {}
+    for number, (cluster, x, y) in table:
+        if not re.fullmatch(r"\w+", cluster) or cluster in clusters:
+            raise Unreadable(f"{path}:{number}: bad or repeated cluster {cluster}")
+        try:
+            clusters[cluster] = (float(x), float(y))
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: cannot parse {x},{y}")
+    return clusters
+
+
+def read_lefs(paths):
+    """Size and pins (direction, use) of every macro."""
+    masters = {}
+    for path in paths:
+        path = nonempty(path, "cell LEF")
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = masters.setdefault(words[1], {"size": None, "pins": {}})
+                pin = None
+            elif macro is None:
+                continue
+            elif words[0] == "PIN" and pin is None:
+                pin = macro["pins"].setdefault(words[1], ["", "SIGNAL"])
+                pin_name = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                pin[0] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                pin[1] = words[1]
+            elif words[0] == "SIZE" and pin is None:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1:
+                if pin is not None and words[1] == pin_name:
+                    pin = None
+                elif pin is None:
+                    macro = None
+    if not masters:
+        raise Unreadable("the cell LEFs hold no macros")
+    return masters
+
+
+def read_def(path):
+    """Components (master, status, x, y, orientation) and the pins of every net."""
+    path = nonempty(path, "layout")
+    units = None
+    components = {}
+    physical = 0
+    nets = {}
+    section = None
+    statement = []
+    net = None
+    connection = None
+    skipping = False
+    ended = set()
+    for number, line in enumerate(open(path, errors="replace"), 1):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            continue
+        if words[:2] == ["END", section]:
+            if statement or connection is not None or skipping:
+                raise Unreadable(f"{path}:{number}: unfinished statement before END {section}")
+            ended.add(section)
+            section = None
+            net = None
+            continue
+
+        if section == "COMPONENTS":
+            statement += words
+            if statement[-1] != ";":
+                continue
+            if len(statement) < 4 or statement[0] != "-":
+                raise Unreadable(f"{path}:{number}: cannot parse component {' '.join(statement)}")
+            name, master = statement[1], statement[2]
+            if master.startswith(PHYSICAL_PREFIXES):
+                physical += 1
+                statement = []
+                continue
+            status, x, y, orientation = "UNPLACED", None, None, None
+            for index, word in enumerate(statement):
+                if word in ("PLACED", "FIXED", "COVER"):
+                    try:
+                        if statement[index + 1] != "(" or statement[index + 4] != ")":
+                            raise ValueError
+                        status = word
+                        x, y = int(statement[index + 2]), int(statement[index + 3])
+                        orientation = statement[index + 5]
+                    except (IndexError, ValueError):
+                        raise Unreadable(f"{path}:{number}: cannot parse the placement of {name}")
+            components[name] = (master, status, x, y, orientation)
+            statement = []
+            continue
+
+        # A net's pins come ahead of its first property, so the routing after that is skipped
+        if skipping and ";" not in line:
+            continue
+        for word in words:
+            if skipping:
+                if word == ";":
+                    skipping = False
+                    net = None
+            elif connection is not None:
+                if word == ")":
+                    if len(connection) < 2:
+                        raise Unreadable(f"{path}:{number}: cannot parse a pin of net {net}")
+                    nets[net].append((connection[0], connection[1]))
+                    connection = None
+                else:
+                    connection.append(word)
+            elif net is None:
+                if word != "-":
+                    raise Unreadable(f"{path}:{number}: cannot parse net statement at {word}")
+                net = ""
+            elif net == "":
+                net = word
+                if net in nets:
+                    raise Unreadable(f"{path}:{number}: net {net} given twice")
+                nets[net] = []
+            elif word == "(":
+                connection = []
+            elif word == "+":
+                skipping = True
+            elif word == ";":
+                net = None
+            else:
+                raise Unreadable(f"{path}:{number}: cannot parse net {net} at {word}")
+
+    for section in ("COMPONENTS", "NETS"):
+        if section not in ended:
+            raise Unreadable(f"{path}: no complete {section} section")
+    if not units:
+        raise Unreadable(f"{path}: no UNITS DISTANCE MICRONS")
+    return units, components, physical, nets
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def centre(component, size, units):
+    master, status, x, y, orientation = component
+    width, height = size
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / units + width / 2, y / units + height / 2
+
+
+def judge(args):
+    mix = read_mix(args.mix)
+    clusters = read_clusters(args.clusters)
+    masters = read_lefs(args.lef)
+    units, components, physical, nets = read_def(args.layout)
+    macros = set(args.macro)
+
+    for name, (master, *_) in components.items():
+        if master not in masters and master not in macros:
+            raise Unreadable(f"master {master} of {name} is in none of the cell LEFs")
+    for kind, (master, count) in mix.items():
+        if master not in masters:
+            raise Unreadable(f"planned master {master} is in none of the cell LEFs")
+        if masters[master]["size"] is None:
+            raise Unreadable(f"master {master} has no size in the cell LEFs")
+
+    problems = []
+    pin_net = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net
+
+    def located(name):
+        component = components[name]
+        if component[2] is None:
+            return None
+        return centre(component, masters[component[0]]["size"], units)
+
+    def pins_of(name, direction):
+        master = masters.get(components[name][0]) if name in components else None
+        if master is None:
+            return []
+        return [pin for pin, (way, use) in master["pins"].items()
+                if way == direction and use not in ("POWER", "GROUND")]
+
+    def shown(pin):
+        return "port " + plain(pin[1]) if pin[0] == "PIN" else plain(f"{pin[0]}/{pin[1]}")
+
+    # Planned cells
+    pattern = re.compile(r"spare_(" + "|".join(map(re.escape, clusters)) + r")_("
+                         + "|".join(map(re.escape, mix)) + r")_(\d+)")
+    members = {cluster: [] for cluster in clusters}
+    spare_names = set()
+    for name in components:
+        if not name.startswith("spare_"):
+            continue
+        spare_names.add(name)
+        match = pattern.fullmatch(name)
+        if not match:
+            problems.append(f"{name} is in no planned cluster or kind")
+            continue
+        cluster, kind, index = match.group(1), match.group(2), int(match.group(3))
+        members[cluster].append(name)
+        if index >= mix[kind][1]:
+            problems.append(f"{name} is beyond the plan's {mix[kind][1]} {kind} cells of a cluster")
+
+    spares = []
+    ties = []
+    spares_of = {cluster: [] for cluster in clusters}
+    offsets = {}
+    planned = sum(count for master, count in mix.values())
+    for cluster, (planned_x, planned_y) in clusters.items():
+        missing = []
+        offsets[cluster] = 0.0
+        for kind, (master, count) in mix.items():
+            for index in range(count):
+                name = f"spare_{cluster}_{kind}_{index}"
+                if name not in components:
+                    missing.append(name)
+                    continue
+                (ties if kind in TIES else spares).append(name)
+                if kind not in TIES:
+                    spares_of[cluster].append(name)
+                component = components[name]
+                if component[0] != master:
+                    problems.append(f"{name} is {component[0]}, planned {master}")
+                if component[1] != "FIXED":
+                    problems.append(f"{name} is {component[1]}, not FIXED")
+                if component[2] is None:
+                    continue
+                x, y = located(name)
+                offset = abs(x - planned_x) + abs(y - planned_y)
+                offsets[cluster] = max(offsets[cluster], offset)
+                if offset > PLACEMENT_LIMIT:
+                    problems.append(f"{name} lies {offset:.2f} um from the centre of {cluster} "
+                                    f"({planned_x:g}, {planned_y:g}), limit {PLACEMENT_LIMIT:g} um")
+        if missing:
+            names = ", ".join(missing[:3]) + (f" and {len(missing) - 3} more" if len(missing) > 3 else "")
+            problems.append(f"cluster {cluster}: {len(missing)} of {planned} planned cells missing ({names})")
+
+    # A layout without any spare gets one line instead of one for each cluster
+    if not spares and not ties and not spare_names:
+        problems = [f"none of the {planned * len(clusters)} planned cells of {len(clusters)} clusters "
+                    "is in the layout"]
+
+    # Tie-low net of each cluster
+    for cluster in clusters:
+        tie = f"spare_{cluster}_tie_low_0"
+        if tie not in components:
+            continue
+        outputs = pins_of(tie, "OUTPUT")
+        net = pin_net.get((tie, outputs[0])) if outputs else None
+        allowed = {(tie, pin) for pin in outputs}
+        off = []
+        for name in spares_of[cluster]:
+            for pin in pins_of(name, "INPUT"):
+                allowed.add((name, pin))
+                where = pin_net.get((name, pin))
+                if net is None or where != net:
+                    off.append(f"{name}/{pin} on " + (f"net {where}" if where else "no net"))
+        if off:
+            inputs = "input" if len(off) == 1 else "inputs"
+            problems.append(f"cluster {cluster}: {len(off)} spare {inputs} off the tie-low net "
+                            f"({', '.join(off[:3])}{' and more' if len(off) > 3 else ''})")
+        if net is None:
+            problems.append(f"cluster {cluster}: the tie-low cell {tie} drives no net")
+            continue
+        for pin in nets[net]:
+            if pin in allowed:
+                continue
+            if pin[1] in pins_of(pin[0], "OUTPUT"):
+                problems.append(f"cluster {cluster}: tie-low net {net} is driven by {shown(pin)} as well")
+            else:
+                problems.append(f"cluster {cluster}: non-spare pin {shown(pin)} is on tie-low net {net}")
+
+    # Open outputs
+    tie_highs = [name for name in ties if "_tie_high_" in name]
+    for name in spares + tie_highs:
+        for pin in pins_of(name, "OUTPUT"):
+            net = pin_net.get((name, pin))
+            loads = [other for other in nets.get(net, ()) if other != (name, pin)]
+            if loads:
+                problems.append(f"{name}/{pin} has a load on net {net}: "
+                                + ", ".join(shown(load) for load in loads[:3]))
+
+    # Registers against the nearest spare
+    spare_centres = [(located(name), name) for name in spares if components[name][2] is not None]
+    registers = [name for name, component in components.items()
+                 if component[0].startswith(REGISTER_PREFIXES) and name not in spare_names]
+    worst = None
+    far = 0
+    for name in registers:
+        place = located(name)
+        if place is None:
+            problems.append(f"register {name} is not placed")
+            continue
+        if not spare_centres:
+            continue
+        distance, nearest = min((abs(x - place[0]) + abs(y - place[1]), spare)
+                                for (x, y), spare in spare_centres)
+        if worst is None or distance > worst[0]:
+            worst = (distance, name, place, nearest)
+        if distance > REGISTER_LIMIT:
+            far += 1
+    if registers and not spare_centres:
+        problems.append(f"no placed spare cell to serve the {len(registers)} registers")
+    if far:
+        distance, name, (x, y), nearest = worst
+        problems.append(f"{far} of {len(registers)} registers lie over {REGISTER_LIMIT:g} um from a spare, "
+                        f"worst {plain(name)} at ({x:.2f}, {y:.2f}) um, {distance:.2f} um from {nearest}")
+
+    # Share and cluster sizes
+    placed = sum(1 for component in components.values() if component[0] not in macros)
+    share = len(spares) / placed if placed else 0.0
+    share_with_ties = (len(spares) + len(ties)) / placed if placed else 0.0
+    if share < SHARE_LIMIT:
+        problems.append(f"spares are {100 * share:.2f}% of {placed} placed cells, "
+                        f"at least {100 * SHARE_LIMIT:g}% due")
+    low, high = CLUSTER_CELLS
+    for cluster, names in members.items():
+        if names and not low <= len(names) <= high:
+            problems.append(f"cluster {cluster} holds {len(names)} cells, {low} to {high} due")
+
+    def area(names):
+        sizes = [masters[components[name][0]]["size"] for name in names]
+        return sum(width * height for width, height in sizes)
+
+    # Report
+    lines = [
+        f"Spare cells of {args.level}",
+        "",
+        f"layout                   {args.layout}",
+        f"cluster plan             {args.clusters}, {len(clusters)} clusters",
+        f"cell mix                 {args.mix}, {planned} cells a cluster",
+        f"placed cells             {placed}, besides {physical} fill, tap and decap cells",
+        f"spares                   {len(spares)}",
+        f"tie cells                {len(ties)}",
+        f"spare share              {100 * share:.2f}% without tie cells, {100 * share_with_ties:.2f}% with them",
+        f"spare area               {area(spares):.3f} um2, tie cells {area(ties):.3f} um2",
+        f"registers                {len(registers)}",
+    ]
+    if worst:
+        distance, name, (x, y), nearest = worst
+        lines.append(f"worst register distance  {distance:.2f} um, {plain(name)} "
+                     f"at ({x:.2f}, {y:.2f}) um, nearest {nearest}")
+    else:
+        lines.append("worst register distance  none measured")
+    lines += ["", f"{'cluster':10} {'x um':>9} {'y um':>9} {'cells':>6} {'worst offset um':>16}"]
+    for cluster, (x, y) in clusters.items():
+        found = [name for name in members[cluster] if name in components]
+        lines.append(f"{cluster:10} {x:9.2f} {y:9.2f} {len(found):6d} {offsets[cluster]:16.2f}")
+    lines += ["", f"problems                 {len(problems)}"] + problems
+    if problems:
+        summary = (f"spares {args.level}: FAIL, {len(problems)} problem{'s' if len(problems) > 1 else ''}, "
+                   f"report {args.report}")
+    else:
+        summary = (f"spares {args.level}: PASS, {len(clusters)} clusters, {len(spares)} spares "
+                   f"({100 * share:.2f}% of {placed} placed cells), worst register "
+                   + (f"{worst[0]:.2f} um" if worst else "none"))
+    Path(args.report).write_text("\n".join(lines + ["", summary]) + "\n")
+    for problem in problems[:SHOWN]:
+        print(f"spares {args.level}: {problem}")
+    if len(problems) > SHOWN:
+        print(f"spares {args.level}: {len(problems) - SHOWN} more in the report")
+    print(summary)
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--mix", required=True)
+    parser.add_argument("--clusters", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--macro", action="append", default=[])
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    try:
+        if not args.lef:
+            raise Unreadable("no cell LEF given")
+        return judge(args)
+    except Unreadable as error:
+        summary = f"spares {args.level}: FAIL, {error}"
+        Path(args.report).write_text(summary + "\n")
+        print(summary)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
