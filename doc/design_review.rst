@@ -511,3 +511,79 @@ resets. E7 was found later, by the equivalence run of the changed layout.
        gate, traced back through the tree's buffers.
      - ``make equiv-home_slice-eco``, sign-off ``equiv`` and ``rtl`` of
        ``home_slice-eco``
+
+Release 1.3 base for metal-only changes
+---------------------------------------
+
+The interface text of REVISION and the plan's section on the fold, the spares and
+the revision cells were read against the requirements before the layouts of
+release 1.3 were run to sign-off, with the tile's first placement and routing
+with spares, release 1.2's top layout and its global-route congestion, a
+synthesis of the whole top, and a small layout run of the revision pairs through
+design repair, tie repair and timing repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The top's end clusters stood 12 um from the die edges. The cluster
+       ports' registers are fenced in bands 17.4 to 18.2 um deep there, under
+       83 pins a port, and release 1.2's global route was full in gcells at
+       x 16 um (west) and x 431 um (east). A change order that used an end
+       cluster would have had to route through the top's fullest tracks.
+     - serious
+     - No cluster stands in the bands. A column of four clusters stands 22 um
+       from each die edge, so that the bands' registers stay within 20 um of
+       a spare. The top has 45 clusters.
+     - ``make check-spares`` on the final top (worst register and the
+       clusters' places in its report)
+   * - B2
+     - The spare count was set by reach alone. Release 1.2's change order
+       (21 flops, 140 gates, 18 of them AO32) in the tile's status and ring
+       logic finds 11 spare flops and five or six of each complex gate
+       within 20 um.
+     - moderate
+     - The plan states the target of a metal-only fix, a few gates and at most
+       a few registers in one place, which the six nearest clusters hold. A
+       change as large as release 1.2's is a change order with new cells.
+     - Plan, *Spare cells*
+   * - B3
+     - Nothing showed that the revision pairs survive the layout as pairs. A
+       tie repair that parts a fixed tie cell's loads, or a netlist that ties
+       a multiplexer input to a new tie cell, would still read 0x0103 in
+       every functional check, and the bits could no longer be set by metal.
+     - serious
+     - ``make check-spares`` reads the value off the pairs in the top's final
+       layout and fails unless each of the 32 cells is fixed, each pair is
+       abutted with its high cell on the west, and exactly one cell of each
+       pair drives its bit's net, which has no other driver.
+     - ``make check-spares``, and its cases of a folded bit, a pair that
+       drives two nets and a split pair (``make check-spares-cases``)
+   * - B4
+     - The interface sent the reader to the integration notes for setting the
+       bits, which said nothing about revision, spares or metal changes.
+     - minor
+     - The integration notes list the revision pairs and the clusters, and
+       give the steps of a bit change.
+     - *Keitele-TSA integration notes*
+   * - B5
+     - The plan let a used spare flop stay out of scan, while the interface
+       makes every register but the reset synchronizers' flops a scan flop.
+     - minor
+     - A used spare flop joins a chain of its clock by metal; each core chain
+       of the tile has room for ten more flops.
+     - Plan, *Spare cells*
+   * - B6
+     - The pairs were placed at the centre of every register whose name
+       starts with ``u_ring``, which takes in the ring reset synchronizer at
+       x 221 um.
+     - minor
+     - The centre is taken over the top ring node's registers
+       (``u_ring_node``) alone.
+     - ``make check-spares`` (the pairs' box in its report)

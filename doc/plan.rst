@@ -859,7 +859,9 @@ RTL marks the cells and their nets ``keep``, so synthesis keeps all 32 cells and
 maps the read multiplexer onto the sixteen nets without folding their values.
 The layout places the pairs after global placement, fixed and marked
 ``dont_touch``, on the rows nearest the centre of the top ring node's registers
-and clear of the M3 straps, before the tie repair runs. A later release sets a
+(``u_ring_node``) and clear of the M3 straps, before the tie repair runs.
+``make check-spares`` reads the value off the pairs in the final layout and
+fails unless every pair is whole, abutted and drives its bit's net alone. A later release sets a
 bit by moving its net from one output pin of the pair to the other, which
 changes M1 to M3 and their vias inside a 0.33 um wide pair. Nothing else in the
 read path changes, since case 0x06 of the read multiplexer reads the net.
@@ -879,8 +881,7 @@ Each level gets clusters of the same 17 cells: 15 spares and two tie cells.
    * - SDFHx1 scan flop
      - 2
      - A register added or split. Its clock is taken from the nearest leaf net of
-       the same clock, and it joins a scan chain by metal or stays out of scan
-       with its scan enable tied.
+       the same clock, and it joins a scan chain by metal (below).
    * - INVx1, INVx3
      - 2, 1
      - Polarity fixes, and a stronger inverter for a long net
@@ -925,11 +926,28 @@ The reach of 20 um sets the count, and the 1% of placed cells is a floor:
   edges, out of the pin fields. That makes 24 clusters and 360 spares.
 - Top. The top's own logic lies in the spine, between the tile rows (y 70.2 to
   105.8 um), and the channels and edge bands hold no registers. Two rows of
-  clusters run along the spine at y 78.6 and 97.4 um, with 20 clusters 22.28 um
-  apart in the lower row and 21 in the upper row, staggered by half a pitch and
-  with one at each end. A register at the spine's edge then lies within 19.6 um
-  of a cluster centre. The end clusters stand 12 um in from the die edges, out of
-  the cluster ports' pin fields. That makes 41 clusters and 615 spares.
+  clusters run along the spine at y 78.6 and 97.4 um, staggered by half of a
+  21.23 um pitch. The cluster ports' registers stand in fenced bands up to
+  18.2 um deep at both ends of the spine, under the ports' pins, where the
+  top's wiring is fullest. No cluster stands in those bands. Instead a column
+  of four clusters (y 73.5, 82.0, 90.5 and 99.0 um) stands at 22 um from each
+  die edge, just inside the bands, whose registers then lie within 18.5 um of a
+  spare. That makes 45 clusters and 675 spares.
+
+A metal-only fix is expected to be a logic correction of a few gates and at most
+a few registers in one place. Within 20 um of the 224 registers of the tile's
+status and ring logic, which release 1.2 changed, lie 11 spare flops and five or
+six of each complex gate, in six clusters. A change as large as release 1.2's (21 flops and 140 gates) would
+have to draw on clusters up to about 35 um away, and is better made as a change
+order with new cells, as release 1.2 was.
+
+A spare flop that a change uses becomes a register of the design, so it joins a
+scan chain of its clock by metal: its scan input takes the previous flop's
+output and its output the next flop's scan input, and its scan enable moves
+from the tie net to the chain's enable. The tile's core chains hold 989 or 990
+flops and its ring chain 97, so each core chain can take ten more. Its clock
+pin moves from the tie net to the nearest leaf net of the same clock, which
+adds one load to a leaf buffer.
 
 Cells are placed row by row from the cluster centre outward, within 4 um of it in
 x, on free sites whose span keeps 20 nm clear of the level's vertical straps (M5 in

@@ -114,7 +114,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -skip_io
 
 # The revision's tie pairs beside the ring node's registers, kept from the tie repair below
-place_revision_pairs {u_ring_registers.u_revision.*} {u_ring_*} M3
+place_revision_pairs {u_ring_registers.u_revision.*} {u_ring_node.*} M3
 
 estimate_parasitics -placement
 repair_design
