@@ -25,7 +25,7 @@ all: views
 views: views-home_slice views-keitele_tsa
 
 # Whole sign-off, tile first: the top's levels check needs the tile's passing run.
-# The project's own checks follow: scan shift, four-state run, flat timing and targets, and
+# The project's own checks follow: scan shift, four-state run, flat timing, targets and spare cells, and
 # the static drop reports at 1.25 times peak power.
 # A release runs with SIGNOFF_FLAGS=--release from a clean checkout. The sign-off command takes no
 # --record in a release, so figures are recorded by a run of their own with --record and its own --out.
@@ -33,7 +33,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
 
 signoff: signoff-home_slice signoff-keitele_tsa
-	$(MAKE) check-scan check-xprop check-flat-timing check-targets ir
+	$(MAKE) check-scan check-xprop check-flat-timing check-targets check-spares ir
 
 signoff-home_slice: views-home_slice
 	signoff run signoff/home_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -61,13 +61,33 @@ release-1.2:
 	$(call release_checkout,release-1.2,$(RELEASE_1_2_COMMIT))
 	$(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.2 release-1.2
 
-# The README's picture of the routed top, committed with this rule as its generator
+# The README's picture of the routed top, and pictures of the spine and the tile with their spare
+# clusters marked on M4 and the top's revision cells on M2, committed with these rules as their generator
 doc/images/keitele_tsa.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa/picture.tcl
 	mkdir -p $(@D)
 	env PICTURE_DEF=$(abspath $(BUILD))/keitele_tsa/final.def PICTURE=$@ PICTURE_WIDTH=800 TILE_LEF=$(abspath $(BUILD))/home_slice/views/home_slice.lef \
 	  $(TOP_PICTURE) flow/keitele_tsa/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || (tail -20 $(BUILD)/readme_picture.log; exit 1)
 
-readme-picture: doc/images/keitele_tsa.png
+doc/images/keitele_tsa_spine.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa/picture.tcl
+	mkdir -p $(@D)
+	env PICTURE_DEF=$(abspath $(BUILD))/keitele_tsa/final.def PICTURE=$@ PICTURE_WIDTH=1600 TILE_LEF=$(abspath $(BUILD))/home_slice/views/home_slice.lef \
+	  PICTURE_AREA="0 68 447.39 108" PICTURE_MARKS="spare_* M4 u_ring_registers.u_revision.* M2" \
+	  $(TOP_PICTURE) flow/keitele_tsa/picture.tcl > $(BUILD)/spine_picture.log 2>&1 || (tail -20 $(BUILD)/spine_picture.log; exit 1)
+
+doc/images/home_slice.png: $(BUILD)/home_slice/final.def flow/common/picture.tcl
+	mkdir -p $(@D)
+	env PICTURE_DEF=$(abspath $(BUILD))/home_slice/final.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
+	  PICTURE_MARKS="spare_* M4" $(HS_PICTURE) flow/common/picture.tcl > $(BUILD)/tile_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/tile_picture.log; exit 1)
+
+doc/images/keitele_tsa_west.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa/picture.tcl
+	mkdir -p $(@D)
+	env PICTURE_DEF=$(abspath $(BUILD))/keitele_tsa/final.def PICTURE=$@ PICTURE_WIDTH=1600 TILE_LEF=$(abspath $(BUILD))/home_slice/views/home_slice.lef \
+	  PICTURE_AREA="0 68 112 108" PICTURE_MARKS="spare_* M4 u_ring_registers.u_revision.* M2" \
+	  $(TOP_PICTURE) flow/keitele_tsa/picture.tcl > $(BUILD)/west_picture.log 2>&1 || (tail -20 $(BUILD)/west_picture.log; exit 1)
+
+readme-picture: doc/images/keitele_tsa.png doc/images/keitele_tsa_spine.png doc/images/keitele_tsa_west.png \
+  doc/images/home_slice.png
 
 # Continuous integration
 CI_OUT := $(BUILD)/signoff/ci
@@ -85,4 +105,4 @@ ci-early: ci-flow views-home_slice keitele_tsa-synth
 	signoff run signoff/keitele_tsa.toml --early $(BUILD)/keitele_tsa/synth.v -j $(THREADS) --out $(CI_OUT)/early_keitele_tsa
 
 ci-targets: ci-flow
-	$(MAKE) check-targets-ci
+	$(MAKE) check-targets-ci check-spares-cases

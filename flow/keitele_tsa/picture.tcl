@@ -32,8 +32,30 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# Groups of cells marked by name pattern: each group's cells are outlined as obstructions on
+# the given layer, which the picture draws above the cells
+if {[info exists ::env(PICTURE_MARKS)]} {
+    set block [ord::get_db_block]
+    foreach {pattern layer_name} $::env(PICTURE_MARKS) {
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                set box [$inst getBBox]
+                odb::dbObstruction_create $block $layer [expr {[$box xMin] - 300}] [expr {[$box yMin] - 300}] \
+                    [expr {[$box xMax] + 300}] [expr {[$box yMax] + 300}]
+            }
+        }
+    }
+}
+
 set area {}
 if {[info exists ::env(PICTURE_AREA)]} {
     set area [list -area $::env(PICTURE_AREA)]
 }
-save_image {*}$area -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+# A marked picture hides the signal wires, so that the marks show
+set options {}
+if {[info exists ::env(PICTURE_MARKS)]} {
+    set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+}
+save_image {*}$area -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)
