@@ -150,6 +150,10 @@ CHECK_SPARE_CELLS ?= flow/common/spare_cells.csv
 CHECK_TILE_SPARES ?= flow/home_slice/spare_clusters.csv
 CHECK_TOP_SPARES ?= flow/keitele_tsa/spare_clusters.csv
 
+# REVISION of the top, read off its tie-cell pairs
+CHECK_REVISION ?= 0x0103
+check_revision = --revision-prefix u_ring_registers.u_revision.bit_pair --revision-value $(1)
+
 # check_spares NAME, LAYOUT, CELL MIX, CLUSTERS, REPORT, more options
 check_spares = $(PYTHON) checks/spares.py --level $(1) --def $(2) --mix $(3) --clusters $(4) \
   $(foreach lef,$(KIT_CELL_LEFS),--lef $(lef)) --report $(5) $(6)
@@ -164,7 +168,7 @@ check-spares-home_slice:
 
 check-spares-keitele_tsa:
 	@$(call check_spares,keitele_tsa,$(CHECK_TOP_DIR)/final.def,$(CHECK_SPARE_CELLS),$(CHECK_TOP_SPARES),\
-	  $(CHECKS_DIR)/spares/keitele_tsa/report.txt,--macro home_slice)
+	  $(CHECKS_DIR)/spares/keitele_tsa/report.txt,--macro home_slice $(call check_revision,$(CHECK_REVISION)))
 
 # Seen to fail: small layouts against a plan of two clusters, and release 1.2's layouts against the
 # plan, which hold no spares. A case passes when the check passes on it (EXPECT pass) or fails with EXPECT.
@@ -190,9 +194,26 @@ check-spares-cases:
 	  $(CHECK_SPARES_CASES)/spare_clusters.csv,cluster c01: 14 of 14 planned cells missing)
 	@$(call spares_case,output_loaded,$(CHECK_SPARES_CASES)/output_loaded.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
 	  $(CHECK_SPARES_CASES)/spare_clusters.csv,spare_c01_nand2_0/Y has a load on net)
+	@$(call spares_case,revision_good,$(CHECK_SPARES_CASES)/revision_good.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
+	  $(CHECK_SPARES_CASES)/spare_clusters.csv,pass,$(call check_revision,0x0103))
+	@$(call spares_case,revision_value,$(CHECK_SPARES_CASES)/revision_good.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
+	  $(CHECK_SPARES_CASES)/spare_clusters.csv,REVISION reads 0x0103 from the pairs,\
+	  $(call check_revision,0x0102))
+	@$(call spares_case,revision_folded,$(CHECK_SPARES_CASES)/revision_folded.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
+	  $(CHECK_SPARES_CASES)/spare_clusters.csv,revision bit 3: no output of the pair drives a net,\
+	  $(call check_revision,0x0103))
+	@$(call spares_case,revision_both_driven,$(CHECK_SPARES_CASES)/revision_both_driven.def,\
+	  $(CHECK_SPARES_CASES)/spare_cells.csv,$(CHECK_SPARES_CASES)/spare_clusters.csv,revision bit 5: both cells,\
+	  $(call check_revision,0x0103))
+	@$(call spares_case,revision_split,$(CHECK_SPARES_CASES)/revision_split.def,$(CHECK_SPARES_CASES)/spare_cells.csv,\
+	  $(CHECK_SPARES_CASES)/spare_clusters.csv,revision bit 12: pair not abutted in one row,\
+	  $(call check_revision,0x0103))
 
 check-spares-release-1.2:
 	@$(call spares_case,release_1_2_home_slice,$(CHECK_SPARES_RELEASE)/home_slice-eco/final.def,$(CHECK_SPARE_CELLS),\
 	  $(CHECK_TILE_SPARES),is in the layout)
 	@$(call spares_case,release_1_2_keitele_tsa,$(CHECK_SPARES_RELEASE)/keitele_tsa/final.def,$(CHECK_SPARE_CELLS),\
 	  $(CHECK_TOP_SPARES),is in the layout,--macro home_slice)
+	@$(call spares_case,release_1_2_keitele_tsa_revision,$(CHECK_SPARES_RELEASE)/keitele_tsa/final.def,\
+	  $(CHECK_SPARE_CELLS),$(CHECK_TOP_SPARES),none of the 32 revision cells,\
+	  --macro home_slice $(call check_revision,$(CHECK_REVISION)))

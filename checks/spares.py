@@ -14,6 +14,8 @@ CLUSTER_CELLS = (12, 20)
 REGISTER_PREFIXES = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 TIES = ("tie_low", "tie_high")
+REVISION_BITS = 16
+REVISION_CELLS = (("u_high", "TIEHIx1_ASAP7_75t_R", "H"), ("u_low", "TIELOx1_ASAP7_75t_R", "L"))
 SHOWN = 20
 
 
@@ -215,15 +217,32 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def centre(component, size, units):
+def outline(component, size, units):
     master, status, x, y, orientation = component
     width, height = size
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
-    return x / units + width / 2, y / units + height / 2
+    return x / units, y / units, x / units + width, y / units + height
+
+
+def centre(component, size, units):
+    left, bottom, right, top = outline(component, size, units)
+    return (left + right) / 2, (bottom + top) / 2
+
+
+def read_value(text):
+    try:
+        value = int(text, 0)
+    except ValueError:
+        raise Unreadable(f"cannot parse revision value {text}")
+    if not 0 <= value < 1 << REVISION_BITS:
+        raise Unreadable(f"revision value {text} does not fit {REVISION_BITS} bits")
+    return value
 
 
 def judge(args):
+    if args.revision_prefix:
+        expected = read_value(args.revision_value)
     mix = read_mix(args.mix)
     clusters = read_clusters(args.clusters)
     masters = read_lefs(args.lef)
@@ -257,6 +276,9 @@ def judge(args):
             return []
         return [pin for pin, (way, use) in master["pins"].items()
                 if way == direction and use not in ("POWER", "GROUND")]
+
+    def placement(component):
+        return f"({component[2] / units:.3f}, {component[3] / units:.3f}) {component[4]}"
 
     def shown(pin):
         return "port " + plain(pin[1]) if pin[0] == "PIN" else plain(f"{pin[0]}/{pin[1]}")
@@ -358,6 +380,77 @@ def judge(args):
                 problems.append(f"{name}/{pin} has a load on net {net}: "
                                 + ", ".join(shown(load) for load in loads[:3]))
 
+    # Revision pairs, one output of each on the bit's net
+    value = box = None
+    if args.revision_prefix:
+        named = {plain(name): name for name in components}
+        wrong = []
+        bits = {}
+        corners = []
+        absent = 0
+        for bit in range(REVISION_BITS):
+            pair = {}
+            for role, master, pin in REVISION_CELLS:
+                name = named.get(f"{args.revision_prefix}[{bit}].{role}")
+                if name is None:
+                    absent += 1
+                    wrong.append(f"revision cell {args.revision_prefix}[{bit}].{role} missing")
+                    continue
+                component = components[name]
+                if component[0] != master:
+                    wrong.append(f"{plain(name)} is {component[0]}, planned {master}")
+                if component[1] != "FIXED":
+                    wrong.append(f"{plain(name)} is {component[1]}, not FIXED")
+                pair[role] = name
+                if component[2] is not None:
+                    corners.append(outline(component, masters[component[0]]["size"], units))
+
+            if len(pair) == 2:
+                high, low = (components[pair[role]] for role, master, pin in REVISION_CELLS)
+                if high[2] is not None and low[2] is not None:
+                    right = outline(high, masters[high[0]]["size"], units)[2]
+                    if high[3] != low[3] or high[4] != low[4] or round(right * units) != low[2]:
+                        wrong.append(f"revision bit {bit}: pair not abutted in one row with the high cell west "
+                                     f"(u_high at {placement(high)}, u_low at {placement(low)})")
+
+            # An output on a net of its own pin alone is open
+            driving = []
+            for role, master, pin in REVISION_CELLS:
+                net = pin_net.get((pair.get(role), pin))
+                if net is not None and len(nets[net]) > 1:
+                    driving.append((role, (pair[role], pin), net))
+            if not driving and pair:
+                wrong.append(f"revision bit {bit}: no output of the pair drives a net")
+            elif len(driving) > 1:
+                wrong.append(f"revision bit {bit}: both cells of the pair drive nets "
+                             f"({', '.join(plain(net) for role, pin, net in driving)})")
+            elif driving:
+                role, driver, net = driving[0]
+                bits[bit] = role == "u_high"
+                others = [pin for pin in nets[net] if pin != driver]
+                drivers = [pin for pin in others
+                           if pin[0] == "PIN" or pin[1] in pins_of(pin[0], "OUTPUT")]
+                if drivers:
+                    wrong.append(f"revision bit {bit}: net {plain(net)} is driven by "
+                                 f"{', '.join(shown(pin) for pin in drivers)} as well")
+                if len(drivers) == len(others):
+                    wrong.append(f"revision bit {bit}: net {plain(net)} has no load")
+
+        if absent == 2 * REVISION_BITS:
+            wrong = [f"none of the {2 * REVISION_BITS} revision cells {args.revision_prefix}[N].u_high "
+                     "and .u_low is in the layout"]
+        if len(bits) == REVISION_BITS:
+            value = sum(1 << bit for bit, high in bits.items() if high)
+            if value != expected:
+                wrong.append(f"REVISION reads 0x{value:04X} from the pairs, 0x{expected:04X} due")
+        if corners:
+            lefts, bottoms, rights, tops = zip(*corners)
+            box = f"({min(lefts):.3f}, {min(bottoms):.3f}) to ({max(rights):.3f}, {max(tops):.3f}) um"
+        unread = ", ".join(str(bit) for bit in range(REVISION_BITS) if bit not in bits)
+        if not bits:
+            unread = f"0 to {REVISION_BITS - 1}"
+        problems += wrong
+
     # Registers against the nearest spare
     spare_centres = [(located(name), name) for name in spares if components[name][2] is not None]
     registers = [name for name, component in components.items()
@@ -420,6 +513,10 @@ def judge(args):
                      f"at ({x:.2f}, {y:.2f}) um, nearest {nearest}")
     else:
         lines.append("worst register distance  none measured")
+    if args.revision_prefix:
+        read = f"0x{value:04X} read" if value is not None else f"bits {unread} unread"
+        lines.append(f"revision                 {read}, 0x{expected:04X} due")
+        lines.append(f"revision pairs           {box or 'none placed'}")
     lines += ["", f"{'cluster':10} {'x um':>9} {'y um':>9} {'cells':>6} {'worst offset um':>16}"]
     for cluster, (x, y) in clusters.items():
         found = [name for name in members[cluster] if name in components]
@@ -432,6 +529,8 @@ def judge(args):
         summary = (f"spares {args.level}: PASS, {len(clusters)} clusters, {len(spares)} spares "
                    f"({100 * share:.2f}% of {placed} placed cells), worst register "
                    + (f"{worst[0]:.2f} um" if worst else "none"))
+        if args.revision_prefix:
+            summary += f", REVISION 0x{value:04X}, pairs in {box}"
     Path(args.report).write_text("\n".join(lines + ["", summary]) + "\n")
     for problem in problems[:SHOWN]:
         print(f"spares {args.level}: {problem}")
@@ -450,11 +549,15 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--revision-prefix")
+    parser.add_argument("--revision-value")
     args = parser.parse_args()
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     try:
         if not args.lef:
             raise Unreadable("no cell LEF given")
+        if bool(args.revision_prefix) != bool(args.revision_value):
+            raise Unreadable("--revision-prefix and --revision-value go together")
         return judge(args)
     except Unreadable as error:
         summary = f"spares {args.level}: FAIL, {error}"
