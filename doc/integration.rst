@@ -8,56 +8,81 @@ specified in *Keitele-TSA interface*, and its floorplan and power grid in
 and supply the block.
 
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds one read-only register to each tile's ring node, PEAK_ENTRIES
-at address 0x07, the high-water mark of the tile's flow table between two
-snapshots (*Peak entries* in *Keitele-TSA interface*). Address 0x07 of a tile
-node read zero up to release 1.1. Nothing else seen at the ports changes, and
-the top node is as it was.
+Release 1.3 is the base for later fixes in metal and vias alone. Both levels
+were laid out again from the RTL with release 1.2's function (PEAK_ENTRIES at
+address 0x07 of each tile node), a new read-only register REVISION at address
+0x06 of the top node, and clusters of spare cells in both levels. The block's
+outline, pins, clocks, constraints and abstracts' outlines are those of release
+1.1. Every view is new. ``make views`` builds them into ``build/home_slice/views``
+and ``build/keitele_tsa/views``, and ``make release-1.1`` and ``make
+release-1.2`` still build and sign off those releases from their own commits.
 
-The change was made on the routed tile of release 1.1, and the top was not laid
-out again. The views that differ from release 1.1 are listed below; the
-abstracts of both levels are equal to release 1.1's byte for byte, so the
-block's outline, pins and obstructions stand. ``make views`` still builds
-release 1.1, and ``make views-home_slice-eco views-keitele_tsa-eco`` builds
-release 1.2's views into ``build/home_slice-eco/views`` and
-``build/keitele_tsa-eco/views``.
+The tile's core chains hold 989 or 990 flops and its ring chain 97, so the
+block's chains 8 *t* + *c* hold 989 or 990 flops and chain 68 holds 895.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds 17 cells: two SDFHx1 scan flops, two INVx1, an INVx3, a
+BUFx2, a BUFx4f, a NAND2x1, a NOR2x1, an AND2x2, an OR2x2, an AO32x1, an OA211x2,
+an OAI22x1 and an OA332x1, all of regular threshold, and a TIELOx1 and a TIEHIx1.
+The tie-low cell drives every input of the cluster's spares, the flops' clock,
+scan enable and scan input included, and the tie-high cell's output is open.
+The spares' outputs are open. Every cell of a cluster is fixed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 16 12 36 36
 
-   * - View
-     - Tile (``home_slice``)
-     - Top (``keitele_tsa``)
-   * - GDS
-     - Changed: 174 cells added, 18 removed, one resized, wires redrawn on
-       348 nets near them
-     - Changed: the eight tiles are release 1.2's, the top's own shapes are
-       release 1.1's
-   * - LEF
-     - Unchanged
-     - Unchanged
-   * - Liberty
-     - Changed values at every corner (the ring ports' arcs see the new read
-       multiplexer)
-     - Changed values at every corner, through the tiles' views
-   * - Netlist
-     - Changed: 21 flops and their logic, the new flops on scan chains 2, 3
-       and 8 of the tile
-     - Unchanged
-   * - SPEF
-     - Changed
-     - Unchanged
-   * - SDC
-     - Rewritten from the new tile's timing session
-     - Rewritten, equal in content to release 1.1's
+   * - Level
+     - Clusters
+     - Centres
+     - Names
+   * - Tile
+     - 24
+     - Six columns 17.18 um apart by four rows 16.20 um apart, from (9.671,
+       8.640) um in the tile's coordinates (``flow/home_slice/spare_clusters.csv``)
+     - ``spare_cNN_KIND_I`` in each tile instance, for example
+       ``u_slice_3/spare_c07_nand2_0``; KIND is one of ``scan_flop``,
+       ``inv_small``, ``inv_large``, ``buf_hold``, ``buf_drive``, ``nand2``,
+       ``nor2``, ``and2``, ``or2``, ``ao32``, ``oa211``, ``oai22``, ``oa332``,
+       ``tie_low`` and ``tie_high``, and the tie net is ``spare_cNN_low``
+   * - Top
+     - 45
+     - Two staggered rows along the spine at y 78.6 and 97.4 um, and a
+       column of four (y 74.3 to 101.6 um) at 22 um from each die edge
+       (``flow/keitele_tsa/spare_clusters.csv``)
+     - ``spare_cNN_KIND_I`` as in the tile
 
-In release 1.2 the tile's core chains 2 and 3 hold 993 and 997 flops and its
-ring chain 97, so the block's chains 8 *t* + 2 and 8 *t* + 3 are that long and
-chain 68 holds 895 flops.
+Each cluster's cells stand within 4 um of its centre in x, on the rows nearest
+it, and clear of the straps (M5 in the tile, M3 at the top). Every register of
+either level lies within 20 um of a spare (``make check-spares``). To use a spare,
+a change cuts its inputs from the tie net and wires its pins in metal. A used
+flop takes its clock from the nearest leaf net of the same clock and joins a
+scan chain of that clock, since every register but the reset synchronizers'
+flops is a scan flop.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+REVISION reads 0x0103 in release 1.3. Each bit N has a pair of cells,
+``u_ring_registers.u_revision.bit_pair[N].u_high`` (TIEHIx1, pin H) and
+``.u_low`` (TIELOx1, pin L), abutted in one row with the high cell on the west.
+The sixteen pairs stand side by side in bit order on the top's row at y 103.95
+um, from x 9.882 um to 15.606 um, beside the top ring node near the ring input
+pins. The net that the read
+multiplexer reads for bit N is on H of the pair's high cell for a one and on L
+of its low cell for a zero. The other cell's output drives a net with no load.
+
+A later release sets bit N by moving the read multiplexer's net from one output
+pin of the pair to the other, which is 0.162 um away: the M1 and via shapes on
+the old pin and the short wire to it are removed, and the wire is drawn to the
+other pin. Nothing else changes, and the netlist differs only in which cell of
+the pair drives the bit's net. ``make check-spares`` reads the value off the pairs
+in a final layout and compares it with the release's number.
 
 
 Views

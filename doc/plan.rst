@@ -930,8 +930,8 @@ The reach of 20 um sets the count, and the 1% of placed cells is a floor:
   21.23 um pitch. The cluster ports' registers stand in fenced bands up to
   18.2 um deep at both ends of the spine, under the ports' pins, where the
   top's wiring is fullest. No cluster stands in those bands. Instead a column
-  of four clusters (y 73.5, 82.0, 90.5 and 99.0 um) stands at 22 um from each
-  die edge, just inside the bands, whose registers then lie within 18.5 um of a
+  of four clusters (y 74.3, 83.4, 92.5 and 101.6 um) stands at 22 um from each
+  die edge, just inside the bands, whose registers then lie within 20 um of a
   spare. That makes 45 clusters and 675 spares.
 
 A metal-only fix is expected to be a logic correction of a few gates and at most
@@ -953,7 +953,10 @@ Cells are placed row by row from the cluster centre outward, within 4 um of it i
 x, on free sites whose span keeps 20 nm clear of the level's vertical straps (M5 in
 the tile, M3 at the top). The via stacks under those straps block the lower
 layers there, and a spare's pins must stay reachable. The clusters are fixed
-before detailed placement, which legalizes the other cells around them.
+before global placement, so that the placer spreads the logic around them. Fixed
+after global placement instead, they pushed the tile's legalized cells aside and
+its clock tree grew from 240 to 297 ps at SS (*Release 1.3 base* in
+*Keitele-TSA runs*).
 
 Measured figures
 ----------------

@@ -10,14 +10,6 @@ run_hook place
 # Each switching port gets a buffer of its own
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
-global_placement -timing_driven -routability_driven -density 0.70
-
-# The design repair also builds the scan enable's buffer tree
-estimate_parasitics -placement
-repair_design
-repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
-repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
-
 # No endpoint without a constraint. The spare flops' clocks are tied, so they come after this check.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -27,8 +19,16 @@ if {$setup_faults ne ""} {
     error "the constraints leave endpoints or clocks unchecked"
 }
 
-# Spare clusters, fixed clear of the M5 straps before the cells are legalized around them
+# Spare clusters, fixed clear of the M5 straps, so that the placer spreads the logic around them
 place_spare_clusters $::env(FLOW_COMMON)/spare_cells.csv [file dirname [info script]]/spare_clusters.csv M5
+
+global_placement -timing_driven -routability_driven -density 0.70
+
+# The design repair also builds the scan enable's buffer tree
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 optimize_mirroring
 check_placement

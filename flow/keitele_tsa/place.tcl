@@ -111,6 +111,9 @@ for {set slice 0} {$slice < 8} {incr slice} {
     puts "region request_allocator_$slice: $count registers"
 }
 
+# Spare clusters, fixed clear of the M3 straps, so that the placer spreads the logic around them
+place_spare_clusters $::env(FLOW_COMMON)/spare_cells.csv [file dirname [info script]]/spare_clusters.csv M3
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -skip_io
 
 # The revision's tie pairs beside the ring node's registers, kept from the tie repair below
@@ -120,9 +123,6 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
-
-# Spare clusters, fixed clear of the M3 straps before the cells are legalized around them
-place_spare_clusters $::env(FLOW_COMMON)/spare_cells.csv [file dirname [info script]]/spare_clusters.csv M3
 detailed_placement
 improve_placement
 check_placement
