@@ -102,3 +102,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/peak_reads_entries.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/waiter_link_kept.patch"
+fails = "bench"

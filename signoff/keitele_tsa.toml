@@ -105,3 +105,8 @@ reason = "each port replaces the cluster bits of the core number with its own cl
 what = "constant_output"
 names = ["cluster0_grant_data[23]", "cluster0_grant_data[22]", "cluster0_grant_data[21]", "cluster1_grant_data[23]", "cluster1_grant_data[22]", "cluster2_grant_data[23]", "cluster2_grant_data[21]", "cluster3_grant_data[23]", "cluster4_grant_data[22]", "cluster4_grant_data[21]", "cluster5_grant_data[22]", "cluster6_grant_data[21]"]
 reason = "the cluster bits of a grant word are the port's own number, so the bits that are zero in that number are zero in every grant"
+
+# Faults of this design that the bench must catch
+[[fault]]
+patch = "tests/cases/faults/revision_one_bit.patch"
+fails = "bench"

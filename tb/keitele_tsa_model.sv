@@ -7,6 +7,9 @@ package keitele_tsa_model;
   localparam int WINDOW = 16;
   localparam bit [31:0] DEFAULT_SEED = 32'h9E37_79B9;
 
+  // REVISION of the top node in this release: major number above, minor below
+  localparam bit [15:0] RELEASE_REVISION = 16'h0103;
+
   // The design's default, which the bench never overrides: a change of the
   // default has to be made here too.
   localparam int FLOW_ENTRIES = 43;
@@ -124,6 +127,22 @@ package keitele_tsa_model;
     return {^(tag & mask_2), ^(tag & mask_1), ^(tag & mask_0)};
   endfunction
 
+  // The top node's registers once a snapshot has landed. The seed register,
+  // the active seed and the accepted count are the bench's own copies.
+  function automatic bit [15:0] top_register(bit [5:0] address, bit [31:0] seed, bit [31:0] active_seed,
+                                             int accepted);
+    case (address)
+      6'h00: return seed[15:0];
+      6'h01: return seed[31:16];
+      6'h02: return 16'd1;
+      6'h03: return active_seed[15:0];
+      6'h04: return active_seed[31:16];
+      6'h05: return 16'(accepted);
+      6'h06: return RELEASE_REVISION;
+      default: return 16'd0;
+    endcase
+  endfunction
+
   class arbiter_model;
 
     flow_t flows[bit [34:0]];
@@ -164,6 +183,14 @@ package keitele_tsa_model;
     int shown_low[SLICES];
     int shown_high[SLICES];
 
+    // The request toggle of each tile node turns with every snapshot and a
+    // ring reset returns it to 0, which captures when it was 1. A third
+    // write before a landing adds a snapshot or not, so the toggle is then
+    // unknown until the next ring reset.
+    bit request_toggle[SLICES];
+    bit toggle_known[SLICES];
+    bit second_due[SLICES];
+
     // Requests that each slice must hold, seen from the cluster ports: the edge by
     // which a request has left its port, the requests that may still wait in
     // each port (oldest first), and a count for each of the slice's last edges
@@ -177,6 +204,11 @@ package keitele_tsa_model;
 
     function new();
       clear();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        request_toggle[slice] = 0;
+        toggle_known[slice] = 1;
+        second_due[slice] = 0;
+      end
     endfunction
 
     function void clear();
@@ -259,8 +291,15 @@ package keitele_tsa_model;
         closing_low[slice] = window_low[slice];
         next_high[slice] = entries[slice];
         capture_due[slice] = 1;
+        request_toggle[slice] ^= 1;
       end else begin
         closing_low[slice] = -1;
+        if (!second_due[slice]) begin
+          second_due[slice] = 1;
+          request_toggle[slice] ^= 1;
+        end else begin
+          toggle_known[slice] = 0;
+        end
       end
       window_low[slice] = -1;
     endfunction
@@ -275,16 +314,28 @@ package keitele_tsa_model;
       shown_high[slice] = window_high[slice];
       window_high[slice] = next_high[slice];
       capture_due[slice] = 0;
+      second_due[slice] = 0;
       settle(slice);
     endfunction
 
-    // A snapshot in flight may be dropped before its capture, and the reset
-    // may capture by itself, so only window_high stays good.
+    // With the toggle at 0 and nothing in flight the window goes on through
+    // the reset. With the toggle at 1 the reset's own capture opens a window
+    // at about the count of now, and later changes raise window_high as they
+    // are judged. A snapshot in flight may be dropped before its capture, so
+    // then only window_high stays good.
     function void ring_reset_started();
       ring_resetting = 1;
       for (int slice = 0; slice < SLICES; slice++) begin
+        if (capture_due[slice] || !toggle_known[slice]) begin
+          window_low[slice] = -1;
+        end else if (request_toggle[slice]) begin
+          window_high[slice] = entries[slice];
+          window_low[slice] = -1;
+        end
         capture_due[slice] = 0;
-        window_low[slice] = -1;
+        second_due[slice] = 0;
+        request_toggle[slice] = 0;
+        toggle_known[slice] = 1;
         shown_low[slice] = 0;
         shown_high[slice] = 0;
       end
@@ -650,6 +701,25 @@ package keitele_tsa_model;
       end
     endfunction
 
+    // A hand-over goes to the oldest waiter. An earlier atomic switch of the
+    // same cluster onto the flow reached the slice first, and one still
+    // unanswered waits, since its response would have come first otherwise.
+    function int waiter_ahead(pending_t entry);
+      int first_core;
+      first_core = int'(entry.request.core[5:3]) * 8;
+      for (int core = first_core; core < first_core + 8; core++) begin
+        for (int index = 0; index < pending[core].size(); index++) begin
+          pending_t other;
+          other = pending[core][index];
+          if (other.serial < entry.serial && other.slice == entry.slice && other.request.flow_type == ATOMIC
+              && other.request.op == SWITCH && other.request.tag == entry.request.tag) begin
+            return core;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
     function bit releasing(bit [5:0] core, bit [31:0] tag);
       for (int index = 0; index < pending[core].size(); index++) begin
         if (pending[core][index].request.op == RELEASE && pending[core][index].request.flow_type == ATOMIC
@@ -690,7 +760,12 @@ package keitele_tsa_model;
       if (outcome.deferred) begin
         bit [5:0] holder;
         if (request.flow_type == ATOMIC && grant.status == GRANTED && grant.position == request.position) begin
+          int ahead;
           holder = flows[key].holder;
+          ahead = waiter_ahead(entry);
+          if (ahead >= 0) begin
+            return $sformatf("%s while core %0d of the same cluster waits ahead of it (hand-over order)", text, ahead);
+          end
           if (releasing(holder, request.tag)) begin
             if (apply) begin
               pair_open[entry.slice] = 1;

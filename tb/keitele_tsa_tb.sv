@@ -21,6 +21,7 @@ module keitele_tsa_tb;
   localparam bit [5:0] ACTIVE_SEED_LO = 6'h03;
   localparam bit [5:0] ACTIVE_SEED_HI = 6'h04;
   localparam bit [5:0] ACCEPTED = 6'h05;
+  localparam bit [5:0] REVISION = 6'h06;
   localparam bit [5:0] ENTRIES = 6'h03;
   localparam bit [5:0] GRANTS = 6'h04;
   localparam bit [5:0] RETRIES = 6'h05;
@@ -55,6 +56,8 @@ module keitele_tsa_tb;
   localparam int FAMILY_TABLE = 8;
   localparam int FAMILY_SWEEP = 9;
   localparam int FAMILY_PEAK_ENTRIES = 10;
+  localparam int FAMILY_LINKS = 11;
+  localparam int FAMILY_RETIRE = 12;
 
   // run options
   string test_name = "random";
@@ -972,10 +975,10 @@ module keitele_tsa_tb;
     ring_run(frames, results);
   endtask
 
-  // the registers that a status check compares
+  // the registers that a status check compares, with address 7 of the top node unmapped
   function automatic bit status_register(int node, int address);
     if (node == 0) begin
-      return address != SNAPSHOT && (address < 6 || address == PEAK_ENTRIES);
+      return address != SNAPSHOT;
     end
     return address >= ENTRIES && address <= PEAK_ENTRIES;
   endfunction
@@ -1057,11 +1060,9 @@ module keitele_tsa_tb;
       end
       expected[SNAPSHOT] = 16'd1;
       if (node == 0) begin
-        expected[SEED_LO] = seed_register[15:0];
-        expected[SEED_HI] = seed_register[31:16];
-        expected[ACTIVE_SEED_LO] = active_seed[15:0];
-        expected[ACTIVE_SEED_HI] = active_seed[31:16];
-        expected[ACCEPTED] = 16'(model.accepted);
+        for (int address = 0; address < 8; address++) begin
+          expected[address] = top_register(6'(address), seed_register, active_seed, model.accepted);
+        end
       end else begin
         expected[ENTRIES] = 16'(model.entries[node - 1]);
         expected[GRANTS] = 16'(model.grants[node - 1]);
@@ -1170,6 +1171,15 @@ module keitele_tsa_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(core_tick);
   endtask
+
+  function automatic bit ports_empty();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (port_valid[cluster] || send_queue[cluster].size() != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   // Stops new work, lets every core leave its flow and waits for every response.
   task automatic drain_now(string label, int limit);
@@ -1716,6 +1726,69 @@ module keitele_tsa_tb;
     run_steps();
   endtask
 
+  // The holder of position p of slice s's flow in a long retirement
+  function automatic int retire_core(int slice, int position);
+    return core_of((slice + position) % CLUSTERS, position / 2);
+  endfunction
+
+  // An ordered flow in every slice with out positions 0 to out - 1, of which
+  // 1 to early_last leave early. The release of position 0 then retires
+  // early_last + 1 positions at once.
+  task automatic long_retirement(int round, int out, int early_last, string label);
+    bit [31:0] flow[SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      flow[slice] = tag_in_slice(FAMILY_RETIRE, round * SLICES + slice, slice, active_seed);
+    end
+    for (int position = 0; position < out; position++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.send(retire_core(slice, position), flow[slice], ORDERED, SWITCH, 14'd0);
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.expect_grant(retire_core(slice, position), SWITCH, GRANTED, 14'(position), {label, ": positions"});
+      end
+    end
+    for (int position = 1; position <= early_last; position++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.send(retire_core(slice, position), flow[slice], ORDERED, EARLY_RELEASE, 14'(position));
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.expect_grant(retire_core(slice, position), EARLY_RELEASE, GRANTED, 14'(position), {label, ": early release"});
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plan.send(retire_core(slice, 0), flow[slice], ORDERED, RELEASE, 14'd0);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plan.expect_grant(retire_core(slice, 0), RELEASE, GRANTED, 14'd0, {label, ": position 0 retires the run"});
+    end
+
+    // the positions after the run retire in order, the first of them at once
+    for (int position = early_last + 1; position < out; position++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.send(retire_core(slice, position), flow[slice], ORDERED, RELEASE, 14'(position));
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan.expect_grant(retire_core(slice, position), RELEASE, GRANTED, 14'(position), {label, ": oldest after the run"});
+      end
+    end
+
+    // the entry is free, so the flow starts again at position 0
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plan.exchange(retire_core(slice, 0), flow[slice], ORDERED, SWITCH, 14'd0, GRANTED, 14'd0, {label, ": flow freed"});
+      plan.exchange(retire_core(slice, 0), flow[slice], ORDERED, RELEASE, 14'd0, GRANTED, 14'd0, {label, ": flow freed"});
+    end
+    plan.leftovers(label);
+    run_steps();
+  endtask
+
+  // Fourteen positions retired by one release with one more out, and all
+  // sixteen of a full window
+  task automatic case_long_retirement();
+    long_retirement(0, 15, 13, "fourteen positions retire at once");
+    long_retirement(1, WINDOW, WINDOW - 1, "sixteen positions retire at once");
+    check_status("long retirements");
+  endtask
+
   // Every slice's table filled at once, one flow from each core in each wave.
   // Core n holds flows n, n + 64, ... of slice n mod 8.
   task automatic case_full_tables();
@@ -1745,6 +1818,24 @@ module keitele_tsa_tb;
     end
     for (int slice = 0; slice < SLICES; slice++) begin
       plan.expect_grant(core_of(slice, slice), SWITCH, RETRY, 14'(500 + slice), "full tables: allocation past the last entry");
+    end
+
+    // One flow of each slice at a time is freed and switched onto again, so
+    // the freed entry is the only free one. It still holds the old tag, and
+    // only its valid bit keeps the switch from finding the flow there.
+    for (int first = 0; first < flows; first += SLICES) begin
+      for (int n = first; n < first + SLICES; n++) begin
+        plan.send(n % CORES, tags[n], ATOMIC, RELEASE, 14'(n));
+      end
+      for (int n = first; n < first + SLICES; n++) begin
+        plan.expect_grant(n % CORES, RELEASE, GRANTED, 14'(n), "full tables: the only free entry");
+      end
+      for (int n = first; n < first + SLICES; n++) begin
+        plan.send(n % CORES, tags[n], ATOMIC, SWITCH, 14'(n));
+      end
+      for (int n = first; n < first + SLICES; n++) begin
+        plan.expect_grant(n % CORES, SWITCH, GRANTED, 14'(n), "full tables: freed flow allocated again");
+      end
     end
 
     // Each flow is freed by its holder. A release of a flow that was not
@@ -2245,6 +2336,93 @@ module keitele_tsa_tb;
     run_steps();
   endtask
 
+  // Slice 0's queue pops a response in a cycle in which update writes a
+  // hand-over's two responses and the slice takes a request, and more
+  // hand-overs follow one a cycle. The response behind the popped one goes to
+  // cluster 0, whose grant channel a burst from the seven other slices then
+  // holds, so the queue stops. Two untagged requests of cluster 0 give the
+  // pop and the held head, and the trials shift them and the hand-overs
+  // against the burst. The credits must keep ready low from that pop on, or
+  // the queue overflows and a response is lost.
+  task automatic model_pop_beside_hand_over(int trial, int lead, int gap);
+    bit [31:0] blocking[CLUSTERS];
+    bit [31:0] flow[6];
+    bit [31:0] untagged;
+    int head_core;
+    string label;
+    label = $sformatf("pop beside a hand-over, trial %0d", trial);
+    head_core = core_of(0, 0);
+    untagged = model_tag(2000 + trial, 0);
+    for (int k = 1; k < CLUSTERS; k++) begin
+      blocking[k] = model_tag(2100 + 20 * trial + k, k);
+    end
+    for (int i = 1; i <= 5; i++) begin
+      flow[i] = model_tag(2110 + 20 * trial + i, 0);
+    end
+
+    // holders, then cluster 0 waits in slices 1 to 7 and five waiters in slice 0
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.send(core_of(k, 5), blocking[k], ATOMIC, SWITCH, 14'd0);
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i, 6), flow[i], ATOMIC, SWITCH, 14'(i));
+    end
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.expect_grant(core_of(k, 5), SWITCH, GRANTED, 14'd0, {label, ": holder in another slice"});
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.expect_grant(core_of(i, 6), SWITCH, GRANTED, 14'(i), {label, ": holder in slice 0"});
+    end
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.send(core_of(0, k), blocking[k], ATOMIC, SWITCH, 14'(k));
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i % 7 + 1, 7), flow[i], ATOMIC, SWITCH, 14'(10 + i));
+    end
+    plan.silence(core_of(0, 1), SWITCH, 20, {label, ": waiters"});
+
+    // slice 0 goes last in cluster 0's round robin
+    plan.exchange(head_core, untagged, UNTAGGED, SWITCH, 14'd1, GRANTED, 14'd1, {label, ": round-robin start"});
+
+    // the burst to cluster 0, the two untagged requests and the hand-overs
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.send(core_of(k, 5), blocking[k], ATOMIC, RELEASE, 14'd0);
+    end
+    plan.wait_cycles(lead);
+    plan.send(head_core, untagged, UNTAGGED, SWITCH, 14'd2);
+    plan.send(head_core, untagged, UNTAGGED, RELEASE, 14'd3);
+    plan.wait_cycles(gap);
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i, 6), flow[i], ATOMIC, RELEASE, 14'(20 + i));
+    end
+    plan.expect_grant(head_core, SWITCH, GRANTED, 14'd2, {label, ": untagged switch"});
+    plan.expect_grant(head_core, RELEASE, GRANTED, 14'd3, {label, ": untagged release"});
+    for (int i = 1; i <= 5; i++) begin
+      plan.expect_grant(core_of(i, 6), RELEASE, GRANTED, 14'(20 + i), {label, ": holder leaves"});
+      plan.expect_grant(core_of(i % 7 + 1, 7), SWITCH, GRANTED, 14'(10 + i), {label, ": flow handed over"});
+    end
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.expect_grant(core_of(k, 5), RELEASE, GRANTED, 14'd0, {label, ": blocking flow released"});
+      plan.expect_grant(core_of(0, k), SWITCH, GRANTED, 14'(k), {label, ": blocking flow handed to cluster 0"});
+    end
+
+    // the new holders leave
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.send(core_of(0, k), blocking[k], ATOMIC, RELEASE, 14'(k));
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.send(core_of(i % 7 + 1, 7), flow[i], ATOMIC, RELEASE, 14'(30 + i));
+    end
+    for (int k = 1; k < CLUSTERS; k++) begin
+      plan.expect_grant(core_of(0, k), RELEASE, GRANTED, 14'(k), {label, ": cleared"});
+    end
+    for (int i = 1; i <= 5; i++) begin
+      plan.expect_grant(core_of(i % 7 + 1, 7), RELEASE, GRANTED, 14'(30 + i), {label, ": cleared"});
+    end
+    plan.leftovers(label);
+    run_steps();
+  endtask
+
   // Sequence replay_input_register.txt
   task automatic model_replay_input_register(int round, int gap);
     bit [31:0] flow;
@@ -2576,6 +2754,83 @@ module keitele_tsa_tb;
     peak_flows(none, kept, RELEASE, "peak entries: flows after a ring reset");
   endtask
 
+  // One snapshot of one node, written alone and polled until it has landed
+  task automatic single_snapshot(int node, string label);
+    frame_t frames[$];
+    frame_t results[$];
+    bit landed;
+    frames.push_back(make_frame(1, node, SNAPSHOT, 16'd0));
+    landed = 0;
+    for (int poll = 0; poll < 20 && !landed; poll++) begin
+      frames.push_back(make_frame(0, node, SNAPSHOT, 16'd0));
+      ring_run(frames, results);
+      landed = results.size() == frames.size() && results[frames.size() - 1].data[0] === 1'b1;
+      frames.delete();
+    end
+    if (!landed) begin
+      fail($sformatf("%s: node %0d's snapshot did not land within 20 polls", label, node));
+    end
+  endtask
+
+  // A ring reset with no snapshot in flight, for slice 2 after an odd number
+  // of snapshots of its node and for slice 4 after an even number. Slice 2's
+  // reset returns the request toggle to 0, and the capture that causes closes
+  // the window with the two flows then held. Slice 4's window goes on through
+  // the reset. Both then hold five flows and drop to one.
+  task automatic case_peak_reset_parity();
+    int none[SLICES];
+    int held[SLICES];
+    int kept[SLICES];
+    int odd;
+    int even;
+    string label;
+    odd = 2;
+    even = 4;
+    label = "peak entries: ring reset after odd and even snapshots";
+    check_status({label, ", start"});
+    if (!model.toggle_known[odd] || !model.toggle_known[even]) begin
+      fail($sformatf("%s: the bench lost count of the snapshots", label));
+    end
+    if (!model.request_toggle[odd]) begin
+      single_snapshot(odd + 1, label);
+    end
+    if (model.request_toggle[even]) begin
+      single_snapshot(even + 1, label);
+    end
+    if (!model.request_toggle[odd] || model.request_toggle[even]) begin
+      fail($sformatf("%s: nodes %0d and %0d left with toggles %0d and %0d", label, odd + 1, even + 1,
+                     model.request_toggle[odd], model.request_toggle[even]));
+    end
+
+    // nine flows in the window before the reset, two of them held through it
+    for (int slice = 0; slice < SLICES; slice++) begin
+      none[slice] = 0;
+      held[slice] = slice == odd || slice == even ? 9 : 0;
+      kept[slice] = slice == odd || slice == even ? 2 : 0;
+    end
+    peak_flows(none, held, SWITCH, label);
+    peak_flows(kept, held, RELEASE, label);
+    wait_cycles(10);
+    pulse_ring_reset(4, 0.5, 0.5);
+    repeat (RING_FIRST_EDGE) @(ring_tick);
+
+    // five flows after the release, then one
+    for (int slice = 0; slice < SLICES; slice++) begin
+      held[slice] = slice == odd || slice == even ? 5 : 0;
+    end
+    peak_flows(kept, held, SWITCH, label);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      kept[slice] = slice == odd || slice == even ? 1 : 0;
+    end
+    peak_flows(kept, held, RELEASE, label);
+    check_status(label);
+    expect_peak(odd, 1, 5, 5, {label, ", odd: window from the reset's capture"});
+    expect_peak(even, 1, 9, 9, {label, ", even: window from the last snapshot before the reset"});
+    note($sformatf("%s: slice %0d showed %0d, slice %0d showed %0d", label, odd, last_snapshot[odd + 1][PEAK_ENTRIES],
+                   even, last_snapshot[even + 1][PEAK_ENTRIES]));
+    peak_flows(none, kept, RELEASE, label);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Tests
 
@@ -2591,6 +2846,7 @@ module keitele_tsa_tb;
     case_arrival_order();
     case_errors();
     case_retries();
+    case_long_retirement();
     case_full_tables();
     sweep_parked_releases();
     check_status("directed");
@@ -2607,6 +2863,9 @@ module keitele_tsa_tb;
     end
     model_lookup_bypass();
     model_ordered_wait_cycle();
+    for (int trial = 0; trial < 32; trial++) begin
+      model_pop_beside_hand_over(trial, trial % 8, trial / 8);
+    end
   endtask
 
   task automatic test_round_trip();
@@ -2732,9 +2991,14 @@ module keitele_tsa_tb;
 
   task automatic background_ring();
     while (background_running) begin
-      case (random_below(4))
+      case (random_below(5))
         0: expect_register(0, SEED_LO, seed_register[15:0], "background read");
         1: expect_register(0, SEED_HI, seed_register[31:16], "background read");
+        3: begin
+          bit [5:0] address;
+          address = chance(50) ? REVISION : REVISION + 6'd1 + 6'(random_below(57));
+          expect_register(0, address, address == REVISION ? RELEASE_REVISION : 16'd0, "background top node read");
+        end
         2: begin
           int node;
           bit [5:0] address;
@@ -2848,6 +3112,7 @@ module keitele_tsa_tb;
       credit_burst(round, round);
     end
     sweep_hand_overs();
+    case_waiter_links();
     note($sformatf("hand-over: cluster 1 ready low in %0d cycles, %0d responses later than 40 cycles",
                    ready_low_cycles[1], late_responses));
     note($sformatf("hand-over: slice 0 wrote %0d grants, slices 1 to 7 %0d", model.grants[0],
@@ -2986,6 +3251,88 @@ module keitele_tsa_tb;
     plan.leftovers("hand-over sweep");
     run_steps();
     note($sformatf("hand-over sweep: 512 hand-overs in %0d cycles", cycle - start));
+  endtask
+
+  // Every core waits behind another on an atomic flow of every slice, so that
+  // the link from each waiter to the next decides a hand-over. In round r the
+  // eight cores of cluster k wait in slice (k + r) mod 8, in the order of
+  // their port, behind a holder from cluster k + 4. The first eight rounds
+  // chain the cores upwards and the next eight downwards, so in each slice
+  // every core is followed by two different cores, and the last of a chain
+  // is inside the chain in the other pass.
+  function automatic int link_waiter(int round, int cluster, int turn);
+    int shift;
+    shift = round % CLUSTERS;
+    return core_of(cluster, round < CLUSTERS ? (shift + turn) % 8 : (shift - turn + 8) % 8);
+  endfunction
+
+  function automatic bit [13:0] link_position(int round, int core, int offset);
+    return 14'(offset + round * CORES + core);
+  endfunction
+
+  task automatic link_round(int round);
+    bit [31:0] flow[CLUSTERS];
+    int holder[CLUSTERS];
+    int releaser;
+    string label;
+    label = $sformatf("waiter links round %0d", round);
+
+    // cluster k's flow is homed in slice k + r and held by a core of cluster k + 4
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      flow[cluster] = tag_in_slice(FAMILY_LINKS, round * CLUSTERS + cluster, (cluster + round) % SLICES, active_seed);
+      holder[cluster] = core_of((cluster + 4) % CLUSTERS, round % 8);
+      plan.send(holder[cluster], flow[cluster], ATOMIC, SWITCH, link_position(round, holder[cluster], 0));
+    end
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      plan.expect_grant(holder[cluster], SWITCH, GRANTED, link_position(round, holder[cluster], 0), {label, ": holder"});
+    end
+
+    // each cluster's eight switches wait in port order
+    for (int turn = 0; turn < 8; turn++) begin
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        plan.send(link_waiter(round, cluster, turn), flow[cluster], ATOMIC, SWITCH,
+                  link_position(round, link_waiter(round, cluster, turn), 4096));
+      end
+    end
+    plan.wait_cycles(20);
+    for (int turn = 0; turn < 8; turn++) begin
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        plan.silence(link_waiter(round, cluster, turn), SWITCH, 0, {label, ": waiters"});
+      end
+    end
+
+    // nine releases on each flow, each handing it to the next waiter
+    for (int turn = 0; turn <= 8; turn++) begin
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        releaser = turn == 0 ? holder[cluster] : link_waiter(round, cluster, turn - 1);
+        plan.send(releaser, flow[cluster], ATOMIC, RELEASE, link_position(round, releaser, 8192));
+      end
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        releaser = turn == 0 ? holder[cluster] : link_waiter(round, cluster, turn - 1);
+        plan.expect_grant(releaser, RELEASE, GRANTED, link_position(round, releaser, 8192), {label, ": holder leaves"});
+        if (turn < 8) begin
+          plan.expect_grant(link_waiter(round, cluster, turn), SWITCH, GRANTED,
+                            link_position(round, link_waiter(round, cluster, turn), 4096), {label, ": next waiter in port order"});
+        end
+      end
+      if (turn < 7) begin
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+          plan.silence(link_waiter(round, cluster, turn + 1), SWITCH, 0, {label, ": later waiters still wait"});
+        end
+      end
+    end
+    run_steps();
+  endtask
+
+  task automatic case_waiter_links();
+    longint start;
+    start = cycle;
+    for (int round = 0; round < 2 * CLUSTERS; round++) begin
+      link_round(round);
+    end
+    plan.leftovers("waiter links");
+    run_steps();
+    note($sformatf("waiter links: 1024 waiters handed their flows in port order in %0d cycles", cycle - start));
   endtask
 
   // Cluster 0 waits on one atomic flow in each slice. Their holders release
@@ -3246,7 +3593,11 @@ module keitele_tsa_tb;
       for (int node = 0; node < (round == 0 ? RING_NODES : 1); node++) begin
         for (int address = 2; address < 8; address++) begin
           frames.push_back(make_frame(0, node, 6'(address), 16'd0));
-          expected.push_back(address == 2 ? 16'd1 : 16'd0);
+          if (node == 0 && address == REVISION) begin
+            expected.push_back(RELEASE_REVISION);
+          end else begin
+            expected.push_back(address == 2 ? 16'd1 : 16'd0);
+          end
         end
       end
       expect_batch(frames, expected, "registers after a ring reset");
@@ -3263,6 +3614,7 @@ module keitele_tsa_tb;
     end
     check_status("default seed after a ring reset and a core reset");
     case_peak_ring_reset();
+    case_peak_reset_parity();
   endtask
 
   localparam int PORT_FLOWS = 6;
@@ -3499,6 +3851,82 @@ module keitele_tsa_tb;
     end
   endtask
 
+  // Cluster c sends slice c an untagged switch and an untagged early release
+  // in turn, as fast as its cores' slots allow. The slice takes them in port
+  // order, so its grant and error counts never differ by more than one.
+  bit stream_running = 0;
+
+  task automatic response_stream(int cluster);
+    bit [31:0] tag;
+    int sent;
+    tag = tag_in_slice(FAMILY_DIRECTED, 900 + cluster, cluster, active_seed);
+    sent = 0;
+    while (stream_running) begin
+      int core;
+      bit [1:0] op;
+      core = core_of(cluster, (sent / 2) % 8);
+      op = sent % 2 == 0 ? SWITCH : EARLY_RELEASE;
+      if (send_queue[cluster].size() < 2 && out_count[core][slot_of(op)] == 0) begin
+        issue(cluster, make_request(tag, UNTAGGED, op, core, 14'(sent)));
+        sent++;
+      end else begin
+        @(core_tick);
+      end
+    end
+  endtask
+
+  // Snapshots taken while every slice answers a request a cycle. The values
+  // of one snapshot come from one core clock cycle, so each tile's grants
+  // and errors since the stream began differ by at most one.
+  task automatic case_snapshot_consistency();
+    int grants_before[SLICES];
+    int errors_before[SLICES];
+    bit [15:0] values[RING_NODES][8];
+    bit [15:0] grants;
+    bit [15:0] errors;
+    int waited;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      grants_before[slice] = model.grants[slice];
+      errors_before[slice] = model.errors[slice];
+    end
+    stream_running = 1;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      fork
+        automatic int stream_cluster = cluster;
+        response_stream(stream_cluster);
+      join_none
+    end
+    wait_cycles(40);
+    for (int round = 0; round < 4; round++) begin
+      snapshot_all(values);
+      for (int node = 1; node < RING_NODES; node++) begin
+        grants = values[node][GRANTS] - 16'(grants_before[node - 1]);
+        errors = values[node][ERRORS] - 16'(errors_before[node - 1]);
+        if (grants != errors && grants != errors + 16'd1) begin
+          fail($sformatf("snapshot under traffic %0d: node %0d shows %0d grants and %0d errors since the stream began, not from one cycle",
+                         round, node, grants, errors));
+        end
+        if (grants < 16'd20 || values[node][ENTRIES] != 16'd0 || values[node][RETRIES] != 16'(model.retries[node - 1])) begin
+          fail($sformatf("snapshot under traffic %0d: node %0d shows %0d grants, ENTRIES %0d and RETRIES %0d", round, node,
+                         grants, values[node][ENTRIES], values[node][RETRIES]));
+        end
+      end
+      wait_cycles(random_below(20));
+    end
+    stream_running = 0;
+    waited = 0;
+    while (waited < 200 && (model.outstanding() != 0 || !ports_empty())) begin
+      @(core_tick);
+      waited++;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      received[core].delete();
+    end
+    note($sformatf("snapshot under traffic: slice 0 answered %0d requests of the stream", model.grants[0] - grants_before[0]
+                   + model.errors[0] - errors_before[0]));
+    check_status("snapshot under traffic: after the stream");
+  endtask
+
   bit walks_done = 0;
 
   task automatic test_ring();
@@ -3530,6 +3958,8 @@ module keitele_tsa_tb;
           value = DEFAULT_SEED[15:0];
         end else if (node == 0 && address == SEED_HI) begin
           value = DEFAULT_SEED[31:16];
+        end else if (node == 0 && address == REVISION) begin
+          value = RELEASE_REVISION;
         end else if (address == SNAPSHOT) begin
           value = 16'd1;
         end
@@ -3599,6 +4029,7 @@ module keitele_tsa_tb;
                14'd0, GRANTED, 14'd0, "ring: flows freed");
     end
     check_status("ring: counts after the flows were freed");
+    case_snapshot_consistency();
   endtask
 
   // ---------------------------------------------------------------------------
