@@ -58,10 +58,33 @@ foreach tile $tiles {
 }
 
 # A level whose parasitics missed would leave a large share of the drivers bare; tie cells have none.
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated} $annotation -> bare
+# Drivers without a load, such as the spare cells' open outputs, need none either.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated} $annotation -> listed]} {
+    fail "no count in report_parasitic_annotation"
+}
+set bare 0
+set unloaded 0
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (.*)\.$} $line -> section]} continue
+    if {$section ne "unannotated drivers" || [string trim $line] eq ""} continue
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} {
+        fail "unannotated driver [string trim $line] not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        incr bare
+    } else {
+        incr unloaded
+    }
+}
+if {$bare + $unloaded != $listed} {
+    fail "report_parasitic_annotation counts $listed unannotated drivers and lists [expr {$bare + $unloaded}]"
+}
 set nets [llength [get_nets -hierarchical *]]
-set annotation_line [format "parasitics: %d of %d nets without, at most 1%%" $bare $nets]
+set annotation_line [format "parasitics: %d of %d nets without, at most 1%%, and %d drivers without a load" $bare $nets $unloaded]
 if {$bare > 0.01 * $nets} {
     fail $annotation_line
 }

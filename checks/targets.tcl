@@ -516,12 +516,16 @@ foreach port $scan_ports {
 judge "scan chains" "[llength $scan_ports] chains, longest $longest" "at most 1000 flops" \
     [expr {[llength $scan_ports] > 0 && $longest <= 1000}]
 
-# Every register on a chain, but the reset synchronizers' own flops
+# Every register on a chain, but the reset synchronizers' own flops. The spare clusters' flops are
+# no registers of the design; make check-spares holds their inputs tied.
 set off_chain {}
 set plain {}
+set spare_flops 0
 foreach inst $sequential {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
         if {![dict exists $on_chain [$inst getName]]} {
             lappend off_chain [$inst getName]
         }
@@ -530,6 +534,7 @@ foreach inst $sequential {
     }
 }
 judge "scan flops off every chain" [llength $off_chain] "none" [expr {[llength $off_chain] == 0}]
+note "  spare flops set aside: $spare_flops"
 judge "registers without scan" [llength $plain] "only the reset synchronizers" [expr {[llength $plain] == 0}]
 foreach name [lrange [concat $off_chain $plain] 0 9] {
     note "  not on a chain: $name"
