@@ -3293,6 +3293,9 @@ module keitele_tsa_tb;
         plan.send(link_waiter(round, cluster, turn), flow[cluster], ATOMIC, SWITCH,
                   link_position(round, link_waiter(round, cluster, turn), 4096));
       end
+      if (round >= CLUSTERS) begin
+        plan.wait_cycles(2);
+      end
     end
     plan.wait_cycles(20);
     for (int turn = 0; turn < 8; turn++) begin
@@ -3324,12 +3327,33 @@ module keitele_tsa_tb;
     run_steps();
   endtask
 
+  // In the downward pass slice 0 holds 27 other atomic flows, so its link
+  // flows take entry 27 of the table. The waiters of that pass come with an
+  // idle cycle between turns, so each append reads the tail from the table
+  // and not from update's result.
+  function automatic bit [31:0] link_filler(int index);
+    return tag_in_slice(FAMILY_LINKS, 1000 + index, 0, active_seed);
+  endfunction
+
+  task automatic link_fillers(bit [1:0] op);
+    for (int core = 0; core < 27; core++) begin
+      plan.send(core, link_filler(core), ATOMIC, op, 14'(12288 + core));
+    end
+    for (int core = 0; core < 27; core++) begin
+      plan.expect_grant(core, op, GRANTED, 14'(12288 + core), "waiter links: slice 0 filler");
+    end
+  endtask
+
   task automatic case_waiter_links();
     longint start;
     start = cycle;
     for (int round = 0; round < 2 * CLUSTERS; round++) begin
+      if (round == CLUSTERS) begin
+        link_fillers(SWITCH);
+      end
       link_round(round);
     end
+    link_fillers(RELEASE);
     plan.leftovers("waiter links");
     run_steps();
     note($sformatf("waiter links: 1024 waiters handed their flows in port order in %0d cycles", cycle - start));
