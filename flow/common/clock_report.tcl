@@ -407,6 +407,8 @@ if {$power_run} {
     line [power_row "clock network (report_power Clock)" [dict get $groups Clock]]
     line [power_row "tree cells ([llength $tree_cells] buffers, inverters, gates)" [power_sum $tree_cells]]
     line [power_row "registers ([llength $registers], whole cells)" [power_sum $registers]]
+    set spares [lmap inst [$block getInsts] { if {[string match spare_* [$inst getName]]} { $inst getName } else continue }]
+    line [power_row "spare clusters ([llength $spares] cells, tie cells included)" [power_sum $spares]]
     line ""
     line "Tree cells are the buffers, inverters and clock gates found by the walk from the clock ports. Their"
     line "switching power is that of the nets they drive, the registers' clock pin capacitance included."
