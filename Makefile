@@ -105,4 +105,4 @@ ci-early: ci-flow views-home_slice keitele_tsa-synth
 	signoff run signoff/keitele_tsa.toml --early $(BUILD)/keitele_tsa/synth.v -j $(THREADS) --out $(CI_OUT)/early_keitele_tsa
 
 ci-targets: ci-flow
-	$(MAKE) check-targets-ci check-spares-cases
+	$(MAKE) check-targets-ci check-targets-cases check-spares-cases

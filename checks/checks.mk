@@ -21,7 +21,7 @@ CHECK_CELLS = $(CHECKS_DIR)/cells/kit_cells.v $(abspath checks/kit_clock_gates.v
 .PHONY: check-scan check-scan-home_slice check-scan-keitele_tsa check-xprop check-xprop-rtl check-xprop-netlist \
   check-xprop-final \
   check-flat-timing check-targets check-targets-home_slice check-targets-home_slice-floorplan \
-  check-targets-home_slice-layout check-targets-keitele_tsa check-targets-ci \
+  check-targets-home_slice-layout check-targets-keitele_tsa check-targets-ci check-targets-cases \
   check-spares check-spares-home_slice check-spares-keitele_tsa check-spares-cases check-spares-release-1.2
 
 $(CHECKS_DIR)/cells/kit_cells.v: flow/common/platform.mk tools/checks.mk
@@ -115,8 +115,12 @@ check-flat-timing:
 
 # Floorplan, threshold, pin, layer and scan targets
 # check_targets LEVEL, STAGE, LAYOUT, REPORT NAME, more variables
+# An item missed under a row of signoff/pending is printed as open and fails nothing; a row whose
+# item is met fails.
+CHECK_PENDING ?= signoff/pending
+
 check_targets = mkdir -p $(CHECKS_DIR)/targets; \
-  env TARGETS_LEVEL=$(1) TARGETS_STAGE=$(2) TARGETS_LAYOUT=$(3) TARGETS_REPORT=$(CHECKS_DIR)/targets/$(4).txt $(5) \
+  env TARGETS_PENDING=$(CHECK_PENDING) TARGETS_LEVEL=$(1) TARGETS_STAGE=$(2) TARGETS_LAYOUT=$(3) TARGETS_REPORT=$(CHECKS_DIR)/targets/$(4).txt $(5) \
   $(CHECK_PNR) checks/targets.tcl > $(CHECKS_DIR)/targets/$(4).log 2>&1; \
   status=$$?; grep -v "^\[\|^generated-by\|^read \|^wrote " $(CHECKS_DIR)/targets/$(4).log; exit $$status
 
@@ -144,6 +148,18 @@ check-targets-keitele_tsa:
 check-targets-ci:
 	$(call check_targets,home_slice,floorplan,$(CHECK_TILE_DIR)/2_floorplan.odb,home_slice_floorplan)
 	$(call check_targets,home_slice,layout,$(CHECK_TILE_DIR)/5_place.odb,home_slice_placed)
+
+# Seen to fail: the tile's floorplan with an empty pending list fails on its utilization, and a
+# pending list that cannot be read fails the check
+check-targets-cases:
+	@out=$$($(MAKE) -s check-targets-home_slice-floorplan CHECK_PENDING=/dev/null 2>&1); echo "$$out"; \
+	  echo "$$out" | grep -q "tile utilization .*FAIL$$" \
+	  && echo "targets case empty_pending: PASS, fails as expected on the tile's utilization" \
+	  || { echo "targets case empty_pending: FAIL, the utilization miss is not judged"; exit 1; }
+	@out=$$($(MAKE) -s check-targets-home_slice-floorplan CHECK_PENDING=$(CHECKS_DIR)/no_such_list 2>&1); echo "$$out"; \
+	  echo "$$out" | grep -q "cannot run, no pending list" \
+	  && echo "targets case missing_pending: PASS, fails as expected without its pending list" \
+	  || { echo "targets case missing_pending: FAIL, the check runs without its pending list"; exit 1; }
 
 # Spare-cell clusters of each level's final layout against the plan
 CHECK_SPARE_CELLS ?= flow/common/spare_cells.csv

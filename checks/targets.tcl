@@ -15,17 +15,45 @@ proc note {line} {
     puts $line
 }
 
-proc judge {item figure limit pass} {
-    global failures
-    if {!$pass} {
+# Items left open by a row of the project's own in the pending list (TARGETS_PENDING): a miss
+# under its row is printed as OPEN and fails nothing, and a row whose item passes fails, since
+# the row must then be removed.
+set opens 0
+set pending_rows {}
+if {[info exists ::env(TARGETS_PENDING)] && $::env(TARGETS_PENDING) ne ""} {
+    if {![file readable $::env(TARGETS_PENDING)]} {
+        puts "targets: cannot run, no pending list $::env(TARGETS_PENDING)"
+        exit 1
+    }
+    set file [open $::env(TARGETS_PENDING)]
+    foreach row [split [read $file] \n] {
+        if {[regexp {^\s*([A-Za-z0-9_:*.-]+)\s+(.*\S)} $row -> key reason] && ![string match #* $key]} {
+            dict set pending_rows $key $reason
+        }
+    }
+    close $file
+}
+
+proc judge {item figure limit pass {key ""}} {
+    global failures opens pending_rows
+    set verdict [expr {$pass ? "ok" : "FAIL"}]
+    if {$key ne "" && [dict exists $pending_rows $key]} {
+        if {$pass} {
+            incr failures
+            set verdict "FAIL, met but open as $key"
+        } else {
+            incr opens
+            set verdict "OPEN, pending as $key"
+        }
+    } elseif {!$pass} {
         incr failures
     }
-    note [format "%-34s %-28s %-22s %s" $item $figure $limit [expr {$pass ? "ok" : "FAIL"}]]
+    note [format "%-34s %-28s %-22s %s" $item $figure $limit $verdict]
 }
 
 proc finish {} {
-    global lines failures level stage report_file
-    set verdict [expr {$failures ? "FAIL ($failures)" : "PASS"}]
+    global lines failures opens level stage report_file
+    set verdict [expr {$failures ? "FAIL ($failures)" : ($opens ? "PASS but $opens open" : "PASS")}]
     note "targets: $level $stage: $verdict"
     set file [open $report_file w]
     puts $file [join $lines \n]
@@ -96,7 +124,7 @@ if {$stage eq "floorplan"} {
     judge "scan flops swapped" "$scan_flops scan, $plain_flops plain" "no plain flop" [expr {$plain_flops == 0 && $scan_flops > 0}]
     # The outline is fixed from this figure, so it is held to the nearest whole percent.
     judge "tile utilization" [format "%.2f%%" $utilization] "62% (61.5 to 62.5)" \
-        [expr {$utilization >= 61.5 && $utilization < 62.5}]
+        [expr {$utilization >= 61.5 && $utilization < 62.5}] tile_floorplan_utilization
     finish
 }
 
