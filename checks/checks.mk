@@ -64,6 +64,8 @@ check-scan-keitele_tsa: $(CHECKS_DIR)/cells/kit_cells.v
 # Four-state run of the RTL top, the synthesized netlists and the final netlists. A missing
 # netlist fails its run.
 CHECK_RTL = $(sort $(TOP_RTL) $(HS_RTL))
+# The RTL instantiates the kit's tie cells for REVISION: the bench's models of them
+CHECK_TIE_MODELS = tb/TIEHIx1_ASAP7_75t_R.v tb/TIELOx1_ASAP7_75t_R.v
 CHECK_SYNTH = $(CHECK_TOP_DIR)/synth.v $(CHECK_TILE_DIR)/synth.v
 CHECK_FINAL = $(CHECK_TOP_DIR)/final.v $(CHECK_TILE_DIR)/final.v
 
@@ -78,7 +80,7 @@ check-xprop:
 check-xprop-rtl:
 	@test -n "$(CHECK_RTL)" || { echo "xprop: FAIL, the flows' RTL lists are empty"; exit 1; }
 	mkdir -p $(CHECKS_DIR)/xprop/rtl
-	cd $(CHECKS_DIR)/xprop/rtl && $(CHECK_SIM) --top xprop_tb $(abspath checks/xprop_tb.sv checks/kit_clock_gates.v $(CHECK_RTL)) \
+	cd $(CHECKS_DIR)/xprop/rtl && $(CHECK_SIM) --top xprop_tb $(abspath checks/xprop_tb.sv checks/kit_clock_gates.v $(CHECK_TIE_MODELS) $(CHECK_RTL)) \
 	  > sim.log 2>&1 || { tail -30 sim.log; exit 1; }
 	grep -q "^XPROP PASS" $(CHECKS_DIR)/xprop/rtl/sim.log || { tail -30 $(CHECKS_DIR)/xprop/rtl/sim.log; exit 1; }
 	sed -n "s/^XPROP/xprop rtl:/p" $(CHECKS_DIR)/xprop/rtl/sim.log
