@@ -587,3 +587,38 @@ design repair, tie repair and timing repair.
      - The centre is taken over the top ring node's registers
        (``u_ring_node``) alone.
      - ``make check-spares`` (the pairs' box in its report)
+   * - B7
+     - In the tile's mutants drawn with seed 12 on release 1.3's bench, the
+       mutant that drops the core reset from the replay injection term of the
+       slice input (``~in_reset & replay_valid_next`` in ``slice_input``)
+       survived.
+     - minor
+     - None. The term differs only in the first cycle of a core reset, when a
+       replay left from before the reset may set ``inject`` for one cycle.
+       At that edge the record count and the replay register are cleared, so
+       ``inject`` is low again from the next edge on. The one high cycle
+       reaches no state: the lookup register's valid, the input register's
+       valid and ready are forced low by the reset, and the replay search
+       takes nothing from an empty record queue. The tile's reset lasts at
+       least four edges (*Keitele-TSA interface specification*, *Resets*), so
+       the reset is still held when that cycle ends, and no input reveals the
+       mutant at the block's ports.
+     - Sign-off ``mutants`` of the tile with ``--seed 12`` in run base-1.3
+       (28 of 30 caught, this mutant a survivor)
+   * - B8
+     - In the same draw, the mutant that makes ``at_most[7]`` of the slice
+       input read ``committed <= 3`` survived.
+     - minor
+     - None. ``at_most[7]`` is read only in a cycle with a grant pop, no
+       request taken and no response written, where it decides whether the
+       port has room for two more entries. The mutant holds ready, or a
+       replay's injection, low for a cycle when the queue and its
+       reservations hold four to seven entries, where the design would have
+       raised it. Every response stays correct, and the interface leaves the
+       block free to hold ready low, so the mutant breaks no rule of the
+       interface. Only a bench that checks ready cycle by cycle against the
+       plan's credit rule would see it; the bench checks ready against the
+       interface's rules and does not model the tile's credits cycle by
+       cycle. Its effect on the grant rate was not measured.
+     - Sign-off ``mutants`` of the tile with ``--seed 12`` in run base-1.3
+       (28 of 30 caught, this mutant a survivor)
