@@ -17,7 +17,7 @@ include tools/tools.mk
 -include checks/checks.mk
 
 .PHONY: readme-picture all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets \
-  release-1.1 release-1.2
+  release-1.1 release-1.2 release-env-check
 
 all: views
 
@@ -46,6 +46,12 @@ RELEASE_1_1_COMMIT := b14284a
 RELEASE_1_2_COMMIT := e2cd355
 RELEASE_ROOT ?= $(abspath ..)
 
+# A release's checkout builds from its own files alone: every variable that this project's make
+# files define, and export, is unset for its make, which would otherwise take some of them (the
+# tile's views among them) from this checkout's build
+release_env = env $(foreach v,$(filter-out MAKEFLAGS MAKELEVEL MAKE SHELL PATH,$(.VARIABLES)),\
+  $(if $(filter file override,$(origin $(v))),-u $(v)))
+
 # release_checkout NAME, COMMIT
 define release_checkout
 	rm -rf $(RELEASE_ROOT)/keitele-$(1)
@@ -53,13 +59,20 @@ define release_checkout
 	git worktree add --detach $(RELEASE_ROOT)/keitele-$(1) $(2)
 endef
 
+# Shown failing before release_env: TILE_LEF, exported by the top's make file, reached release 1.2's
+# make, which compared this checkout's tile abstract with its own
+release-env-check:
+	@leaked=$$($(release_env) printenv | cut -d= -f1 | grep -x -E 'TILE_LEF|HS_DIR|TOP_DIR|FLOW_COMMON|KIT_LIBS_SS|FLOW_HOOKS' | tr '\n' ' ' || true); \
+	  if [ -n "$$leaked" ]; then echo "release environment: FAIL, passes $$leaked"; exit 1; fi; \
+	  echo "release environment: PASS, none of this checkout's exported variables reaches a release's make"
+
 release-1.1:
 	$(call release_checkout,release-1.1,$(RELEASE_1_1_COMMIT))
-	$(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.1 signoff SIGNOFF_FLAGS=--release
+	$(release_env) $(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.1 signoff SIGNOFF_FLAGS=--release
 
 release-1.2:
 	$(call release_checkout,release-1.2,$(RELEASE_1_2_COMMIT))
-	$(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.2 release-1.2
+	$(release_env) $(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.2 release-1.2
 
 # The README's picture of the routed top, and pictures of the spine and the tile with their spare
 # clusters marked on M4 and the top's revision cells on M2, committed with these rules as their generator
@@ -105,4 +118,4 @@ ci-early: ci-flow views-home_slice keitele_tsa-synth
 	signoff run signoff/keitele_tsa.toml --early $(BUILD)/keitele_tsa/synth.v -j $(THREADS) --out $(CI_OUT)/early_keitele_tsa
 
 ci-targets: ci-flow
-	$(MAKE) check-targets-ci check-targets-cases check-spares-cases
+	$(MAKE) check-targets-ci check-targets-cases check-spares-cases release-env-check
