@@ -286,17 +286,21 @@ drop in the bumps and the package is the chip's.
      - Top with eight tiles
      - Run
    * - Power in ``test=peak``, TT
-     - 2.92 mW
-     - 29.13 mW (31.81 mW in release 1.0)
-     - tree-1.1, sign-off ``power``
+     - 3.16 mW (2.94 mW in release 1.2)
+     - 31.10 mW (29.29 mW in release 1.2)
+     - base-1.3, sign-off ``power``
    * - Static drop at 1.25 times peak, VDD
-     - 0.117%
-     - 0.289% in the top grid, 0.406% from bump to cell
-     - tree-1.1, ``make ir``
+     - 0.127%
+     - 0.280% in the top grid, 0.407% from bump to cell
+     - base-1.3, ``make ir``
    * - Static drop at 1.25 times peak, VSS
-     - 0.107%
-     - 0.321% in the top grid, 0.428% from bump to cell
-     - tree-1.1, ``make ir``
+     - 0.109%
+     - 0.264% in the top grid, 0.373% from bump to cell
+     - base-1.3, ``make ir``
+   * - Leakage of the spare clusters, TT
+     - 52.0 nW
+     - 97.5 nW of the top's own, 513 nW with eight tiles
+     - base-1.3, ``make clock-report``
 
 The peak is the bench run ``test=peak``, in which all eight ports issue every cycle and every
 lookup matches. The drops are shares of the 0.70 V supply at TT, at which power is taken. The

@@ -756,8 +756,9 @@ Release 1.2 change order
 Release 1.2 adds PEAK_ENTRIES (address 0x07) to each tile's ring node, as
 *Peak entries* in *Keitele-TSA interface* defines it, by a functional change
 order on the routed tile of release 1.1. The top is not laid out again. The
-release 1.1 sources stay as they are under ``rtl/`` and ``tb/``, and the change
-is carried in ``eco/`` beside them.
+release 1.1 sources stayed as they were under ``rtl/`` and ``tb/``, and the
+change was carried in ``eco/`` beside them; release 1.3 folds it into ``rtl/``
+and ``tb/`` (`Release 1.3 base for metal-only changes`_).
 
 .. list-table:: Registers added in each tile
    :header-rows: 1
@@ -982,6 +983,20 @@ Each figure names the run that made it. The runs are listed in
        18,158 cells and 8,015 flops after synthesis of the changed RTL), top
        unchanged, 182,735 placed in all
      - eco-1.2
+   * - Cells in release 1.3
+     - Tile 21,023 laid out (18,158 synthesized, 360 spares and 48 tie cells
+       in 24 clusters); top 18,871 of its own (11,593 synthesized, 675 spares
+       and 90 tie cells in 45 clusters, 32 revision cells); 187,055 placed in
+       all
+     - base-1.3
+   * - Utilization in release 1.3
+     - Tile 62.62% at the floorplan, 67.25% laid out with the clusters and
+       66.51% without them
+     - base-1.3 (``check-targets``, sign-off ``placement``)
+   * - Spares' reach in release 1.3
+     - Every register within 12.99 um of a spare in the tile and 17.74 um at
+       the top, against 20 um
+     - base-1.3 (``check-spares``)
    * - ``FLOW_ENTRIES``
      - 43. With 44 it is one of the two sizes that came nearest the
        specification's 24,000 placed cells (24,218 and 23,963 cells laid out

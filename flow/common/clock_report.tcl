@@ -408,7 +408,10 @@ if {$power_run} {
     line [power_row "tree cells ([llength $tree_cells] buffers, inverters, gates)" [power_sum $tree_cells]]
     line [power_row "registers ([llength $registers], whole cells)" [power_sum $registers]]
     set spares [lmap inst [$block getInsts] { if {[string match spare_* [$inst getName]]} { $inst getName } else continue }]
-    line [power_row "spare clusters ([llength $spares] cells, tie cells included)" [power_sum $spares]]
+    set spare_power [power_sum $spares]
+    line [power_row "spare clusters ([llength $spares] cells, tie cells included)" $spare_power]
+    line [format "spare clusters' leakage: %.2f nW, of the level's own leakage %.1f nW" \
+        [expr {[lindex $spare_power 2] * 1e9}] [expr {[lindex [dict get $groups Total] 2] * 1e9}]]
     line ""
     line "Tree cells are the buffers, inverters and clock gates found by the walk from the clock ports. Their"
     line "switching power is that of the nets they drive, the registers' clock pin capacitance included."

@@ -1,0 +1,195 @@
+Release 1.3 base for metal-only changes
+=======================================
+
+Release 1.3 lays out both levels again from the RTL, with release 1.2's function folded into
+``rtl/`` and ``tb/``, REVISION at address 0x06 of the top node and clusters of spare cells in both
+levels, so that a later fix can be made in metal and vias alone. The plan is in *Release 1.3 base
+for metal-only changes* of *Keitele-TSA plan*, and its review in the rows B1 to B6 of
+*Keitele-TSA design review*. The figures below come from run base-1.3: the layouts of commit
+c7e04c3 and later (their layout inputs have not changed since), built in an empty build folder at
+commit e6937f9 with ``make views``, the whole sign-off of each level with ``--record``, the own
+checks, ``make ir`` and ``make clock-report`` on the same layouts. Run release-1.3
+(*Release 1.3 sign-off*) rebuilt them from a clean checkout; its layouts are the same.
+
+Spare plan
+----------
+
+Each cluster holds 15 spares and two tie cells: two SDFHx1, two INVx1, an INVx3, a BUFx2, a
+BUFx4f, a NAND2x1, a NOR2x1, an AND2x2, an OR2x2, an AO32x1, an OA211x2, an OAI22x1 and an
+OA332x1, and a TIELOx1 that drives every input of the cluster and a TIEHIx1 with its output open.
+A cluster takes 2.06 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Tile
+     - Top
+   * - Clusters, spares, tie cells
+     - 24, 360, 48
+     - 45, 675, 90
+   * - Spares among the level's placed cells
+     - 1.71% of 21,023
+     - 3.58% of 18,871
+   * - Places
+     - six columns by four rows, 17.18 by 16.20 um apart
+     - two staggered rows in the spine and a column of four at 22 um from each die edge
+   * - Worst register's distance to a spare (``make check-spares``)
+     - 12.99 um
+     - 17.74 um
+   * - Area of the clusters
+     - 49.3 um2, 0.74% of the core
+     - 92.5 um2
+
+The sixteen revision pairs stand in one row of the top at y 103.95 um, from x 9.882 to 15.606 um,
+beside the ring node's registers, which the placer put near the ring input pins in the spine's
+north-west corner. ``make check-spares`` reads 0x0103 off them.
+
+Figures before and after
+------------------------
+
+Release 1.2's figures are those of run release-1.2 (*Release 1.2 sign-off*), where its layouts
+were signed off; the clock network's power was last measured on release 1.1's layouts (run
+tree-1.1, *Clock structure and hold recovery*). Setup is taken at SS and hold at FF, both in
+sign-off's ``slack``; power is sign-off's on the ``test=peak`` window at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup and hold, tile
+     - +26.5 ps, +11.1 ps
+     - +25.7 ps, +10.6 ps
+   * - Setup and hold, top
+     - +121.0 ps, +12.5 ps
+     - +111.1 ps, +11.7 ps
+   * - Flat timing, setup and hold (``make check-flat-timing``)
+     - +92.7 ps, +11.6 ps
+     - +101.7 ps, +11.1 ps
+   * - Power on ``test=peak``, tile and whole block
+     - 2.94 mW, 29.29 mW
+     - 3.16 mW, 31.10 mW
+   * - Clock network's power on the window, tile and top (``make clock-report``)
+     - 1.021 mW, 1.455 mW (release 1.1)
+     - 1.226 mW, 1.494 mW
+   * - Static drop at 1.25 times peak (``make ir``), VDD: tile, top grid, bump to cell
+     - 0.117%, 0.289%, 0.406%
+     - 0.127%, 0.280%, 0.407%
+   * - The same, VSS
+     - 0.107%, 0.321%, 0.428%
+     - 0.109%, 0.264%, 0.373%
+   * - Static drop at peak in sign-off's ``ir``, tile and top (worst rail)
+     - 0.104%, 0.256% (release 1.1)
+     - 0.101%, 0.228%
+   * - Tile cells laid out (synthesized)
+     - 20,611 (18,158)
+     - 21,023 (18,158), of them 360 spares and 48 tie cells of the clusters
+   * - Top's own cells laid out (synthesized)
+     - 17,847 (11,588)
+     - 18,871 (11,593), of them 675 spares and 90 tie cells of the clusters and the 32
+       revision cells
+   * - Cells placed in all
+     - 182,735
+     - 187,055, of them 3,555 spares and 474 tie cells of the clusters
+   * - Tile utilization with and without the clusters
+     - 66.62%
+     - 67.25%, 66.51% (clusters 49.3 um2)
+   * - Top utilization with and without the clusters
+     - 74.46%
+     - 74.54%, 74.42% (clusters 92.5 um2)
+   * - SLVT share, tile and top (``make check-targets``)
+     - 7.0%, 11.1%
+     - 6.9% (1,459 of 21,023), 15.1% (2,856 of 18,871)
+   * - Tile scan chains
+     - 6 of 988, 1 of 993, 1 of 997, 1 of 97
+     - 2 of 989, 6 of 990, 1 of 97
+   * - Top chains (through the tiles), ring chain
+     - 48 of 988, 8 of 993, 8 of 997, 4 of 700; 895
+     - 16 of 989, 48 of 990, 4 of 700; 895
+   * - Hold buffers in the tile: functional paths, scan links
+     - 96, 258
+     - 90, 182
+   * - Hold buffers in the top: functional paths, ports, scan links
+     - 1,521, 39, 80
+     - 1,658, 50, 51
+   * - Clock buffers, tile and top
+     - 464, 349
+     - 517, 363
+   * - ``core_clk`` latency at SS, tile registers (min, mean, max)
+     - 217.6, 229.3, 240.0 ps (release 1.1)
+     - 234.6, 249.6, 257.0 ps
+   * - Latest register of the die after ``core_clk`` at SS
+     - 462 ps
+     - 485 ps (top registers up to 484.8 ps; tile pins up to 226.7 ps plus the tile's 257.0 ps)
+   * - Spares' leakage at TT (``make clock-report``)
+     - none
+     - 52.0 nW a tile of its 22.1 uW, 97.5 nW at the top of its 44.8 uW, 513 nW in all
+
+The tile's clock network draws 0.2 mW more than in release 1.1: its tree has 517 buffers against
+464 and a deeper path to the registers around the fixed clusters. The spares themselves draw only
+leakage, since every input is tied, and their leakage is a quarter of one percent of each level's.
+
+What was tried and what failed
+------------------------------
+
+The first layouts fixed the clusters after global placement, before detailed placement, as
+change orders usually add spares. The tile's tree then came out deeper than release 1.1's: the
+tree builder reported a latency of 292 to 319 ps with 557 leaf buffers and paths of five to seven
+cells, against 239 to 260 ps, 382 leaves and four to five cells in release 1.1. Sign-off still
+passed the tile's timing (setup +19.6 ps, hold +10.1 ps in a partial run), but the clock report
+gave 297 ps to the latest register and 281 hold buffers on scan links. Two trial layouts in
+scratch work trees took the causes apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tile layout (tree builder's figures)
+     - Latency (ps)
+     - Leaf buffers
+     - Path depth
+   * - Release 1.1 RTL, no spares (release 1.1)
+     - 238.7 to 259.5
+     - 382
+     - 4 to 5
+   * - Release 1.1 RTL, clusters after global placement
+     - 257.1 to 271.1
+     - 431
+     - 5
+   * - Release 1.3 RTL, no spares
+     - 255.5 to 277.6
+     - 367
+     - 4 to 6
+   * - Release 1.3 RTL, clusters after global placement
+     - 292.1 to 318.7
+     - 557
+     - 5 to 7
+   * - Release 1.3 RTL, clusters before global placement (adopted)
+     - 264.2 to 284.5
+     - 428
+     - 6 to 7
+
+Both the new logic, which fills the frozen outline further, and the clusters dropped in after
+placement, which the legalizer made room for by pushing cells aside, deepened the tree. The
+clusters are now fixed before global placement, so that the placer spreads the logic around them.
+The tile's latest register then came back to 257 ps at SS, its clock buffers from 712 to 517 and
+its scan-link hold buffers from 281 to 182.
+
+The review moved the top's end clusters out of the cluster ports' fenced bands (B1). With the
+four end clusters at y 73.5 to 99.0 um, the placer put the top ring node's registers into the
+spine's north-west corner, and ``make check-spares`` failed on one of them::
+
+    spares keitele_tsa: 1 of 2923 registers lie over 20 um from a spare, worst
+    u_ring_node.out_data[19]$_SDFF_PP0_ at (3.32, 104.90) um, 20.60 um from spare_c03_oa211_0
+
+The end columns now span y 74.3 to 101.6 um, and the worst register lies 17.74 um from a spare.
+
+The tile's placement stage checks the constraints with ``check_setup``, which named every spare
+flop's clock pin as unclocked. The check now runs before the clusters are placed, since the spare
+flops' clocks are tied on purpose. The first revision pairs went to the centre of every register
+named ``u_ring*``, which takes in the ring reset synchronizer in the middle of the spine (B6); they
+now follow the ring node's registers alone.
