@@ -21,7 +21,9 @@ TOP_RTL := rtl/keitele_tsa.v rtl/cluster_port.v rtl/request_queue.v rtl/tag_hash
   rtl/top_ring_registers.v rtl/revision_cells.v rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v
 TOP_SDC := constraints/keitele_tsa_func.sdc
 TOP_SHIFT_SDC := constraints/keitele_tsa_shift.sdc
-TOP_TCL := $(wildcard flow/keitele_tsa/*.tcl) $(wildcard flow/common/*.tcl) flow/common/spare_cells.csv \
+# The clock report reads the final layout and is no input of a stage
+TOP_TCL := $(wildcard flow/keitele_tsa/*.tcl) $(filter-out flow/common/clock_report.tcl,$(wildcard flow/common/*.tcl)) \
+  flow/common/spare_cells.csv \
   flow/keitele_tsa/spare_clusters.csv
 
 # Tile abstract and timing views from the tile's flow
