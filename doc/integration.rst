@@ -291,11 +291,11 @@ drop in the bumps and the package is the chip's.
      - base-1.3, sign-off ``power``
    * - Static drop at 1.25 times peak, VDD
      - 0.127%
-     - 0.280% in the top grid, 0.407% from bump to cell
+     - 0.284% in the top grid, 0.412% from bump to cell
      - base-1.3, ``make ir``
    * - Static drop at 1.25 times peak, VSS
      - 0.109%
-     - 0.264% in the top grid, 0.373% from bump to cell
+     - 0.265% in the top grid, 0.374% from bump to cell
      - base-1.3, ``make ir``
    * - Leakage of the spare clusters, TT
      - 52.0 nW

@@ -4,11 +4,15 @@ Release 1.3 base for metal-only changes
 Release 1.3 lays out both levels again from the RTL, with release 1.2's function folded into
 ``rtl/`` and ``tb/``, REVISION at address 0x06 of the top node and clusters of spare cells in both
 levels, so that a later fix can be made in metal and vias alone. The plan is in *Release 1.3 base
-for metal-only changes* of *Keitele-TSA plan*, and its review in the rows B1 to B6 of
-*Keitele-TSA design review*. The figures below come from run base-1.3: the layouts of commit
+for metal-only changes* of *Keitele-TSA plan*, whose *Spare cells* gives the reasons for the
+count, the mix and the places, and its review in the rows B1 to B6 of *Keitele-TSA design
+review*; B7 and B8 argue the two mutants of the tile's seed-12 draw that survive the bench. The figures below come from run base-1.3: the layouts of commit
 c7e04c3 and later (their layout inputs have not changed since), built in an empty build folder at
 commit e6937f9 with ``make views``, the whole sign-off of each level with ``--record``, the own
-checks, ``make ir`` and ``make clock-report`` on the same layouts. Run release-1.3
+checks, ``make ir`` and ``make clock-report`` on the same layouts. ``make ir`` of the top takes
+each tile's power from the tile's recorded sign-off run in ``runs/signoff.csv``; a first run
+before the tile's record took release 1.1's 2.92 mW and read 0.280% and 0.407% on VDD, and the
+figures below are those of the run after the record, at 3.16 mW. Run release-1.3
 (*Release 1.3 sign-off*) rebuilt them from a clean checkout; its layouts are the same.
 
 Spare plan
@@ -78,10 +82,10 @@ sign-off's ``slack``; power is sign-off's on the ``test=peak`` window at TT.
      - 1.226 mW, 1.494 mW
    * - Static drop at 1.25 times peak (``make ir``), VDD: tile, top grid, bump to cell
      - 0.117%, 0.289%, 0.406%
-     - 0.127%, 0.280%, 0.407%
+     - 0.127%, 0.284%, 0.412%
    * - The same, VSS
      - 0.107%, 0.321%, 0.428%
-     - 0.109%, 0.264%, 0.373%
+     - 0.109%, 0.265%, 0.374%
    * - Static drop at peak in sign-off's ``ir``, tile and top (worst rail)
      - 0.104%, 0.256% (release 1.1)
      - 0.101%, 0.228%
@@ -132,6 +136,31 @@ sign-off's ``slack``; power is sign-off's on the ``test=peak`` window at TT.
 The tile's clock network draws 0.2 mW more than in release 1.1: its tree has 517 buffers against
 464 and a deeper path to the registers around the fixed clusters. The spares themselves draw only
 leakage, since every input is tied, and their leakage is a quarter of one percent of each level's.
+
+Bench
+-----
+
+The twelve bench runs pass at both levels in the records of run base-1.3. Sign-off's default
+draw of mutants caught 30 of 30 and 20 of 20 control mutants in the tile, and 30 of 30 and 19 of
+20 at the top; the survivor is the ``~snapshot_in_flight`` term (I3). Release 1.2's default draw
+at the top had left the clock of tile 3's waiter-table link gate of core 11 held at 1 alive. The
+same mutant is number 11 of release 1.3's draw, and ``test=handover`` catches it::
+
+    11,all,caught,test=handover,rtl/clock_gate.v:10: u_slice_0.u_flow_table.entry[0].u_clock_gate.clock stuck at 1 at pin CLK of u_slice_3.u_waiter_table.core[11].u_link_gate.u_icg
+
+The planted fault ``waiter_link_kept``, in which no waiter's link is ever written, fails the
+tile's bench in ``test=directed``. The tile's draw
+with ``--seed 12`` (``signoff run signoff/home_slice.toml --only mutants --seed 12``) caught 28
+of 30 and 20 of 20, where release 1.2's caught 25 of 30; B7 and B8 argue the two survivors::
+
+    note: survivor 6 (all): rtl/slice_input.v:80: core_rst_n stuck at 1 in '~in_reset & replay_valid_next', in the logic of u_input.inject_allowed
+    note: survivor 22 (all): rtl/slice_input.v:40: bit 2 of a constant inverted in 'committed <= k', in the logic of u_input.at_most (Yosys's $le, pin B, bit 2 of 3)
+
+The second is the comparison with 7, read as 3 in the mutated netlist. Coverage is 100% of lines
+and branches at both levels (433 lines and 237 branches at the top). The top's planted fault of
+a wrong REVISION bit (``revision_one_bit``) fails ``test=uniform`` at its first status check::
+
+    MISMATCH at 3763.940 ns, cycle 3200: uniform: node 0 register 06 read 258 (0102), expected 259 (0103)
 
 What was tried and what failed
 ------------------------------
