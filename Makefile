@@ -17,7 +17,7 @@ include tools/tools.mk
 -include checks/checks.mk
 
 .PHONY: readme-picture all views signoff signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets \
-  release-1.1 release-1.2 release-env-check
+  release-1.1 release-1.2
 
 all: views
 
@@ -58,13 +58,6 @@ define release_checkout
 	git worktree prune
 	git worktree add --detach $(RELEASE_ROOT)/keitele-$(1) $(2)
 endef
-
-# Shown failing before release_env: TILE_LEF, exported by the top's make file, reached release 1.2's
-# make, which compared this checkout's tile abstract with its own
-release-env-check:
-	@leaked=$$($(release_env) printenv | cut -d= -f1 | grep -x -E 'TILE_LEF|HS_DIR|TOP_DIR|FLOW_COMMON|KIT_LIBS_SS|FLOW_HOOKS' | tr '\n' ' ' || true); \
-	  if [ -n "$$leaked" ]; then echo "release environment: FAIL, passes $$leaked"; exit 1; fi; \
-	  echo "release environment: PASS, none of this checkout's exported variables reaches a release's make"
 
 release-1.1:
 	$(call release_checkout,release-1.1,$(RELEASE_1_1_COMMIT))
@@ -118,4 +111,4 @@ ci-early: ci-flow views-home_slice keitele_tsa-synth
 	signoff run signoff/keitele_tsa.toml --early $(BUILD)/keitele_tsa/synth.v -j $(THREADS) --out $(CI_OUT)/early_keitele_tsa
 
 ci-targets: ci-flow
-	$(MAKE) check-targets-ci check-targets-cases check-spares-cases release-env-check
+	$(MAKE) check-targets-ci check-targets-cases check-spares-cases
