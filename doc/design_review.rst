@@ -600,7 +600,7 @@ design repair, tie repair and timing repair.
        reaches no state: the lookup register's valid, the input register's
        valid and ready are forced low by the reset, and the replay search
        takes nothing from an empty record queue. The tile's reset lasts at
-       least four edges (*Keitele-TSA interface specification*, *Resets*), so
+       least four edges (*Keitele-TSA interface*, *Resets*), so
        the reset is still held when that cycle ends, and no input reveals the
        mutant at the block's ports.
      - Sign-off ``mutants`` of the tile with ``--seed 12`` in run base-1.3

@@ -71,11 +71,12 @@ Revision cells
 REVISION reads 0x0103 in release 1.3. Each bit N has a pair of cells,
 ``u_ring_registers.u_revision.bit_pair[N].u_high`` (TIEHIx1, pin H) and
 ``.u_low`` (TIELOx1, pin L), abutted in one row with the high cell on the west.
-The sixteen pairs stand side by side in bit order on the top's row at y 103.95
-um, from x 9.882 um to 15.606 um, beside the top ring node near the ring input
-pins. The net that the read
-multiplexer reads for bit N is on H of the pair's high cell for a one and on L
-of its low cell for a zero. The other cell's output drives a net with no load.
+Bits 0 to 14 stand in bit order on the top's row at y 104.22 um, from x 9.882
+um to 15.606 um, with a gap of 0.432 um after bits 6 and 13, and bit 15 stands
+at x 9.882 um on the row below (y 103.95 um). They lie beside the top ring
+node near the ring input pins. The net that the read multiplexer reads for
+bit N is on H of the pair's high cell for a one and on L of its low cell for a
+zero. The other cell's output drives a net with no load.
 
 A later release sets bit N by moving the read multiplexer's net from one output
 pin of the pair to the other, which is 0.162 um away: the M1 and via shapes on

@@ -46,9 +46,11 @@ A cluster takes 2.06 um2.
      - 49.3 um2, 0.74% of the core
      - 92.5 um2
 
-The sixteen revision pairs stand in one row of the top at y 103.95 um, from x 9.882 to 15.606 um,
-beside the ring node's registers, which the placer put near the ring input pins in the spine's
-north-west corner. ``make check-spares`` reads 0x0103 off them.
+Fifteen revision pairs stand in bit order on the top's row at y 104.22 um, from x 9.882 to 15.606
+um, and the pair of bit 15 on the row below at x 9.882 um, since the placement takes for each
+pair the nearest row with room clear of the straps and the fixed cells. They lie beside the ring
+node's registers, which the placer put near the ring input pins in the spine's north-west
+corner. ``make check-spares`` reads 0x0103 off them.
 
 Figures before and after
 ------------------------
@@ -128,14 +130,14 @@ sign-off's ``slack``; power is sign-off's on the ``test=peak`` window at TT.
      - 234.6, 249.6, 257.0 ps
    * - Latest register of the die after ``core_clk`` at SS
      - 462 ps
-     - 485 ps (top registers up to 484.8 ps; tile pins up to 226.7 ps plus the tile's 257.0 ps)
+     - 484.8 ps, a top register (tile pins up to 226.7 ps plus the tile's 257.0 ps come to 483.7 ps)
    * - Spares' leakage at TT (``make clock-report``)
      - none
      - 52.0 nW a tile of its 22.1 uW, 97.5 nW at the top of its 44.8 uW, 513 nW in all
 
 The tile's clock network draws 0.2 mW more than in release 1.1: its tree has 517 buffers against
 464 and a deeper path to the registers around the fixed clusters. The spares themselves draw only
-leakage, since every input is tied, and their leakage is a quarter of one percent of each level's.
+leakage, since every input is tied, and their leakage is 0.24% of the tile's and 0.22% of the top's own.
 
 Bench
 -----
@@ -156,7 +158,8 @@ of 30 and 20 of 20, where release 1.2's caught 25 of 30; B7 and B8 argue the two
     note: survivor 6 (all): rtl/slice_input.v:80: core_rst_n stuck at 1 in '~in_reset & replay_valid_next', in the logic of u_input.inject_allowed
     note: survivor 22 (all): rtl/slice_input.v:40: bit 2 of a constant inverted in 'committed <= k', in the logic of u_input.at_most (Yosys's $le, pin B, bit 2 of 3)
 
-The second is the comparison with 7, read as 3 in the mutated netlist. Coverage is 100% of lines
+The second is the comparison with 7, read as 3: the mutated netlist that the check wrote compares
+``committed`` with ``{ 1'h1 ^ on[22], 2'h3 }``, where ``on[22]`` selects the mutant. Coverage is 100% of lines
 and branches at both levels (433 lines and 237 branches at the top). The top's planted fault of
 a wrong REVISION bit (``revision_one_bit``) fails ``test=uniform`` at its first status check::
 
@@ -222,3 +225,22 @@ flop's clock pin as unclocked. The check now runs before the clusters are placed
 flops' clocks are tied on purpose. The first revision pairs went to the centre of every register
 named ``u_ring*``, which takes in the ring reset synchronizer in the middle of the spine (B6); they
 now follow the ring node's registers alone.
+
+The first own checks on the base failed in the four-state run of the RTL, which stopped on the
+tie cells that REVISION's pairs instantiate::
+
+    /work/main/rtl/revision_cells.v:18: error: no module, interface, program or primitive is named TIEHIx1_ASAP7_75t_R
+
+The run now compiles the bench's models of the two tie cells, and ``make check-xprop-rtl`` passed
+(commit 8ccf34e). The runs on the synthesized and final netlists had passed, as their cell
+models come from the kit.
+
+The top's global route still ends with 16 gcell edges one track over their adjusted capacity,
+all with free tracks (20 in release 1.1). Eight lie in the cluster ports' bands near x 16, 431
+and 439 um, where no cluster stands (B1), and eight in the spine between x 186 and 272 um.
+Detailed routing leaves no violation.
+
+A ``make ir`` after an edit of the clock report's script laid the top out again, since the top's
+stages counted every script of ``flow/common`` among their inputs. The rebuilt final DEF equals the
+signed-off one byte for byte, and the clock report's script is no longer such an input (commit
+42fac90).
