@@ -436,6 +436,46 @@ excluded.
      - not measured
      - 21,433 and 19,148
      - not measured
+   * - base-1.3 (``home_slice``)
+     - e6937f9
+     - final, whole sign-off with ``--record``, SIGNOFF PASS
+     - +25.7
+     - 0
+     - +10.6
+     - 2
+     - 0
+     - 21,023
+     - 4,464.2
+   * - base-1.3 (``keitele_tsa``)
+     - af5d02b, layout of e6937f9
+     - final, whole sign-off with ``--record``, SIGNOFF PASS
+     - +111.1
+     - 0
+     - +11.7
+     - 16
+     - 0
+     - 18,871
+     - 2,727.9
+   * - release-1.3 (``home_slice``)
+     - 8d15e8c
+     - sign-off with release bars, SIGNOFF PASS
+     - +25.7
+     - 0
+     - +10.6
+     - 2
+     - 0
+     - 21,023
+     - 4,464.2
+   * - release-1.3 (``keitele_tsa``)
+     - 8d15e8c
+     - sign-off with release bars, SIGNOFF PASS
+     - +111.1
+     - 0
+     - +11.7
+     - 16
+     - 0
+     - 18,871
+     - 2,727.9
 
 The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density) were run in a
 scratch work tree and only their outcome was committed. The top's area is that of its own cells
@@ -447,6 +487,12 @@ difference between the GDS files of either level, although their bytes differ.
 Records
 -------
 
+* `Release 1.3 sign-off <release_1_3.rst>`_: from a clean checkout of 8d15e8c, both levels of
+  the base for metal-only changes to SIGNOFF PASS with the release bars, with the own checks,
+  the spare check among them, and the drop reports on the same layouts.
+* `Release 1.3 base for metal-only changes <base_1_3.rst>`_: the spare plan of both levels, the
+  revision pairs, the figures against release 1.2, and the spares fixed after global placement,
+  which deepened the tile's tree, then fixed before it.
 * `Release 1.2 sign-off <release_1_2.rst>`_: from a clean checkout of e2cd355, release 1.1's
   layouts, the change order on the tile and both change order configurations to SIGNOFF PASS
   with the release bars, with the own checks and the drop reports on the same layouts.

@@ -8,6 +8,64 @@ of its eight tiles draws 1.25 times the tile's recorded sign-off power (``runs/s
 its supply pins.
 The percentages are of the 0.70 V TT supply, the corner at which power is taken.
 
+Run release-1.3
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release IR_RUN=release-1.3`` ran ``make ir`` in the clean clone of
+8d15e8c (see *Release 1.3 sign-off*), on release 1.3's layouts with their spare clusters. Each
+tile inside the top drew 1.25 times the 3.16 mW of the tile's recorded sign-off power (2.94 mW in
+release 1.2). The tile drops a little more than release 1.2's, since it draws more. The top
+grid drops less on both rails, and its worst cells are now clock cells near the west cluster
+ports, where release 1.2's were near the east ones. The figures equal those of run base-1.3 in
+the main build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst cell
+   * - tile
+     - VDD
+     - 0.127% (0.891 mV)
+     - 2%
+     - ``clkbuf_6_2__f_core_clk`` (62.586, 39.690)
+   * - tile
+     - VSS
+     - 0.109% (0.760 mV)
+     - 2%
+     - ``clkbuf_6_2__f_core_clk`` (62.586, 39.420)
+   * - top grid
+     - VDD
+     - 0.284% (1.991 mV)
+     - 1%
+     - ``u_port_0_u_input_gate_u_icg_clock_delay_window_0`` (14.364, 102.600)
+   * - top grid
+     - VSS
+     - 0.265% (1.857 mV)
+     - 1%
+     - ``clkbuf_leaf_2__03390_`` (18.036, 83.970)
+   * - bump to cell
+     - VDD
+     - 0.412%
+     - 3%
+     -
+   * - bump to cell
+     - VSS
+     - 0.374%
+     - 3%
+     -
+
+.. image:: images/ir_home_slice_1_3.png
+
+.. image:: images/ir_keitele_tsa_1_3.png
+
+The drop maps are copies of the run's ``ir_home_slice.png`` and ``ir_keitele_tsa.png``, written
+by ``flow/ir/ir.py``.
+
 Run release-1.2
 ---------------
 
