@@ -105,3 +105,23 @@ layouts in the same clone. All passed::
 The scan check shifted through the tile's chains 2 and 3 at 993 and 997 flops and the top's
 ring chain at 895. Continuous integration's test command (``bash .ci/run``) passed on a fresh
 clone of the same commit in 18.3 minutes, with the change order's bench among its checks.
+
+Rerun from the mainline of release 1.3
+--------------------------------------
+
+``make release-1.2 SIGNOFF_JOBS=4`` was run from the mainline at commit 42fac90, which checks out
+e2cd355 beside it and runs that commit's own ``make release-1.2``. A first attempt from
+commit af5d02b stopped in the top's change order stage, whose guard compares the tile's
+abstract of release 1.1 with the change order's::
+
+    cmp /work/main/build/home_slice/views/home_slice.lef /work/keitele-release-1.2/build/home_slice-eco/views/home_slice.lef
+    /work/main/build/home_slice/views/home_slice.lef /work/keitele-release-1.2/build/home_slice-eco/views/home_slice.lef differ: byte 327, line 18
+
+The mainline's make files export ``TILE_LEF``, and release 1.2's make file takes it from the
+environment when it is set, so the guard read release 1.3's tile. The release targets now run the
+release's make with every variable that the mainline's make files define unset. The rerun then
+ended in SIGNOFF PASS for ``home_slice-eco`` (30 checks) and ``keitele_tsa-eco`` (32), and
+``make check-eco`` and ``make ir-eco`` passed with the figures above (setup +92.7 ps and hold
++11.6 ps flat, drop 0.406% and 0.428% from bump to cell). Sign-off's ``placement`` gives a
+utilization of 66.62% for the tile and 74.46% for the top.
+

@@ -43,7 +43,11 @@ Releases 1.1 and 1.2 are still built and signed off from their own commits: `mak
 checks out b14284a into `../keitele-release-1.1` and runs its `make signoff` with the release
 bars, and `make release-1.2` checks out e2cd355 into `../keitele-release-1.2` and runs its own
 `make release-1.2`, which builds release 1.1's layouts and applies the change order on the
-routed tile. The mainline no longer carries release 1.2's change as copies beside the RTL;
+routed tile. `make release-1.2 SIGNOFF_JOBS=4` was run again from commit 42fac90, beside the
+release 1.3 runs: both of release 1.2's configurations ended in SIGNOFF PASS with the release
+bars (30 and 32 checks), and its own checks and drop reports passed with release 1.2's figures
+(`runs/release_1_2.rst`). `make release-1.1` was not run in this release. The mainline no longer
+carries release 1.2's change as copies beside the RTL;
 `flow/eco/` keeps the stages of release 1.2's change order for the next one. No make rule of
 the mainline runs them, and they have not been run on release 1.3's layouts.
 
