@@ -56,7 +56,8 @@ Figures before and after
 ------------------------
 
 Release 1.2's figures are those of run release-1.2 (*Release 1.2 sign-off*), where its layouts
-were signed off; the clock network's power was last measured on release 1.1's layouts (run
+were signed off, and its utilization is sign-off's ``placement`` figure in that run's rerun from
+the mainline; the clock network's power was last measured on release 1.1's layouts (run
 tree-1.1, *Clock structure and hold recovery*). Setup is taken at SS and hold at FF, both in
 sign-off's ``slack``; power is sign-off's on the ``test=peak`` window at TT.
 
