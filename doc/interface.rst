@@ -904,13 +904,14 @@ snapshot registers do.
 Revision
 ~~~~~~~~
 
-REVISION of the top node tells software which layout a die carries. Its value
-is set in the layout, not by a register, so a ring reset, a core reset and
-writes leave it as it is, and it reads the same in every cycle. Each of its
+REVISION of the top node names the release of the function that a die carries.
+Its value is set in the layout, not by a register, so a ring reset, a core reset
+and writes leave it as it is, and it reads the same in every cycle. Each of its
 sixteen bits comes from its own pair of tie cells, and a later release that
 changes metal and vias alone sets the bits to its own number (see
 *Keitele-TSA integration notes*). Release 1.3 reads 0x0103 and release 1.4
-0x0104. Up to release 1.2
+0x0104. Release 1.5 is a new layout of release 1.4's function and reads 0x0104
+as well, since software sees no difference between the two. Up to release 1.2
 address 0x06 of the top node is unmapped and reads zero, and the tile nodes'
 address 0x06 is ERRORS in every release.
 
@@ -1071,3 +1072,6 @@ one before it that is not listed here.
        0x0104. Release 1.4 is a change of metal and vias on release 1.3's
        layout, so a die of release 1.3 keeps reading bit 1 as 0 and REVISION as
        0x0103.
+   * - 1.5
+     - No change. Release 1.5 lays release 1.4's function out again, and
+       REVISION reads 0x0104 as in release 1.4 (*Revision*).
