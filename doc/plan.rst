@@ -287,7 +287,12 @@ cycle the reset arrives.
 Each clock gate is the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with
 its test enable on ``scan_en`` and its enable ORed with the reset of its domain.
 A gate is therefore open during a reset, and a gated register cannot keep its
-state through one.
+state through one. The five gates of release 1.5 are the exception: the gates of
+``replay_search``'s three records and replay register and of ``slice_input``'s
+request register take the enables that loaded these registers in release 1.4,
+which had no reset either. Their registers keep their value through a reset, and
+nothing reads them before they are written again, since the replay valid, the
+record count and the input valid are reset.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -425,83 +430,147 @@ Clock trees
 
 Each clock enters a level at one pin. At the top, ``core_clk`` enters at the
 middle of the north edge, in the channel between tiles 1 and 2, and ``ring_clk``
-on the west edge beside the ring inputs. In the tile, ``core_clk`` enters on the
-spine edge with the crossbar port, and ``ring_clk`` on the west edge.
+on the west edge beside the ring inputs. In the tile, ``core_clk`` enters at the
+middle of the spine edge (x 52.623 um), and ``ring_clk`` on the west edge. The
+mirrored north row keeps the tile pin's x, so each column's two tile pins stand
+one above the other, 17.86 um from the middle of the spine.
 
-In the tile, 7,140 of the 7,904 ``core_clk`` registers sit behind one of 235
-clock gates, and the other 764 and the 90 ``ring_clk`` registers are ungated.
+In the ASAP7 slow corner a clock buffer stage costs 35 to 60 ps with its wire,
+and a clock gate about as much, so the latency is set by the number of stages.
+A regular-threshold tree needs five to seven of them to reach the tile's 7,918
+registers, and the top's tree another five to reach the tile pins across up to
+260 um. Both trees are therefore built from super-low-threshold buffers, which
+are about a third faster. The clock gates stay regular threshold: the kit has
+them in super-low threshold too, but neither synthesis, the flow nor sign-off
+reads that sequential library, and adding it for 240 gates was not tried. The clock network keeps well within the
+limit on super-low-threshold cells (see `Size`_).
+
+In the tile, 7,404 of the 7,918 ``core_clk`` registers sit behind one of 240
+clock gates, and the other 514 and the 98 ``ring_clk`` registers are ungated.
 The registers of one gate are often spread widely: the 104 registers of a
 flow-table entry cover about 50 by 60 um, because each sits beside the compare
 and write-back logic of its bit. Before the tree is built, the layout script
 finds each gate and its registers by query and places the gate at the centre of
-its registers, so that the gated branch starts where its loads are and not
-beside the enable logic. The tree builder then builds both trees below a BUFx12f
-root from BUFx4 and BUFx6f only, with a skew bound of 30 ps, and balances the
-gated branches against the ungated registers. With the branches starting at
-their registers these small buffers suffice, and they draw much less internal
-power on each edge than the BUFx8 and BUFx12f that the builder otherwise picks.
-A register is reached through three to five cells.
+its registers, so that the gated branch starts where its loads are. The tree
+builder then builds both trees below a BUFx12f root from BUFx4 and BUFx6f, all
+super-low threshold, with a skew bound of 30 ps, and balances the gated
+branches against the ungated registers. A trunk of our own in the tile, with
+taps ahead of the gates, put two stages in front of every gate and did no
+better than the builder (see the run record *Release 1.5 recovery*).
 
-At the top, the tree builder reaches the eight tile clock pins on the spine and
-balances the top's own 2,802 ``core_clk`` registers against the tiles'
-registers, again from BUFx4 and BUFx6f below a BUFx12f root. Their target latency
-is the pin's arrival plus the tile's internal insertion delay, which the tile's
-Liberty view gives as its shortest and longest clock tree paths (about 200 and
-250 ps at the slow corner). The cluster ports' input registers are the
-exception. Their input budget counts from the mean arrival at the top's
-registers and their minimum input delay is 0, so a register clocked after that
-mean needs hold buffers on every input bit. After the tree is built, the script
-moves each port's input gate up its branch until its registers would lead that
-mean by 90 ps at the slow corner, and then puts up to four delay buffers in
-front of the gate, each the strongest that brings the lead back to 28 ps or
-less. Routing adds up to 30 ps to the lead, and sign-off allows port registers
-58.8 ps (5% of the period) from the mean, so the lead cannot be pushed further.
-The levels of the tree and the delay buffers each move it by 25 to 35 ps. Once
-the top is routed globally, a port whose registers lead the mean by more than
-55 ps by that estimate, which runs 10 to 15 ps above the routed layout's, gets a
-weaker delay buffer.
+At the top, the script draws a trunk from the port to the tile pins before the
+tree builder runs:
+
+.. list-table:: Top trunk of ``core_clk``
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Stage
+     - Cell
+     - Place and load
+   * - Root
+     - BUFx16f, super-low threshold
+     - North edge band under the port, x 223.7 um; drives 86 um down the channel
+       between tiles 1 and 2
+   * - Centre
+     - BUFx24, super-low threshold
+     - Middle of the spine (223.7, 88.0) um; drives 110.6 um west and east
+   * - Halves
+     - two BUFx24, super-low threshold
+     - x 113.1 and 334.3 um on the spine; each drives 55.3 um to two taps
+   * - Taps
+     - four BUFx16f, super-low threshold
+     - x 57.8, 168.4, 279.0 and 389.6 um, under the tile pins of each column;
+       each drives its two tile pins 17.86 um north and south, and a group buffer
+   * - Groups
+     - four BUFx12f, with delay buffers ahead of them
+     - Beside each tap; the tree builder reaches the top's registers of that
+       stretch of the spine below it
+
+Every tile pin is 269.8 um of wire from the root, so the eight tiles are
+clocked within a few picoseconds of each other without balancing. The trunk's
+nets carry a rule of twice the spacing on M5 to M7 and are kept to those
+layers, which the top may use for signals and which run above the crossbar
+buses. On the spine's centre line it takes three tracks of M6 with the double
+spacing, and five between x 113.1 and 168.4 um and between 279.0 and 334.3 um,
+where the centre's net and a half's net run side by side. It stays clear of the
+top's M6 supply bars at y 84.77 to 85.63 and 90.69 to 91.55 um. A wider wire is not possible there, because the router keeps a wide wire
+on these layers only as taper. The 5% derates on the shared part of the
+trunk cancel in a path between two registers of one column. Two registers on
+either side of x 223.7 um share only the root and the centre, and about 13 ps
+of hold pessimism at FF stays on the short paths between them, which hold
+repair pays for.
+
+The tree builder does not see the tiles' own trees below a group buffer. Once
+it has built the groups' trees, each group gets delay buffers ahead of it until
+its registers meet, within 15 ps at the slow corner, the latest of the other
+groups and of the tiles' registers, whose arrival is the tile pin's plus the
+middle of the tile's shortest and longest clock tree path in its Liberty view.
+
+The cluster ports' input registers are the exception. Their input budget counts
+from the mean arrival at the top's registers and their minimum input delay is
+0, so a register clocked after that mean needs hold buffers on every input bit.
+After the tree is built, the script moves each port's input gate up its branch,
+a level at a time and in two passes, since the moves shift the mean, until its
+registers lead that mean by 20 ps at the fast corner, where hold is checked. It
+then puts super-low-threshold delay buffers in front of the gate where the lead
+comes out over 40 ps at the slow corner. Sign-off allows port registers 58.8 ps
+(5% of the period) from the mean, and its own extraction puts the mean 5 to
+7 ps later than the flow's. Once the top is routed globally, a port whose
+registers lead the mean by more than 38 ps by that estimate gets a weaker delay
+buffer; the estimate came out up to 11 ps short of the routed layout's lead in
+the trial layouts. The hold buffers of the tree stage were sized on placement
+estimates, so the global routing stage removes them and repairs hold again on
+the routed estimate, with 5 ps of margin there and on the routed layout.
+
+A lead of 20 ps at the fast corner is some 35 to 40 ps at the slow one, because
+the gate itself is regular threshold and the trees are not. A port needs about
+30 ps at the fast corner to take no hold buffers at all, which the window does
+not leave, so most of the top's remaining hold buffers stand on these inputs.
 
 Once the trees stand, the chains are stitched again in the same strips and
 columns, with the flops of each column in the depth-first order of the tree's
 nets. Neighbours in a chain then share most of their clock path, so the 5%
-derates on the part that they don't share cost little hold margin. Ordering by
-arrival alone did less, because the tree's arrivals differ by only 10 to 20 ps at
-the fast corner while the derates on an unshared path cost about as much (see the
-run record *Clock structure and hold recovery*).
+derates on the part that they don't share cost little hold margin.
 
-.. list-table:: Clock latency at the slow corner, midway between early and late
+.. list-table:: ``core_clk`` latency by stage at the slow corner, midway between early and late (mean, and range where it is spread)
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 40 30 30
 
-   * - Sinks
-     - Plan
-     - Release 1.0
-     - Measured
-   * - Tile registers
-     - below 250 ps, skew below 30 ps
-     - 266.9 to 287.9 ps
-     - 217.6 to 240.0 ps, skew 22.5 ps (tree-1.1)
-   * - Tile clock pins at the top
-     - about 200 ps
-     - 183.5 to 195.5 ps
-     - 214.7 to 222.3 ps (tree-1.1)
-   * - Top registers
-     - pin plus the tile's internal delay
-     - 413.4 to 437.5 ps
-     - 390.2 to 456.1 ps, mean 429.2 ps (tree-1.1)
-   * - Cluster port input registers
-     - 30 to 55 ps ahead of the top's mean
-     - at the mean
-     - 24.8 to 38.1 ps ahead of the mean (tree-1.1)
+   * - Stage
+     - Release 1.4
+     - Release 1.5
+   * - Top: port to the trunk's taps
+     - no trunk
+     - 140.5 to 149.7 ps
+   * - Top: tap to the tile pins
+     - 216.0 to 226.7 ps from the port
+     - 2.1 to 2.7 ps
+   * - Tile: pin to clock gate
+     - 162.8 ps, up to 233.7 ps
+     - 92.5 ps, up to 149.3 ps
+   * - Tile: clock gate, CLK to GCLK
+     - 37.5 ps, up to 49.6 ps
+     - 33.4 ps, up to 46.2 ps
+   * - Tile: clock gate to register
+     - 49.5 ps, up to 88.2 ps
+     - 40.3 ps, up to 70.2 ps
+   * - Tile: pin to ungated register
+     - 240.2 to 257.0 ps
+     - 157.3 to 166.5 ps
+   * - Tile registers from the tile pin
+     - 234.6 to 257.0 ps
+     - 150.0 to 179.3 ps
+   * - Top registers from the port
+     - 408.9 to 484.8 ps
+     - 236.2 to 317.4 ps
+   * - Latest register of the die (the latest tile pin plus the tile's latest register, or a top register)
+     - 484.8 ps
+     - 331.1 ps
 
-The latest register of the die is clocked about 462 ps after ``core_clk`` at
-the slow corner, a tile pin at up to 222 ps plus the tile's own 240 ps. That is
-above the 400 ps that this plan aimed at. A tile's own tree takes up to 240 ps
-through three to five cells, the tree builder reaches the tile pins across up to
-260 um from the north edge in about 220 ps, and the top's registers are
-balanced to the tiles' registers. A trunk of our own from the port along the
-spine reached the pins no sooner (see the run record *Clock structure and hold
-recovery*).
+The figures are those of ``make clock-report`` on the layouts of runs release-1.4 and release-1.5
+(the run record *Release 1.5 recovery* gives them at FF as well). A tile's registers are timed
+there with the tile's own constraints, whose clock pin slew is close to the tap's.
 
 
 Size
@@ -545,7 +614,8 @@ core chains held 1,001 and 1,002 flops, over the limit of 1,000 flops a chain,
 while 43 entries fill the eight chains with 988 flops each. The tile therefore
 has 43 entries, and any larger table would break the chain limit. The outline
 follows from the 43-entry floorplan (see `Derived sizes`_). SLVT cells are at
-most 32% of the cells of each level, and flops and clock buffers are RVT.
+most 32% of the cells of each level. Flops and clock gates are RVT, and from release 1.5 the
+clock buffers are SLVT (see `Clock trees`_).
 
 The first estimate of the top's own cells counted its logic and a share for
 repair. Synthesis gives about 11,600 cells (the count moves slightly with the
@@ -1108,6 +1178,176 @@ release 1.4 RTL synthesized again (the top against the changed tile's timing vie
 ``rtl`` with the Verilog. The spare check takes the patch tables: a used spare's pins
 must be on the table's nets and its other inputs still on the tie-low net, and the
 reach to every register is measured to the spares that are left.
+
+Release 1.5 base
+----------------
+
+Release 1.5 lays both levels out again from the RTL, as the next base before a full mask set.
+The function, the interface, the outline, the pins at the top's edge, the spare plan and
+REVISION's value (0x0104, release 1.4's function) stay. The tile's area goes back into its band at
+the frozen outline, the clock trees of both levels are designed again (see `Clock trees`_), and
+the hold buffers and clock power that a shorter tree saves are taken back.
+
+Area
+~~~~
+
+The tile's floorplan utilization is the synthesized cells' area, with every flop counted as its
+scan twin, plus the taps, over the core of 6,679.97 um2. It was 62.62% in releases 1.3 and 1.4,
+against the specification's 62% (the project holds 61.5% to 62.5%). Synthesis of the three
+releases' RTL with the same script gives the figures below.
+
+.. list-table:: Tile synthesis by release (scan areas)
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - RTL
+     - Cells
+     - Flops
+     - Area (um2)
+     - Cells only
+     - With taps
+   * - Release 1.1
+     - 18,032
+     - 7,994
+     - 4,140.87
+     - 61.99%
+     - 62.41%
+   * - Release 1.3
+     - 18,158
+     - 8,015
+     - 4,154.72
+     - 62.20%
+     - 62.62%
+   * - Release 1.4
+     - 18,080
+     - 8,016
+     - 4,147.50
+     - 62.09%
+     - 62.51%
+   * - Release 1.5
+     - 17,554
+     - 8,016
+     - 4,112.26
+     - 61.56%
+     - 61.98%
+
+Flops take 2,921.9 um2, 70% of the area, and their scan twins alone 584.4 um2. The flops of the
+flow table (43 entries of 104 bits) and of the waiter table (64 cores of 42 bits, less the 20 bits
+of core 0's release slot, which nothing reads) take 2,602.5 um2 and sit behind 235 clock gates
+already. The lookup's tag compare and body select are 532 um2 of logic,
+and the replay search's compare of index and position another 156 um2. Release 1.2's peak
+counts and release 1.4's LANDED added 22 flops, and release 1.4's tile is 6.6 um2 larger than
+release 1.1's. No register is constant, so the policy of keeping every register costs nothing here.
+
+.. list-table:: Release 1.4's tile by unit (scan areas in um2)
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Unit
+     - Flops
+     - Area
+     - Of it flops
+     - Logic
+   * - ``flow_table`` (with its 43 gates)
+     - 4,472
+     - 1,659.50
+     - 1,630.04
+     - 29.46
+   * - ``waiter_table`` (with its 192 gates)
+     - 2,668
+     - 1,055.06
+     - 972.49
+     - 82.57
+   * - ``slice_lookup``
+     - 175
+     - 595.75
+     - 63.85
+     - 531.91
+   * - ``replay_search``
+     - 215
+     - 374.43
+     - 78.37
+     - 296.06
+   * - ``grant_queue``
+     - 202
+     - 197.18
+     - 73.63
+     - 123.55
+   * - ``slice_update`` and the tile's own logic
+     - 0
+     - 103.85
+     - 0
+     - 103.85
+   * - ``slice_status``
+     - 125
+     - 72.68
+     - 45.56
+     - 27.12
+   * - ``slice_ring`` and ``ring_node``
+     - 96
+     - 56.27
+     - 34.99
+     - 21.27
+   * - ``slice_input``
+     - 59
+     - 31.25
+     - 21.51
+     - 9.74
+   * - Synchronizers
+     - 4
+     - 1.55
+     - 1.46
+     - 0.09
+
+About 580 register bits outside any clock gate load under an enable, so each keeps a hold
+multiplexer in front of its flop. Most of them are in ``replay_search``: its three records (156
+bits, each written when a record is made and the write pointer selects it) and its replay register
+(52 bits, loaded when a record is taken). ``slice_input``'s request register (56 bits) loads
+unless the request is held. These three move behind the existing ``clock_gate`` wrapper, with
+the scan enable as its test enable as everywhere else: five gates replace 264 multiplexers and
+save about 35 um2. Each register keeps its name and loads in exactly the cycles in which it
+loaded before, since the wrapper's gate samples the same enable in the cycle before the edge, so
+no cycle moves. The bench, which is locked at release 1.4's, and the mutants judge the RTL, and an
+equivalence run of the changed tile against release 1.4's RTL pairs the registers by name.
+
+Synthesis settings were tried first. Aiming synthesis at area, at higher effort, with more forms
+or more tries gave release 1.4's netlist again or within 0.4 um2 of it, and freeing the period
+lost 850 MHz. Synthesis's own clock gating reached 61.5% but ties the new gates' scan enable low,
+so the registers behind a closed gate would not shift. The grant queue's body (168 bits, about 6
+um2), the status counts (1.6 um2) and the ring node's snapshot copies (2.7 um2, whose gate made
+the estimate's worst path 24 ps longer) were left as they are.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+`Clock trees`_ gives the design. In short, the tile's ``core_clk`` pin moves to the middle of its
+spine edge, the top draws its own trunk from the port to the eight tile pins at equal length, the
+tree builder builds only below the trunk's four group buffers, and both levels' trees use
+super-low-threshold buffers. The trunk is on M5 to M7, which the top may use for signals, and
+its one vertical run lies in the channel between tiles 1 and 2, beside the tiles' ring links and
+clear of cells. Its horizontal runs lie on the spine's centre line, where M6 carries the accept
+loop's nets (see `Clock trees`_ for the tracks it takes). No trunk enters a tile. The
+pin move is inside the block, so the chip sees no change at the block's edge.
+
+The aims are the die's latest register at most 400 ps after ``core_clk`` at SS (484.8 ps in
+release 1.4), the top's functional hold buffers down to a few tens (1,658), the tile's scan-link
+hold buffers under 100 (182), and the tile's clock network at most release 1.3's 1.226 mW on the
+peak window, release 1.1's 1.021 mW if it can be had. Every setting is judged at the tree and
+global routing stages, the tile first, since the top reads its views.
+
+Super-low-threshold clock buffers leak more. The tile's tree has about 450 of them and the top's
+about 100, under 3% and 1% of each level's cells, so the share of super-low-threshold cells stays
+far below the specification's 32%. Their leakage is weighed against the power and hold buffers
+that the shorter tree saves in the run record.
+
+Spares
+~~~~~~
+
+The spare clusters keep their places, fixed before global placement as in release 1.3. The logic
+shrinks by about 1% and spreads around them as before, so every register is expected to stay
+within 20 um of a spare. ``make check-spares`` measures the worst distance on the new layouts and
+reads REVISION off its pairs.
+
 
 Measured figures
 ----------------
