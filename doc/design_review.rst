@@ -707,3 +707,94 @@ writing the new cases follow them.
      - None; such a mutant breaks no rule of the interface. Its effect on the
        grant rate was not measured.
      - Hand-made mutants ``<= 4`` and ``<= 5`` fail ``test=model_cases``
+
+
+Release 1.5 base
+----------------
+
+The plan's *Release 1.5 base* and *Clock trees* were read against the requirements by a reviewer
+who had no part in them. The reviewer worked the trunk's geometry, the pin move, the RTL change in
+reset, shift and the first cycle after a reset, the area figures and the spares' reach through
+and found no fault in them, and found the nine faults below. No flow or timing run was made for
+the review; the runs that cover each row came after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A port whose registers lead the mean by 46 ps at global routing, just under the step's cap,
+       leads by up to 57 ps once routed, and sign-off's own extraction puts the mean another 5 to
+       7 ps later (run tree-1.1), so 62 to 64 ps against the 58.8 ps window.
+     - major
+     - The cap after global routing is 38 ps and the tree stage's limit 40 ps, and the comments
+       give the drift measured in this release's trial layouts.
+     - Sign-off ``slack`` (port skew) of the top in run release-1.5
+   * - D2
+     - The aim of a few tens of functional hold buffers at the top needs the ports' input
+       registers some 30 ps ahead of the mean at FF, about 60 ps at SS, which the window does not
+       allow. The plan names no other way round it.
+     - major
+     - The aim stands in the record and the pending list as missed, with the best figure. The
+       hold buffers that the tree stage sized on placement estimates are now removed and repaired
+       again on the routed estimate, which took most of the rest.
+     - Hold buffers by kind in ``reports/final_cells.txt`` of run release-1.5
+   * - D3
+     - The plan said the kit has its clock gates in regular threshold only. Its super-low-threshold
+       sequential library has ICGx1 to ICGx8DC as well; the project reads only the
+       regular-threshold one. *Size* still said that clock buffers are regular threshold.
+     - minor
+     - Both texts corrected. The gates stay regular threshold, since neither synthesis, the flow
+       nor sign-off reads the super-low-threshold sequential library, and adding it for 240 cells
+       was not tried in this release.
+     - Plan, *Clock trees* and *Size*
+   * - D4
+     - The five new gates take no reset term, against the plan's rule that every gate opens during
+       its domain's reset. In a core reset ``take`` is 0, so the replay register keeps its value
+       through the reset.
+     - minor
+     - The plan names them as the exception: release 1.4's registers had no reset and loaded under
+       the same enables, and a reset term would make them load in a reset, which release 1.4's
+       did not.
+     - Equivalence against release 1.4's RTL (``make check-equiv-1.4``) and the locked bench
+   * - D5
+     - The equivalence of the changed tile against release 1.4's RTL, registers paired by name,
+       fails or is refused under the checker's defaults, since a register behind a gate and one
+       behind a hold multiplexer do not have equal clock pins.
+     - minor
+     - The job counts library clock gates as enables, which the checker's report names as a
+       setting that proves less. The gate's own latch timing is left to the bench and to sign-off's
+       timing.
+     - ``make check-equiv-1.4``
+   * - D6
+     - The plan said the trunk's derates cancel in every path. Two registers on either side of x
+       223.7 um hang from different halves, so their common point is the centre buffer, and about
+       13 ps of hold pessimism at FF stays on paths between them.
+     - minor
+     - Text corrected; the cost is in the hold buffers counted.
+     - Hold buffers by kind in run release-1.5
+   * - D7
+     - Between x 113.1 and 168.4 um, and 279.0 and 334.3 um, the centre's net and a half's net run
+       side by side on the spine's centre line, about five M6 tracks with the double spacing, not
+       three.
+     - minor
+     - Text corrected. The trunk stays clear of the top's M6 supply bars at y 84.77 to 85.63 and
+       90.69 to 91.55 um.
+     - Sign-off ``drc`` and ``routing`` of the top
+   * - D8
+     - The plan cited a run record for the tile's trunk that runs/ did not hold.
+     - minor
+     - The record *Release 1.5 recovery* holds the trunk trials with their figures.
+     - ``runs/recovery_1_5.rst``
+   * - D9
+     - Figures were stale: the gated-register count was release 1.4's, the top's clock buffers
+       were given as about 100, release 1.4's area as 14 um2 over release 1.1's, and the two
+       tables' flop area as their whole area.
+     - minor
+     - Figures corrected from the release's synthesis and layouts.
+     - Plan, *Clock trees* and *Release 1.5 base*
