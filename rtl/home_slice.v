@@ -47,6 +47,7 @@ module home_slice #(
     slice_input u_input (
         .clk                 (core_clk),
         .in_reset            (in_reset),
+        .scan_en             (scan_en),
         .req_valid           (req_valid),
         .req_data            (req_data),
         .req_ready           (req_ready),
@@ -243,6 +244,7 @@ module home_slice #(
     ) u_replay_search (
         .clk                 (core_clk),
         .in_reset            (in_reset),
+        .scan_en             (scan_en),
         .record_valid        (replay_record),
         .record_tag          (look_tag),
         .record_index        (entry_index),

@@ -7,6 +7,7 @@ module replay_search #(
 ) (
     input  wire                     clk,
     input  wire                     in_reset,
+    input  wire                     scan_en,
 
     input  wire                     record_valid,
     input  wire [31:0]              record_tag,
@@ -87,25 +88,47 @@ module replay_search #(
         end
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            if (record_valid && write_pointer == i[1:0])
-                records[i*RECORD_BITS +: RECORD_BITS] <= {record_tag, record_index, record_position};
+    genvar r;
+
+    generate
+        for (r = 0; r < DEPTH; r = r + 1) begin : record
+            wire record_clk;
+
+            clock_gate u_record_gate (
+                .clock       (clk),
+                .enable      (record_valid & (write_pointer == r)),
+                .test_enable (scan_en),
+                .gated_clock (record_clk)
+            );
+
+            always @(posedge record_clk) begin
+                records[r*RECORD_BITS +: RECORD_BITS] <= {record_tag, record_index, record_position};
+            end
         end
-    end
+    endgenerate
 
     // replay register
     assign replay_valid_next   = take | (replay_valid & ~inject);
     assign replay_pending_next = replay_valid_next
                                | (record_count + {1'b0, record_valid} - {1'b0, take} != 2'd0);
 
+    wire replay_clk;
+
+    clock_gate u_replay_gate (
+        .clock       (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clock (replay_clk)
+    );
+
     always @(posedge clk) begin
         replay_valid <= ~in_reset & replay_valid_next;
-        if (take) begin
-            replay_tag      <= head_tag;
-            replay_core     <= found_core;
-            replay_position <= head_position;
-        end
+    end
+
+    always @(posedge replay_clk) begin
+        replay_tag      <= head_tag;
+        replay_core     <= found_core;
+        replay_position <= head_position;
     end
 
 endmodule

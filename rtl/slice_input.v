@@ -7,6 +7,7 @@
 module slice_input (
     input  wire        clk,
     input  wire        in_reset,
+    input  wire        scan_en,
 
     input  wire        req_valid,
     input  wire [55:0] req_data,
@@ -83,7 +84,19 @@ module slice_input (
         req_ready <= grant_pop ? (ready_allowed & room_popped) : (ready_allowed & room_kept);
         inject    <= grant_pop ? (inject_allowed & room_popped) : (inject_allowed & room_kept);
         in_valid  <= ~in_reset & (accept | hold);
-        in_data   <= hold ? in_data : req_data;
+    end
+
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clock       (clk),
+        .enable      (~hold),
+        .test_enable (scan_en),
+        .gated_clock (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        in_data <= req_data;
     end
 
 endmodule
