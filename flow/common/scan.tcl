@@ -186,7 +186,7 @@ proc trace_chain {scan_in} {
     set net $head
     set flops {}
     while 1 {
-        set next [scan_successor $net 4]
+        set next [scan_successor $net 8]
         if {[llength $next] != 1} {
             error "chain from $scan_in: [llength $next] scan loads after [$net getName]"
         }

@@ -14,11 +14,12 @@ foreach port {core_clk ring_clk} {
 }
 detailed_placement
 
-# Trees of regular-threshold BUFx4 and BUFx6f below a BUFx12f root. Branches that start at their
-# registers are short enough for these, and they draw far less internal power on each edge than
-# the BUFx12f and BUFx8 that the builder otherwise picks. The skew bound keeps port registers near
-# the mean arrival.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
+# Trees of BUFx4 and BUFx6f below a BUFx12f root, all super-low threshold. Branches that start at
+# their registers are short enough for these small buffers, which draw far less internal power on
+# each edge than the BUFx12f and BUFx8 that the builder otherwise picks, and the super-low
+# threshold takes about a third off each of the tree's five to seven stages. The skew bound keeps
+# port registers near the mean arrival.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
     -max_skew 30 -max_slew 70
 detailed_placement
 

@@ -13,6 +13,15 @@ set_global_routing_layer_adjustment M3-M6 0.20
 global_route -congestion_report_file $::env(HS_REPORTS)/7_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The tree stage's hold buffers were sized on placement estimates. They come out, and hold is
+# repaired on the routed estimate.
+set hold_buffers [lmap inst [get_cells hold*] { get_full_name $inst }]
+if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+    puts "hold: [llength $hold_buffers] buffers of the tree stage removed"
+}
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 4
