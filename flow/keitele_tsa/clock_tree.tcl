@@ -69,13 +69,13 @@ proc input_gates {} {
     return $gates
 }
 
-# A BUFx16f in front of a gate's clock pin, beside the gate
+# A super-low-threshold BUFx16f in front of a gate's clock pin, beside the gate
 proc insert_clock_delay {gate suffix} {
     set block [ord::get_db_block]
     set clock_pin [$gate findITerm CLK]
     set box [$gate getBBox]
     set name "[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_$suffix"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
     set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     $inst setLocation [$box xMin] [$box yMax]
@@ -87,53 +87,59 @@ proc insert_clock_delay {gate suffix} {
     return $inst
 }
 
-proc tap_input_gates {clock lead limit} {
-    set mean [mean_clock_arrival $clock slow]
-    set moved {}
-    foreach gate [input_gates] {
-        set clock_pin [$gate findITerm CLK]
-        set late [expr {[mean_register_arrival $gate slow] - ($mean - $lead)}]
-        set at [pin_arrival [iterm_name $clock_pin] slow]
-        set net [$clock_pin getNet]
-        set levels 0
-        while {$late > 0} {
-            set driver {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
+# Moves a gate's clock pin up its branch, a level at a time, until its registers lead the mean by
+# lead at the fast corner; returns the levels moved
+proc climb_gate {gate clock lead} {
+    set clock_pin [$gate findITerm CLK]
+    set levels 0
+    while {[mean_clock_arrival $clock fast] - [mean_register_arrival $gate fast] < $lead} {
+        set driver {}
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
-            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-            set input [$driver findITerm A]
-            set earlier [pin_arrival [iterm_name $input] slow]
-            set late [expr {$late - ($at - $earlier)}]
-            set at $earlier
-            set net [$input getNet]
-            incr levels
         }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
         $clock_pin disconnect
         $clock_pin connect $net
-        lappend moved [list $gate $levels]
+        estimate_parasitics -placement
+        incr levels
     }
+    return $levels
+}
 
-    # A delay buffer where a gate came out too far ahead: the strongest that brings it within the limit
+proc tap_input_gates {clock fast_lead slow_limit} {
+    # Two passes, since moving the gates moves the mean too
+    set levels [dict create]
+    foreach pass {1 2} {
+        foreach gate [input_gates] {
+            dict incr levels [$gate getName] [climb_gate $gate $clock $fast_lead]
+        }
+    }
+    set moved [lmap gate [input_gates] { list $gate [dict get $levels [$gate getName]] }]
+
+    # A delay buffer where a gate came out too far ahead at the slow corner: the strongest that
+    # brings it within the limit. Super-low-threshold cells, as in the trees, keep the lead at the
+    # fast corner in proportion.
     estimate_parasitics -placement
-    set mean [mean_clock_arrival $clock slow]
+    set slow_mean [mean_clock_arrival $clock slow]
     set report {}
     foreach entry $moved {
         lassign $entry gate levels
         set delays {}
-        while {[mean_register_arrival $gate slow] < $mean - $limit && [llength $delays] < 4} {
+        while {[mean_register_arrival $gate slow] < $slow_mean - $slow_limit && [llength $delays] < 4} {
             set inst [insert_clock_delay $gate "clock_delay_[llength $delays]"]
             foreach delay {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2} {
-                $inst swapMaster [[ord::get_db] findMaster ${delay}_ASAP7_75t_R]
+                $inst swapMaster [[ord::get_db] findMaster ${delay}_ASAP7_75t_SL]
                 estimate_parasitics -placement
-                if {[mean_register_arrival $gate slow] >= $mean - $limit} break
+                if {[mean_register_arrival $gate slow] >= $slow_mean - $slow_limit} break
             }
             lappend delays $delay
         }
-        lappend report [format "%s up %d levels, delay buffers {%s}, registers at %.1f ps, mean %.1f ps (slow)" \
-                            [$gate getName] $levels $delays [mean_register_arrival $gate slow] $mean]
+        lappend report [format "%s up %d levels, delay buffers {%s}, leads the mean by %.1f ps (slow) and %.1f ps (fast)" \
+                            [$gate getName] $levels $delays [expr {$slow_mean - [mean_register_arrival $gate slow]}] \
+                            [expr {[mean_clock_arrival $clock fast] - [mean_register_arrival $gate fast]}]]
     }
     return $report
 }
@@ -157,11 +163,11 @@ proc hold_port_window {clock cap} {
                     set driver [$iterm getInst]
                 }
             }
-            set current [regsub {_ASAP7_75t_R$} [[$driver getMaster] getName] {}]
+            set current [regsub {_ASAP7_75t_(R|SL)$} [[$driver getMaster] getName] {}]
             set index [lsearch -exact $masters $current]
             if {[string match *_clock_delay* [$driver getName]] && $index >= 0 && $index + 1 < [llength $masters]} {
                 set weaker [lindex $masters [expr {$index + 1}]]
-                $driver swapMaster [[ord::get_db] findMaster ${weaker}_ASAP7_75t_R]
+                $driver swapMaster [[ord::get_db] findMaster ${weaker}_ASAP7_75t_SL]
                 lappend changes $weaker
             } else {
                 insert_clock_delay $gate "clock_delay_window_[llength $changes]"
@@ -173,6 +179,170 @@ proc hold_port_window {clock cap} {
         if {[llength $changes]} {
             lappend report [format "%s %.1f ps ahead, now %.1f ps after %s" [$gate getName] $start $lead [join $changes ", "]]
         }
+    }
+    return $report
+}
+
+# Trunk of core_clk, drawn before the tree builder runs: a root at the port in the north edge band,
+# a centre buffer on the spine below it, a half buffer at the middle of each half of the spine and a
+# tap in each column of tiles, so that every tile pin lies the same distance from the root. A tap
+# drives the clock pins of its two tiles and a group buffer, under which the tree builder reaches
+# the top's own registers of that stretch of the spine.
+proc um {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc iterm_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst} {
+    [$inst findITerm Y] getNet
+}
+
+proc build_core_trunk {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm core_clk]
+    set root_net [$port getNet]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set port_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
+    # Tile pins by column, other sinks by the nearest column
+    set columns {}
+    set others {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            dict lappend columns [format %.3f $x] [list $y [iterm_name $iterm]]
+        } else {
+            lappend others $iterm
+        }
+    }
+    set column_x [lsort -real [dict keys $columns]]
+    if {[llength $column_x] != 4} {
+        error "core_clk trunk: tile pins stand in [llength $column_x] columns, not 4"
+    }
+    set pin_y [lsort -real [lmap entry [concat {*}[dict values $columns]] {lindex $entry 0}]]
+    set spine_y [expr {([lindex $pin_y 0] + [lindex $pin_y end]) / 2}]
+    set loads [lrepeat 4 {}]
+    foreach iterm $others {
+        set x [lindex [iterm_centre $iterm] 0]
+        set nearest 0
+        for {set column 1} {$column < 4} {incr column} {
+            if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
+                set nearest $column
+            }
+        }
+        lset loads $nearest [concat [lindex $loads $nearest] [list [iterm_name $iterm]]]
+    }
+
+    set die [$block getDieArea]
+    set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [$root_net getName] \
+        -location [list $port_x [expr {[um [$die yMax]] - 2.0}]] -buffer_name core_clk_root -net_name core_clk_root]
+    set centre [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [[output_net $root] getName] \
+        -location [list $port_x $spine_y] -buffer_name core_clk_centre -net_name core_clk_centre]
+    set trunk [list [output_net $root] [output_net $centre]]
+
+    set groups {}
+    set taps {}
+    foreach x $column_x sinks $loads {
+        set group [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $sinks \
+            -location [list $x [expr {$spine_y - 3.0}]] -buffer_name core_clk_group -net_name core_clk_group]
+        set tile_pins [lmap entry [dict get $columns [format %.3f $x]] {lindex $entry 1}]
+        set tap [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [concat $tile_pins [list "[$group getName]/A"]] \
+            -location [list $x $spine_y] -buffer_name core_clk_tap -net_name core_clk_tap]
+        lappend groups [list $group [lindex $tile_pins 0]]
+        lappend taps $tap
+        lappend trunk [output_net $tap]
+    }
+    foreach side {0 1} {
+        set left [lindex $column_x [expr {2 * $side}]]
+        set right [lindex $column_x [expr {2 * $side + 1}]]
+        set pins [lmap tap [lrange $taps [expr {2 * $side}] [expr {2 * $side + 1}]] { string cat [$tap getName] /A }]
+        set half [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins $pins \
+            -location [list [expr {($left + $right) / 2}] $spine_y] -buffer_name core_clk_half -net_name core_clk_half]
+        lappend trunk [output_net $half]
+    }
+
+    # Twice the spacing on M5 to M7, the top's signal layers above the crossbars. The router keeps
+    # wider wires on these layers only as taper, since the vias under them would have to be as wide.
+    create_ndr -name core_clk_trunk -spacing {M5:M7 *2}
+    foreach net $trunk {
+        $net setSigType CLOCK
+        assign_ndr -ndr core_clk_trunk -net [$net getName]
+        set_net_routing -layers M5-M7 [get_nets [$net getName]]
+    }
+    puts [format "clock: core_clk trunk from x %.1f um, spine at y %.1f um, taps at x %s um, %s other sinks a tap" \
+              $port_x $spine_y [join [lmap x $column_x {format %.1f $x}] ", "] [join [lmap sinks $loads {llength $sinks}] ", "]]
+    return $groups
+}
+
+# The tile's clock tree path at the slow corner from its timing view: the middle of its shortest
+# and longest path at the sharpest input slew, which the taps come close to
+proc tile_insertion_delay {liberty pin} {
+    set text [read [set file [open $liberty]]]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "no pin $pin in $liberty"
+    }
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\) \{\s*values\("([0-9.]+),} $text -> first]} {
+            error "no $kind of $pin in $liberty"
+        }
+        lappend values $first
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2}
+}
+
+# Mean clock arrival at the registers below a net, through buffers and gates
+proc net_register_arrival {net corner} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend times [net_register_arrival [[$inst findITerm GCLK] getNet] $corner]
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend times [pin_arrival [iterm_name $iterm] $corner]
+        } else {
+            lappend times [net_register_arrival [output_net $inst] $corner]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Delay ahead of each group buffer until its registers stand within margin of the latest of the
+# tiles' registers (the tile pin plus the tile's own tree at the slow corner) and the other groups'
+proc balance_register_groups {groups internal margin} {
+    set target 0
+    foreach entry $groups {
+        lassign $entry group tile_pin
+        set target [expr {max($target, [pin_arrival $tile_pin slow] + $internal, [net_register_arrival [output_net $group] slow])}]
+    }
+    set report {}
+    foreach entry $groups {
+        lassign $entry group tile_pin
+        set delays {}
+        while {[llength $delays] < 8} {
+            set registers [net_register_arrival [output_net $group] slow]
+            if {$target - $registers < $margin} break
+            set cell [expr {$target - $registers > 2 * $margin ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+            set location [iterm_centre [$group findITerm A]]
+            insert_buffer -buffer_cell $cell -load_pins [list "[$group getName]/A"] -location $location \
+                -buffer_name core_clk_delay -net_name core_clk_delay
+            lappend delays [regsub {_ASAP7_75t_R$} $cell {}]
+            estimate_parasitics -placement
+        }
+        lappend report [format "%s: delay {%s}, registers %.1f ps, tile pin %.1f ps, aim %.1f ps (slow)" [$group getName] \
+            $delays [net_register_arrival [output_net $group] slow] [pin_arrival $tile_pin slow] $target]
     }
     return $report
 }

@@ -8,22 +8,41 @@ load_top_stage 5_place
 read_top_constraints
 run_hook keitele_tsa_cts
 
-# The tree builder balances the top's registers against the tiles' clock pins plus the internal
-# insertion delay of the tile's Liberty view. BUFx4 and BUFx6f below the root draw less internal
-# power on each edge than BUFx8 and BUFx12f, as in the tile.
+# Our own trunk from the port to the tile pins (clock_tree.tcl), then the tree builder below each
+# column's group buffer for the top's registers, from super-low-threshold BUFx4 and BUFx6f as in
+# the tile
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} \
-    -sink_clustering_enable -max_skew 30
+set groups [build_core_trunk]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set group_nets [lmap entry $groups { [output_net [lindex $entry 0]] getName }]
+set ring_net [[[[ord::get_db_block] findBTerm ring_clk] getNet] getName]
+clock_tree_synthesis -clk_nets [concat $group_nets [list $ring_net]] -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} -sink_clustering_enable -max_skew 30 -max_slew 70
+detailed_placement
+read_top_constraints 1
+estimate_parasitics -placement
+
+# The builder does not see the tiles' own trees below the group buffers, so each group is held
+# back by delay buffers until its registers stand level with the tiles' registers
+set internal [tile_insertion_delay $::env(TILE_LIB_SLOW) core_clk]
+puts [format "clock: tile core_clk tree %.1f ps at the slow corner" $internal]
+foreach line [balance_register_groups $groups $internal 15] {
+    puts "clock: $line"
+}
+global_connect
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
 read_top_constraints 1
 estimate_parasitics -placement
 
-# Input registers of the cluster ports ahead of the mean at the slow corner by 28 ps at most: up the
-# tree as far as 90 ps ahead, then back by delay buffers. Their lead grows by up to 20 ps once the
-# top is routed, and sign-off allows port registers 58.8 ps from the mean.
-foreach line [tap_input_gates core_clk 90 28] {
+# Input registers of the cluster ports ahead of the mean: up the tree, a level at a time, until they
+# lead it by 20 ps at the fast corner, where hold is checked, then back by delay buffers to 40 ps
+# at the slow corner. Sign-off allows port registers 58.8 ps from the mean, and the step after
+# global routing trims a lead over 38 ps.
+foreach line [tap_input_gates core_clk 20 40] {
     puts "clock: $line"
 }
 global_connect

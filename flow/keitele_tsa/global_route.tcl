@@ -13,18 +13,27 @@ run_hook keitele_tsa_global_route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Port registers back within 55 ps of the mean, which leaves the routed layout some 10 ps
-# inside sign-off's 58.8 ps
-foreach line [hold_port_window core_clk 55] {
+# Port registers back within 38 ps of the mean at this estimate. The routed layout's lead came out
+# up to 11 ps longer, and sign-off's mean 5 to 7 ps later than the flow's, inside its 58.8 ps.
+foreach line [hold_port_window core_clk 38] {
     puts "clock: $line"
 }
 global_connect
 detailed_placement
 estimate_parasitics -global_routing
 
+# The tree stage's hold buffers were sized on placement estimates, which put the port registers 10
+# to 15 ps later than routing does. They come out, and hold is repaired on the routed estimate.
+set hold_buffers [lmap inst [get_cells hold*] { get_full_name $inst }]
+if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+    puts "hold: [llength $hold_buffers] buffers of the tree stage removed"
+}
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -111,6 +111,15 @@ for {set slice 0} {$slice < 8} {incr slice} {
     puts "region request_allocator_$slice: $count registers"
 }
 
+# The core reset's synchronizer stays in the spine under its port, within reach of the spine's spare
+# clusters; left free, the placer may pull its first stage up into the north edge band beside the
+# port, 75 um from the nearest spare.
+set reset_port [[$block findBTerm core_rst_n] getBBox]
+set reset_x [expr {([$reset_port xMin] + [$reset_port xMax]) / 2}]
+set count [fence core_reset_sync [expr {$reset_x - 10 * $dbu}] [expr {$spine_top - 6 * $dbu}] \
+               [expr {$reset_x + 10 * $dbu}] $spine_top [list "u_core_reset_sync.*"]]
+puts "region core_reset_sync: $count registers"
+
 # Spare clusters, fixed clear of the M3 straps, so that the placer spreads the logic around them
 place_spare_clusters $::env(FLOW_COMMON)/spare_cells.csv [file dirname [info script]]/spare_clusters.csv M3
 
