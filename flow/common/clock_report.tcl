@@ -123,9 +123,12 @@ if {![array size register_clock]} {
 }
 
 # Clock networks, walked from each clock's port through buffers, inverters and clock gates.
-# Each register keeps its depth in cells and the nearest clock gate above it.
+# Each register keeps its depth in cells, the nearest clock gate above it and the trunk tap
+# (core_clk_tap*) that it hangs from, if any.
 array set tree_cell {}
 array set register_gate {}
+array set register_tap {}
+array set tile_tap {}
 array set register_depth {}
 array set tile_pin {}
 set clock_nets {}
@@ -133,12 +136,12 @@ set stops {}
 foreach clock $clocks {
     set front {}
     foreach source [get_property [get_clocks $clock] sources] {
-        lappend front [list [get_nets -of_objects $source] 0 "ungated $clock"]
+        lappend front [list [get_nets -of_objects $source] 0 "ungated $clock" ""]
     }
     while {[llength $front]} {
         set next {}
         foreach item $front {
-            lassign $item net depth gate
+            lassign $item net depth gate tap
             lappend clock_nets $net
             foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set name [get_full_name $load]
@@ -146,9 +149,11 @@ foreach clock $clocks {
                 set kind [cell_kind $inst]
                 if {$kind eq "tile"} {
                     set tile_pin($name) $clock
+                    set tile_tap($name) $tap
                 } elseif {[info exists register_clock($name)]} {
                     set register_gate($name) $gate
                     set register_depth($name) $depth
+                    set register_tap($name) $tap
                 } elseif {$kind in {buffer inverter} || ($kind eq "gate" && [get_property $load lib_pin_name] eq "CLK")} {
                     set inst_name [get_full_name $inst]
                     if {[info exists tree_cell($inst_name)]} {
@@ -156,8 +161,9 @@ foreach clock $clocks {
                     }
                     set tree_cell($inst_name) $kind
                     set below [expr {$kind eq "gate" ? $inst_name : $gate}]
+                    set below_tap [expr {[string match core_clk_tap* $inst_name] ? $inst_name : $tap}]
                     foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-                        lappend next [list [get_nets -of_objects $output] [expr {$depth + 1}] $below]
+                        lappend next [list [get_nets -of_objects $output] [expr {$depth + 1}] $below $below_tap]
                     }
                 } else {
                     lappend stops $name
@@ -238,6 +244,45 @@ if {!$power_run} {
     }
     foreach gate $gates {
         line [spread_line $gate $group($gate)]
+    }
+    line ""
+
+    # core_clk by stage: the port to the trunk's tap (none in a tree without a trunk), the tap to
+    # the clock gate and through it to the register, or the tap straight to an ungated register
+    proc output_arrival {inst} {
+        arrival [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
+    }
+    set stages {}
+    foreach name [array names register_gate] {
+        if {$register_clock($name) ne "core_clk"} continue
+        set tap $register_tap($name)
+        set at_tap [expr {$tap eq "" ? 0.0 : [output_arrival $tap]}]
+        dict lappend stages "port to trunk tap" $at_tap
+        set gate $register_gate($name)
+        if {[string match "ungated *" $gate]} {
+            dict lappend stages "tap to ungated register" [expr {$latency($name) - $at_tap}]
+            continue
+        }
+        set at_clock [arrival $gate/CLK]
+        set at_output [output_arrival $gate]
+        dict lappend stages "tap to clock gate" [expr {$at_clock - $at_tap}]
+        dict lappend stages "clock gate, CLK to GCLK" [expr {$at_output - $at_clock}]
+        dict lappend stages "clock gate to register" [expr {$latency($name) - $at_output}]
+    }
+    foreach name [array names tile_pin] {
+        if {$tile_pin($name) ne "core_clk"} continue
+        set tap $tile_tap($name)
+        set at_tap [expr {$tap eq "" ? 0.0 : [output_arrival $tap]}]
+        dict lappend stages "tile pins: port to trunk tap" $at_tap
+        dict lappend stages "tile pins: tap to pin" [expr {[arrival $name] - $at_tap}]
+    }
+    line "core_clk latency by stage (registers, or tile pins, through each stage)"
+    line $header
+    foreach stage {"port to trunk tap" "tap to clock gate" "clock gate, CLK to GCLK" "clock gate to register"
+                   "tap to ungated register" "tile pins: port to trunk tap" "tile pins: tap to pin"} {
+        if {[dict exists $stages $stage]} {
+            line [spread_line $stage [dict get $stages $stage]]
+        }
     }
     line ""
 
