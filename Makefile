@@ -17,17 +17,18 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/eco/change_order.mk
 
-.PHONY: readme-picture all views views-1.4 signoff signoff-home_slice-eco signoff-keitele_tsa-eco \
-  signoff-mainline signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets \
-  release-1.1 release-1.2 release-1.3 eco-pictures
+.PHONY: readme-picture all views views-1.4 signoff signoff-1.4 signoff-home_slice-eco signoff-keitele_tsa-eco \
+  signoff-home_slice signoff-keitele_tsa ci ci-function ci-flow ci-early ci-targets \
+  release-1.1 release-1.2 release-1.3 release-1.4 eco-pictures clock-pictures
 
-all: views-1.4
+all: views
 
-# Hand-off views of release 1.4: release 1.3's layouts with the change order
-views-1.4: eco-views check-eco
-
-# Hand-off views of both levels laid out in full from the mainline's RTL
+# Hand-off views of release 1.5: both levels laid out in full from the RTL
 views: views-home_slice views-keitele_tsa
+
+# Release 1.4's change order on release 1.3's layouts, as release 1.4 applied it; make release-1.4
+# builds and signs off release 1.4 from its own commit
+views-1.4: eco-views check-eco
 
 # Whole sign-off, tile first: the top's levels check needs the tile's passing run.
 # The project's own checks follow: scan shift, four-state run, flat timing, targets and spare cells, and
@@ -37,9 +38,13 @@ views: views-home_slice views-keitele_tsa
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
 
-# Release 1.4: release 1.3's layouts rebuilt from their commit, the change order, and sign-off of
-# the changed layouts
-signoff: signoff-home_slice-eco signoff-keitele_tsa-eco
+# Release 1.5: both levels laid out from the RTL and signed off, then the own checks and the drop
+# reports on the same layouts
+signoff: signoff-home_slice signoff-keitele_tsa
+	$(MAKE) check-scan check-xprop check-flat-timing check-targets check-spares ir
+
+# Release 1.4's change order in this checkout, signed off as release 1.4 was
+signoff-1.4: signoff-home_slice-eco signoff-keitele_tsa-eco
 	$(MAKE) check-scan check-xprop check-flat-timing check-targets check-spares check-eco-cases $(ECO_CHECKS)
 	$(MAKE) ir $(ECO_IR)
 
@@ -48,10 +53,6 @@ signoff-home_slice-eco: views-1.4 $(HS_DIR)/synth.v
 
 signoff-keitele_tsa-eco: views-1.4 eco-synth signoff-home_slice-eco
 	signoff run signoff/keitele_tsa-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# Full layouts of the mainline's RTL, which are not the release's
-signoff-mainline: signoff-home_slice signoff-keitele_tsa
-	$(MAKE) check-scan check-xprop check-flat-timing check-targets check-spares ir
 
 signoff-home_slice: views-home_slice
 	signoff run signoff/home_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -62,6 +63,7 @@ signoff-keitele_tsa: views-keitele_tsa signoff-home_slice
 # Earlier releases, each built and signed off from its own commit in a checkout beside this one
 RELEASE_1_1_COMMIT := b14284a
 RELEASE_1_2_COMMIT := e2cd355
+RELEASE_1_4_COMMIT := 3241fcd
 RELEASE_ROOT ?= $(abspath ..)
 
 # A release's checkout builds from its own files alone: every variable that this project's make
@@ -89,6 +91,10 @@ release-1.3:
 	$(call release_checkout,release-1.3,$(RELEASE_1_3_COMMIT))
 	$(release_env) $(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.3 signoff SIGNOFF_FLAGS=--release
 
+release-1.4:
+	$(call release_checkout,release-1.4,$(RELEASE_1_4_COMMIT))
+	$(release_env) $(MAKE) -C $(RELEASE_ROOT)/keitele-release-1.4 signoff SIGNOFF_FLAGS=--release
+
 # The README's picture of the routed top, and pictures of the spine and the tile with their spare
 # clusters marked on M4 and the top's revision cells on M2, committed with these rules as their generator
 doc/images/keitele_tsa.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa/picture.tcl
@@ -113,6 +119,24 @@ doc/images/keitele_tsa_west.png: $(BUILD)/keitele_tsa/final.def flow/keitele_tsa
 	env PICTURE_DEF=$(abspath $(BUILD))/keitele_tsa/final.def PICTURE=$@ PICTURE_WIDTH=1600 TILE_LEF=$(abspath $(BUILD))/home_slice/views/home_slice.lef \
 	  PICTURE_AREA="0 68 112 108" PICTURE_MARKS="spare_* M4 u_ring_registers.u_revision.* M2" \
 	  $(TOP_PICTURE) flow/keitele_tsa/picture.tcl > $(BUILD)/west_picture.log 2>&1 || (tail -20 $(BUILD)/west_picture.log; exit 1)
+
+# Pictures of the clock distribution: the clock nets' wires alone, the top's trunk cells outlined on
+# M8 and its groups' delay buffers on M7; the tile's nets above its registers, with the tree's root
+# and the clock gates outlined on M7
+doc/images/clock_keitele_tsa.png: $(BUILD)/keitele_tsa/final.def flow/common/clock_picture.tcl
+	mkdir -p $(@D)
+	env PICTURE_DEF=$(abspath $(BUILD))/keitele_tsa/final.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1600 \
+	  PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(BUILD))/home_slice/views/home_slice.lef" \
+	  PICTURE_MARKS="core_clk_root* M8 core_clk_centre* M8 core_clk_half* M8 core_clk_tap* M8 core_clk_group* M8 core_clk_delay* M7" \
+	  $(TOP_PICTURE) flow/common/clock_picture.tcl > $(BUILD)/clock_picture.log 2>&1 || (tail -20 $(BUILD)/clock_picture.log; exit 1)
+
+doc/images/clock_home_slice.png: $(BUILD)/home_slice/final.def flow/common/clock_picture.tcl
+	mkdir -p $(@D)
+	env PICTURE_DEF=$(abspath $(BUILD))/home_slice/final.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
+	  PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" PICTURE_MARKS="clkbuf_0_core_clk* M7 *u_icg M7" PICTURE_UPPER=1 \
+	  $(HS_PICTURE) flow/common/clock_picture.tcl > $(BUILD)/clock_picture.log 2>&1 || (tail -20 $(BUILD)/clock_picture.log; exit 1)
+
+clock-pictures: doc/images/clock_keitele_tsa.png doc/images/clock_home_slice.png
 
 readme-picture: doc/images/keitele_tsa.png doc/images/keitele_tsa_spine.png doc/images/keitele_tsa_west.png \
   doc/images/home_slice.png

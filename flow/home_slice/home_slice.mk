@@ -24,7 +24,7 @@ HS_COMMON_TCL := flow/common/platform.tcl
 export HS_DIR HS_REPORTS HS_SDC HS_SHIFT_SDC
 
 .PHONY: FORCE home_slice-synth home_slice-floorplan home_slice-place home_slice-cts home_slice-route \
-  home_slice-final views-home_slice picture-home_slice equiv-home_slice home_slice-ci clean-home_slice
+  home_slice-final views-home_slice picture-home_slice equiv-home_slice check-equiv-1.4 home_slice-ci clean-home_slice
 FORCE:
 
 $(HS_DIR)/.dirs:
@@ -188,6 +188,36 @@ $(eval $(call hs_equiv,5_place,$(HS_DIR)/5_place.v))
 $(eval $(call hs_equiv,final,$(HS_DIR)/final.v))
 
 equiv-home_slice: $(HS_EQUIV)/5_place/passed $(HS_EQUIV)/final/passed
+
+# The tile's synthesized netlist against release 1.4's RTL, whose function release 1.5 keeps
+# register for register: a reference of that commit's RTL, taken from git, and the same checker
+HS_RELEASE_1_4 := 3241fcd
+HS_EQUIV_1_4 := $(HS_EQUIV)/release_1_4
+
+$(HS_EQUIV_1_4)/reference/ref.v: $(HS_DIR)/.dirs
+	rm -rf $(HS_EQUIV_1_4)/rtl $(@D)
+	mkdir -p $(HS_EQUIV_1_4)/rtl $(@D)
+	for file in $(HS_RTL); do git show $(HS_RELEASE_1_4):$$file > $(HS_EQUIV_1_4)/$$file || exit 1; done
+	$(EQUIV_REFERENCE) --top home_slice $(addprefix --lib ,$(KIT_LIBS_SS)) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ $(addprefix $(HS_EQUIV_1_4)/,$(HS_RTL)) > $(HS_LOGS)/reference_1_4.log 2>&1 \
+	  || (tail -20 $(HS_LOGS)/reference_1_4.log; exit 1)
+
+$(HS_STAMPS)/equiv_1_4.sum: $(HS_DIR)/synth.v $(HS_EQUIV_1_4)/reference/ref.v FORCE
+	@$(HS_STAMP) $@ -text "$(EQUIV_VERSION) $(EQUIV) $(KIT_LIBS_SS) $(HS_THREADS) $(HS_RELEASE_1_4)" $(HS_DIR)/synth.v \
+	  $(HS_EQUIV_1_4)/reference/ref.v $(EQUIV_JOBS)/release_1_4.yaml.in $(EQUIV_JOBS)/drop_port.tcl $(EQUIV_JOBS)/differences.py
+
+$(HS_EQUIV_1_4)/synth/passed: $(HS_STAMPS)/equiv_1_4.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(HS_EQUIV_1_4)/reference/ref.v $(HS_EQUIV_1_4)/reference/ref.v.boxes $(@D)/in/
+	tclsh $(EQUIV_JOBS)/drop_port.tcl $(HS_DIR)/synth.v $(@D)/in/netlist.v scan_out
+	sed -e "s|@LIBERTY@|$(HS_EQUIV_LIBS)|" -e 's|@THREADS@|$(HS_THREADS)|' $(EQUIV_JOBS)/release_1_4.yaml.in > $(@D)/job.yaml
+	cd $(@D) && $(call HS_TIME,equiv_1_4) $(EQUIV) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+	python3 $(EQUIV_JOBS)/differences.py $(@D)/report.json $(@D)/differences.txt --none
+	tail -3 $(@D)/run.log
+	touch $@
+
+check-equiv-1.4: $(HS_EQUIV_1_4)/synth/passed
 
 # Continuous integration: the flow through placement and its equivalence proof
 home_slice-ci: $(HS_EQUIV)/5_place/passed
