@@ -154,13 +154,13 @@ check-targets-ci:
 	$(call check_targets,home_slice,floorplan,$(CHECK_TILE_DIR)/2_floorplan.odb,home_slice_floorplan)
 	$(call check_targets,home_slice,layout,$(CHECK_TILE_DIR)/5_place.odb,home_slice_placed)
 
-# Seen to fail: the tile's floorplan with an empty pending list fails on its utilization, and a
-# pending list that cannot be read fails the check
+# Seen to fail: the tile's placed layout judged as a floorplan, whose repair buffers, port buffers
+# and spares take it far over the utilization band, and a pending list that cannot be read
 check-targets-cases:
-	@out=$$($(MAKE) -s check-targets-home_slice-floorplan CHECK_PENDING=/dev/null 2>&1); echo "$$out"; \
-	  echo "$$out" | grep -q "tile utilization .*FAIL$$" \
-	  && echo "targets case empty_pending: PASS, fails as expected on the tile's utilization" \
-	  || { echo "targets case empty_pending: FAIL, the utilization miss is not judged"; exit 1; }
+	@out=$$($(call check_targets,home_slice,floorplan,$(CHECK_TILE_DIR)/5_place.odb,home_slice_placed_as_floorplan) 2>&1); \
+	  echo "$$out"; echo "$$out" | grep -q "tile utilization .*FAIL$$" \
+	  && echo "targets case placed_as_floorplan: PASS, fails as expected on the tile's utilization" \
+	  || { echo "targets case placed_as_floorplan: FAIL, the utilization miss is not judged"; exit 1; }
 	@out=$$($(MAKE) -s check-targets-home_slice-floorplan CHECK_PENDING=$(CHECKS_DIR)/no_such_list 2>&1); echo "$$out"; \
 	  echo "$$out" | grep -q "cannot run, no pending list" \
 	  && echo "targets case missing_pending: PASS, fails as expected without its pending list" \

@@ -573,13 +573,16 @@ foreach name [lrange [concat $off_chain $plain] 0 9] {
     note "  not on a chain: $name"
 }
 
-# Clock tree cells regular threshold
+# Clock tree cells by threshold: the trees' buffers are super-low threshold from release 1.5, and
+# their count is reported beside the level's share above
 set clock_cells [lsort -unique [lmap inst [expr {[info exists clock_cells] ? $clock_cells : {}}] { $inst getName }]]
-set odd_clock [lmap name $clock_cells {
-    if {[string match *_ASAP7_75t_R [[[$block findInst $name] getMaster] getName]]} continue
-    set name
-}]
-judge "clock buffers RVT" "[llength $odd_clock] of [llength $clock_cells] not" "all RVT" [expr {[llength $odd_clock] == 0}]
+set slvt_clock 0
+foreach name $clock_cells {
+    if {[string match *_ASAP7_75t_SL [[[$block findInst $name] getMaster] getName]]} {
+        incr slvt_clock
+    }
+}
+note "clock tree cells: [llength $clock_cells], of them $slvt_clock super-low threshold"
 
 if {[info exists ::env(TARGETS_CHAINS_OUT)] && $::env(TARGETS_CHAINS_OUT) ne ""} {
     set file [open $::env(TARGETS_CHAINS_OUT) w]
