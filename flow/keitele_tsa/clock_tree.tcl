@@ -346,3 +346,41 @@ proc balance_register_groups {groups internal margin} {
     }
     return $report
 }
+
+# Halves a list of {x y pin} points along its longer side until each part holds at most size
+proc split_points {points size} {
+    if {[llength $points] <= $size} {
+        return [list $points]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size] [split_points [lrange $sorted $half end] $size]
+}
+
+# A leaf buffer for every group of at most size registers behind each clock gate, at the group's
+# centre. Given nets to build, the tree builder leaves the nets behind gates as they are, and a gate
+# would drive its 32 to 56 registers with a slow edge; these leaves stand in the builder's place and,
+# built beforehand, count as the gate's own delay when the builder balances the groups' trees.
+proc gate_leaves {cell size} {
+    set leaves 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set points {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend points [list {*}[iterm_centre $iterm] [iterm_name $iterm]]
+            }
+        }
+        foreach part [split_points $points $size] {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 0 }]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / [llength $part]}]
+            insert_buffer -buffer_cell $cell -load_pins [lmap point $part { lindex $point 2 }] -location [list $x $y] \
+                -buffer_name core_clk_leaf -net_name core_clk_leaf
+            incr leaves
+        }
+    }
+    return $leaves
+}

@@ -18,6 +18,11 @@ detailed_placement
 estimate_parasitics -placement
 set group_nets [lmap entry $groups { [output_net [lindex $entry 0]] getName }]
 set ring_net [[[[ord::get_db_block] findBTerm ring_clk] getNet] getName]
+
+# Leaves of our own below the clock gates, which the builder leaves alone (clock_tree.tcl)
+puts "clock: [gate_leaves BUFx6f_ASAP7_75t_SL 20] leaf buffers below the clock gates"
+detailed_placement
+estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $group_nets [list $ring_net]] -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} -sink_clustering_enable -max_skew 30 -max_slew 70
 detailed_placement
