@@ -67,12 +67,6 @@ from = ["u_status.held_entries", "u_status.held_peak", "u_status.held_grants", "
 to = ["u_ring.snapshot_entries", "u_ring.snapshot_peak", "u_ring.snapshot_grants", "u_ring.snapshot_retries", "u_ring.snapshot_errors"]
 reason = "status words held in the core domain until the answer toggle, which the ring side synchronizes before it loads them"
 
-# Branches that no input reaches
-[[coverage.exclude]]
-module = "slice_input"
-text = ["in_data <= hold ? in_data : req_data"]
-reason = "hold (in_valid and inject at once) is never true. in_valid is set only by an accepted request or by hold itself, and ready is loaded high only when no replay is pending, so the replay register is still empty in the next cycle and inject is low whenever in_valid is high. Both are low after reset."
-
 # Faults of this design that the bench must catch
 [[fault]]
 patch = "tests/cases/faults/credit_reserve_one.patch"

@@ -23,12 +23,6 @@ modes = ["func"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.53]
 
-# Branches that no input reaches
-[[coverage.exclude]]
-module = "slice_input"
-text = ["in_data <= hold ? in_data : req_data"]
-reason = "hold (in_valid and inject at once) is never true. in_valid is set only by an accepted request or by hold itself, and ready is loaded high only when no replay is pending, so the replay register is still empty in the next cycle and inject is low whenever in_valid is high. Both are low after reset."
-
 # Resets: asserted at once, released through the two-flop synchronizers
 [[crossing]]
 scheme = "reset"
