@@ -501,6 +501,12 @@ either side of x 223.7 um share only the root and the centre, and about 13 ps
 of hold pessimism at FF stays on the short paths between them, which hold
 repair pays for.
 
+Given the nets to build, the tree builder leaves the nets behind the top's 33 clock gates as
+they are, and a gate would drive its 32 to 56 registers with an edge far slower than sign-off's
+60 ps. Before the builder runs, the script therefore splits each gate's registers into groups of at
+most 20 by position and puts a super-low-threshold BUFx6f at the centre of each (130 in all), so
+that the builder counts them as the gate's own delay.
+
 The tree builder does not see the tiles' own trees below a group buffer. Once
 it has built the groups' trees, each group gets delay buffers ahead of it until
 its registers meet, within 15 ps at the slow corner, the latest of the other
@@ -542,10 +548,10 @@ derates on the part that they don't share cost little hold margin.
      - Release 1.5
    * - Top: port to the trunk's taps
      - no trunk
-     - 140.5 to 149.7 ps
+     - 141.1 to 150.5 ps
    * - Top: tap to the tile pins
      - 216.0 to 226.7 ps from the port
-     - 2.1 to 2.7 ps
+     - 2.1 to 2.6 ps
    * - Tile: pin to clock gate
      - 162.8 ps, up to 233.7 ps
      - 92.5 ps, up to 149.3 ps
@@ -563,10 +569,10 @@ derates on the part that they don't share cost little hold margin.
      - 150.0 to 179.3 ps
    * - Top registers from the port
      - 408.9 to 484.8 ps
-     - 236.2 to 317.4 ps
+     - 227.7 to 295.3 ps
    * - Latest register of the die (the latest tile pin plus the tile's latest register, or a top register)
      - 484.8 ps
-     - 331.1 ps
+     - 331.9 ps
 
 The figures are those of ``make clock-report`` on the layouts of runs release-1.4 and release-1.5
 (the run record *Release 1.5 recovery* gives them at FF as well). A tile's registers are timed
@@ -1335,8 +1341,8 @@ hold buffers under 100 (182), and the tile's clock network at most release 1.3's
 peak window, release 1.1's 1.021 mW if it can be had. Every setting is judged at the tree and
 global routing stages, the tile first, since the top reads its views.
 
-Super-low-threshold clock buffers leak more. The tile's tree has about 450 of them and the top's
-about 100, under 3% and 1% of each level's cells, so the share of super-low-threshold cells stays
+Super-low-threshold clock buffers leak more. The tile's tree has about 470 of them and the top's
+about 260, under 3% and 2% of each level's cells, so the share of super-low-threshold cells stays
 far below the specification's 32%. Their leakage is weighed against the power and hold buffers
 that the shorter tree saves in the run record.
 
