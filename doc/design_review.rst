@@ -712,11 +712,11 @@ writing the new cases follow them.
 Release 1.5 base
 ----------------
 
-The plan's *Release 1.5 base* and *Clock trees* were read against the requirements by a reviewer
-who had no part in them. The reviewer worked the trunk's geometry, the pin move, the RTL change in
-reset, shift and the first cycle after a reset, the area figures and the spares' reach through
-and found no fault in them, and found the nine faults below. No flow or timing run was made for
-the review; the runs that cover each row came after it.
+The plan's *Release 1.5 base* and *Clock trees* were read against the requirements in a separate
+pass before the layouts. That pass worked through the trunk's geometry, the pin move, the RTL
+change in reset, shift and the first cycle after a reset, the area figures and the spares' reach,
+and found rows D1 to D9 below. No flow or timing run was made for the review, and the runs that
+cover each row came after it. Row D10 comes from the release's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -798,3 +798,15 @@ the review; the runs that cover each row came after it.
      - minor
      - Figures corrected from the release's synthesis and layouts.
      - Plan, *Clock trees* and *Release 1.5 base*
+   * - D10
+     - In run release-1.5 the top's draw of 30 mutants takes ``in_data[53]`` of ``u_slice_5``'s
+       input register inverted, and it survives (29 of 30). Release 1.4's draw did not reach this
+       register, whose form changed. Bits 55 to 24 of ``in_data`` are the flow tag, which the
+       slice only stores (flow table, replay records) and compares for equality, so inverting one
+       bit maps every tag of that slice one to one onto another and changes nothing at the
+       block's ports in the functional mode.
+     - minor
+     - None possible in the bench, since the mutant is equivalent at the ports; the locked bench
+       stays as it is. No formal proof of the equivalence was run; the row rests on reading the
+       RTL of ``slice_input``, ``slice_lookup``, ``flow_table`` and ``replay_search``.
+     - Sign-off ``mutants`` of the top in run release-1.5 (survivor 12)
