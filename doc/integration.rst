@@ -8,6 +8,55 @@ specified in *Keitele-TSA interface*, and its floorplan and power grid in
 and supply the block.
 
 
+Release 1.5
+-----------
+
+Release 1.5 lays both levels out again from the RTL with release 1.4's function. Nothing changes at
+the block's ports, in its register maps or in its reset behaviour, and the outline, the pins at the
+block's edge and the supply pins are release 1.4's. Every mask changes, since every cell is placed
+and routed again. ``make`` builds the views into ``build/home_slice/views`` and
+``build/keitele_tsa/views`` (see `Views`_).
+
+What the chip team sees change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - ``core_clk`` insertion delay in the block's slow Liberty view, to the latest register
+     - up to 484.8 ps at SS
+     - up to about 332 ps at SS (the views give the arcs)
+   * - The tile's ``core_clk`` pin inside the block
+     - on the spine edge where the pin placer put it
+     - at the middle of the spine edge, x 52.623 um of the tile
+   * - The top's clock distribution
+     - the tree builder's tree from the port
+     - a trunk of our own from the port to the eight tiles and the tree builder below it, on M5 to
+       M7 inside the block
+   * - Power on ``test=peak`` at TT, the whole block
+     - 31.10 mW
+     - 29.78 mW
+   * - Spare clusters
+     - release 1.3's places, four spares and a tie cell used in cluster c04 (tile) and c12 (top)
+     - the same places, none used: 360 spares in each tile and 675 at the top
+   * - REVISION (address 0x06 of the top node)
+     - 0x0104
+     - 0x0104
+
+REVISION names the release of the function, so a die of release 1.5 reads 0x0104 as a die of
+release 1.4 does; software sees no difference between them. The two differ in every mask, so the
+chip tells them apart by its own mask-set records (the reticle identifiers and the block's GDS,
+whose checksum the release record gives), not by a register of this block. A later change in metal
+and vias alone can set REVISION to another value through its tie-cell pairs, as release 1.4 did.
+
+The port budgets, the port timing and the clock and reset requirements below are unchanged. The
+chip's clock tree is balanced to the block's ``core_clk`` pin with the insertion delay of the new
+views, which is about 150 ps shorter than release 1.4's.
+
+
 Release 1.4
 -----------
 
@@ -166,12 +215,11 @@ in a final layout and compares it with the release's number.
 Views
 -----
 
-The release's views come from ``make`` (``make views-1.4``), which writes each
-level's views into one folder, ``build/eco_1_4/home_slice/views`` for the tile
-and ``build/eco_1_4/keitele_tsa/views`` for the top. ``make views`` instead lays
-both levels out in full from the mainline's RTL into ``build/home_slice/views``
-and ``build/keitele_tsa/views``; those layouts carry release 1.4's function but
-are not the release's, since a new layout moves every cell. The GDS is then read back in KLayout
+The release's views come from ``make`` (``make views``), which lays both levels
+out from the RTL and writes each level's views into one folder,
+``build/home_slice/views`` for the tile and ``build/keitele_tsa/views`` for the
+top. ``make views-1.4`` rebuilds release 1.4's views from release 1.3's layouts
+and the change order into ``build/eco_1_4``. The GDS is then read back in KLayout
 and checked for one top cell named as the level, an outline equal to the LEF's
 SIZE, no layer above the level's top metal and no empty cell. Every other view is read
 back in a fresh session for each corner (the LEF and the Liberty view with the

@@ -1398,6 +1398,26 @@ Each figure names the run that made it. The runs are listed in
      - Every register within 12.99 um of a spare in the tile and 17.74 um at
        the top, against 20 um
      - base-1.3 (``check-spares``)
+   * - Cells in release 1.5
+     - Tile 17,554 synthesized and 20,336 laid out; top 11,652 of its own synthesized and 17,596
+       laid out; 180,284 placed in all
+     - recovery-1.5, release-1.5
+   * - Utilization in release 1.5
+     - Tile 61.98% at the floorplan, 67.44% laid out with the clusters and 66.71% without them
+     - release-1.5 (``check-targets``, sign-off ``placement``)
+   * - Clock latency in release 1.5
+     - Tile pins 143.2 to 152.6 ps after ``core_clk`` at SS, tile registers 150.0 to 179.3 ps
+       after the tile pin, top registers 227.7 to 295.3 ps; the die's latest register at 331.9 ps
+     - recovery-1.5 (``make clock-report``)
+   * - Hold buffers and clock power in release 1.5
+     - Top 542 on functional paths, 0 on ports, 22 on scan links; tile 128 and 178. Clock network
+       on the peak window 1.307 mW in the tile and 1.382 mW at the top
+     - release-1.5 (``reports/final_cells.txt``), recovery-1.5 (``make clock-report``)
+   * - Sign-off in release 1.5
+     - Tile setup +52.3 ps and hold +9.4 ps, 3.02 mW; top setup +131.2 ps and hold +6.4 ps,
+       29.78 mW with eight tiles; flat timing +83.9 and +12.3 ps; spares' reach 12.99 um (tile)
+       and 16.39 um (top)
+     - release-1.5
    * - ``FLOW_ENTRIES``
      - 43. With 44 it is one of the two sizes that came nearest the
        specification's 24,000 placed cells (24,218 and 23,963 cells laid out
