@@ -8,6 +8,64 @@ of its eight tiles draws 1.25 times the tile's recorded sign-off power (``runs/s
 its supply pins.
 The percentages are of the 0.70 V TT supply, the corner at which power is taken.
 
+Run release-1.5
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release IR_RUN=release-1.5`` ran ``make ir`` in the clean clone of
+678cfc5 (see *Release 1.5 sign-off*), on release 1.5's layouts. Each tile inside the top drew 1.25
+times the 3.02 mW of the tile's recorded sign-off power (3.16 mW in releases 1.3 and 1.4). The
+tile's worst cell is now a leaf buffer of its tree, on both rails. The top
+grid drops more than release 1.3's on both rails, since its worst cells are now the trunk's centre
+and half buffers in the spine (BUFx24 cells that switch every cycle), and stays under half its
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst cell
+   * - tile
+     - VDD
+     - 0.123% (0.861 mV)
+     - 2%
+     - ``clkbuf_leaf_29_core_clk`` (86.130, 8.370)
+   * - tile
+     - VSS
+     - 0.136% (0.949 mV)
+     - 2%
+     - ``clkbuf_leaf_29_core_clk`` (86.130, 8.640)
+   * - top grid
+     - VDD
+     - 0.412% (2.886 mV)
+     - 1%
+     - ``core_clk_centre3138`` (224.478, 88.020)
+   * - top grid
+     - VSS
+     - 0.388% (2.714 mV)
+     - 1%
+     - ``core_clk_half3147`` (114.642, 88.290)
+   * - bump to cell
+     - VDD
+     - 0.535%
+     - 3%
+     -
+   * - bump to cell
+     - VSS
+     - 0.523%
+     - 3%
+     -
+
+.. image:: images/ir_home_slice_1_5.png
+
+.. image:: images/ir_keitele_tsa_1_5.png
+
+The drop maps are copies of the run's ``ir_home_slice.png`` and ``ir_keitele_tsa.png``, written
+by ``flow/ir/ir.py``.
+
 Run release-1.3
 ---------------
 
