@@ -519,8 +519,81 @@ excluded.
      - 0
      - 18,871
      - 2,727.9
+   * - tree-trials-1.5 (``home_slice``)
+     - a4fafc7, scratch scripts
+     - tree stage of twelve tile trees from one placement (own trunks, taps and leaves, the
+       builder with regular- and super-low-threshold buffers)
+     - not taken
+     - not taken
+     - not taken
+     - not reached
+     - not reached
+     - not taken
+     - not taken
+   * - recovery-1.5 (``home_slice``)
+     - 63d31b8
+     - final; views, own checks, drop and clock reports; a whole sign-off run with ``--record``,
+       SIGNOFF PASS
+     - +52.3
+     - 0
+     - +9.4
+     - 109
+     - 0
+     - 20,336
+     - 4,477.1
+   * - recovery-1.5 (``keitele_tsa``)
+     - 63d31b8
+     - final; views, clock reports, the recorded checks with ``--record``, all nine passing
+     - +131.2
+     - 0
+     - +6.4
+     - 39
+     - 0
+     - 17,596
+     - 2,633.8
+   * - release-1.5 (``home_slice``)
+     - 678cfc5
+     - sign-off with release bars, SIGNOFF PASS
+     - +52.3
+     - 0
+     - +9.4
+     - 109
+     - 0
+     - 20,336
+     - 4,477.1
+   * - release-1.5 (``keitele_tsa``)
+     - 678cfc5
+     - sign-off with release bars, SIGNOFF PASS
+     - +131.2
+     - 0
+     - +6.4
+     - 39
+     - 0
+     - 17,596
+     - 2,633.8
+   * - release-1.4-rebuild (``home_slice-eco``)
+     - 3241fcd
+     - ``make release-1.4`` from 678cfc5's checkout, sign-off with release bars and the lock
+       check, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +10.6
+     - 0 (the changed nets' global route)
+     - 0
+     - 21,023
+     - 4,464.2
+   * - release-1.4-rebuild (``keitele_tsa-eco``)
+     - 3241fcd
+     - ``make release-1.4``, sign-off with release bars and the lock check, SIGNOFF PASS
+     - +111.1
+     - 0
+     - +11.7
+     - 0 (the changed nets' global route)
+     - 0
+     - 18,871
+     - 2,727.9
 
-The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density) were run in a
+The trial rows (tile-43-trial, tile-44-trial, top-port-fences, top-spine-density, tree-trials-1.5) were run in a
 scratch work tree and only their outcome was committed. The top's area is that of its own cells
 after the routed repair. The tiles' area is not included. The clean rebuild made both levels'
 views from a fresh clone of 77dd497 in 9.5 minutes on four threads. Its DEF, netlists, LEF and
@@ -530,6 +603,12 @@ difference between the GDS files of either level, although their bytes differ.
 Records
 -------
 
+* `Release 1.5 sign-off <release_1_5.rst>`_: from a clean checkout of 678cfc5, both levels laid
+  out from the RTL and signed off with the release bars, with the own checks and the drop reports
+  on the same layouts.
+* `Release 1.5 recovery <recovery_1_5.rst>`_: the tile's area by unit and kind and the five gates
+  that took it back to 61.98%, the trunk trials of both levels, the super-low-threshold trees, the
+  ports' settings against the top's hold buffers, and the figures before and after.
 * `Release 1.4 sign-off <release_1_4.rst>`_: from a clean checkout of 3241fcd, release 1.3's
   layouts rebuilt and shown equal to run release-1.3's, the change order applied, and both
   change-order configurations to SIGNOFF PASS with the release bars and ``[frozen]``, with the own
