@@ -150,7 +150,8 @@ Continuous integration and earlier releases
 
 Continuous integration's test command (``bash .ci/run``) passed on a fresh clone of 678cfc5 in
 14.4 minutes, beside the release run. The commits after 678cfc5 add the records, the README, the
-design review's row D10, the integration notes and the drop maps.
+design review's row D10, the integration notes and the drop maps, and the test command passed
+again on a fresh clone of 32f997c in 15.3 minutes.
 
 ``make release-1.4`` ran once from the main checkout at 678cfc5 (run release-1.4-rebuild),
 beside the release run. It checked out 3241fcd in a work tree beside the main checkout, rebuilt release 1.3's
