@@ -278,9 +278,15 @@ Clocks
      - 100 MHz (10 ns)
 
 Both clocks must run while their resets are asserted, because the resets reach
-the logic through registers. The port budgets below count from the mean arrival
-of the block's clock tree, so the chip's tree should be balanced to the block's
-clock pins with the insertion delay of the timing views.
+the logic through registers. At other times either clock may be stopped while
+the other domain works, and its logic goes on where it stopped when the clock
+returns. The hash seed is the exception, since a write to it, or the release of
+a ring reset, while ``core_clk`` is stopped may not reach the core (*Seed* in
+*Keitele-TSA interface*).
+
+The port budgets below count from the mean arrival of the block's clock tree,
+so the chip's tree should be balanced to the block's clock pins with the
+insertion delay of the timing views.
 
 
 Resets

@@ -366,13 +366,28 @@ Parked releases and replay
 
 A parked release is held in the core's release slot of the slice's waiter table,
 which holds one release for each core. When the oldest pointer stops on a parked
-position, the slice replays that core's release. The replay enters the slice's
-pipeline ahead of the next external request and is processed as a release of
-the oldest position. It retires the position, writes the parked core's release
-grant (with the parked position in the position field), frees the core's release
-slot and advances the pointer again. A run of parked positions is therefore
-drained one replay at a time, and each replay is granted. A replay can delay the
-external requests that wait for its slice.
+position, the slice replays that core's release. The replay is processed as a
+release of the oldest position. It retires the position, writes the parked
+core's release grant (with the parked position in the position field), frees the
+core's release slot and advances the pointer again. A run of parked positions is
+therefore drained one replay at a time, and each replay is granted.
+
+The replay is processed after the requests that reached the slice by the end of
+the cycle in which the retiring request was processed, and ahead of all later
+ones. The retiring request is the release that moved the pointer, or in a run
+the replay before. Uncontended, a request taken by its port up to two cycles
+after the release is processed before the replay. In a run, at most one
+external request is processed between two replays. While a replay is due, the
+slice takes no request from the request allocator, so a replay can delay the
+external requests that wait for its slice. The port's ready stays high while its
+queue has room.
+
+For example, core 0 holds position 0 of ordered flow T and core 1's release of
+position 1 is parked. Core 0's release of 0 is taken at edge 0, and another core
+of the same cluster switches onto T, with no other traffic for T's slice. If the
+port takes the switch at edge 1 or 2, the switch gets position 2 and the replay
+then retires position 1. If it is taken at edge 3 or later, the replay has
+already freed T's entry, and the switch allocates a new one and gets position 0.
 
 Nothing else can retire a parked position, because a release or early release of
 it from any core is answered error.
@@ -390,11 +405,12 @@ the core may send both before either is answered.
 
 The waiter table lets one core wait on an atomic flow and have a parked ordered
 release in the same slice at the same time, because these use different slots.
-The slices detect a breach of the rule in two cases only. A second atomic switch
-that would wait in the same slice is answered error, and so is a second ordered
-release (operation 1) while the core has one parked in the same slice. Other
-breaches go undetected. The arbiter still answers each request once, but the
-core cannot tell the responses apart.
+The slices detect a breach of the rule in two cases only. An atomic switch from
+a core that already waits in the same slice is answered error, whatever its tag,
+and so is a second ordered release (operation 1) while the core has one parked
+in the same slice. Other breaches go undetected. The arbiter still answers each
+request once, but the core cannot tell the responses apart.
+
 
 
 Order
@@ -404,8 +420,8 @@ The arbiter keeps these orders:
 
 * Requests from one cluster to one slice reach the slice in the order in which
   the port took them.
-* A slice processes its requests one at a time in arrival order. A replay goes
-  ahead of the external requests that have not yet entered the pipeline.
+* A slice processes its requests one at a time in arrival order. A replay takes
+  its place among them as `Parked releases and replay`_ states.
 * An atomic flow is handed to its waiters in the order in which their switches
   reached the home slice.
 * An ordered flow assigns positions in the order in which the switches reached
@@ -737,7 +753,8 @@ a write to the same register in a later frame returns the written value.
      - r
      - 0
      - Snapshot of the number of requests taken by all eight ports, 16 bits,
-       wrapping
+       wrapping. ACCEPTED counts the requests taken at edges before the one
+       that begins the capture cycle (*Peak entries*)
    * - 0x06
      - REVISION
      - r
@@ -806,17 +823,22 @@ them back. When they arrive, the node's snapshot registers all change in one
 ring clock cycle and SNAPSHOT bit 0 returns to 1. Software writes SNAPSHOT, reads
 it until bit 0 is 1, and then reads the snapshot registers. The values of one
 snapshot are consistent with each other. Snapshots of different nodes are taken
-at different times.
+at different times. With both clocks at their rated frequencies, a snapshot
+lands at the third ``ring_clk`` edge after the node sends its request, and a
+waiting request is sent at the edge after the previous snapshot lands.
 
 A read of a snapshot register while a snapshot is in flight returns the previous
 snapshot. A write to SNAPSHOT while a snapshot is in flight requests one more
 snapshot, which starts when the current one has landed. Further writes before
-that add nothing. Bit 0 reads 1 only when no snapshot is in flight or waiting.
-A snapshot taken during a core reset completes and shows the cleared counts,
-once the slice has been held in reset for one core clock cycle: a capture in the
-first cycle of the reset still shows the counts of that cycle. A ring reset
-abandons a snapshot in flight, and the snapshot registers then read zero until
-the next snapshot lands.
+that add nothing. Bit 0 reads 1 only when no snapshot is in flight or waiting. A
+snapshot taken during a core reset completes and shows the cleared counts, once
+the slice has been held in reset for one core clock cycle: a capture in the
+first cycle of the reset still shows the counts of that cycle. The top node's
+ACCEPTED clears one cycle later, with the ports, so a top-node capture in the
+first two cycles of the reset still shows the number of requests taken before
+the reset. A ring reset abandons a snapshot in flight, and the snapshot
+registers then read zero until the next snapshot lands.
+
 
 A snapshot whose counts are zero reads like no snapshot at all, so SNAPSHOT bit
 1, LANDED, tells them apart. A ring reset clears LANDED. It is set at the
@@ -922,14 +944,17 @@ Seed
 The hash uses the active seed, which is held in the core clock domain. A write
 to SEED_LO or SEED_HI stores its half and then sends the whole 32-bit seed
 register to a pending copy in the core domain. Each write is sent by itself and
-reaches the pending copy within a ring clock cycle. After writes in consecutive
-cycles the pending copy therefore holds the last value. The active seed is
-loaded from the pending copy in each cycle in which the core logic is in reset,
-and a new seed takes effect at the next core reset. A seed that reaches the
-pending copy in the last cycles of a core reset is taken or not, but the active
-seed is always one whole value. A seed is changed by writing both halves, waiting
-at least two ring clock cycles, and then asserting the core reset. A top-node
-snapshot returns the active seed, so the change can be checked.
+reaches the pending copy within a ring clock cycle while ``core_clk`` runs.
+After writes in consecutive cycles the pending copy therefore holds the last
+value. A write, or the release of a ring reset, while ``core_clk`` is stopped
+may not reach the pending copy, so software writes the seed again once
+``core_clk`` runs. The active seed is loaded from the pending copy in each cycle
+in which the core logic is in reset, and a new seed takes effect at the next
+core reset. A seed that reaches the pending copy in the last cycles of a core
+reset is taken or not, but the active seed is always one whole value. A seed is
+changed by writing both halves, waiting at least two ring clock cycles, and then
+asserting the core reset. A top-node snapshot returns the active seed, so the
+change can be checked.
 
 A ring reset returns SEED_LO and SEED_HI to the default seed and sends the
 default to the pending copy as a write does, once the ring reset has been
