@@ -115,10 +115,9 @@ check-spares`` on the release's layouts). The patch tables
 ``flow/home_slice/change_1_4.csv`` and ``flow/keitele_tsa/change_1_4.csv`` give
 every pin that the change moved.
 
-The used flops are scan flops on ``ring_clk`` and join the ring chains. The
-tile's ring chain holds 98 flops, so the block's chain 68, which runs through
-the top's ring registers and the eight tiles' ring chains, holds 904 flops. The
-other chains are unchanged.
+The used flops are scan flops on ``ring_clk`` and join the ring chains, which
+grow by one flop in each tile and one at the top (`Test`_ gives the lengths).
+The other chains are unchanged.
 
 Reading a die's revision
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,8 +143,9 @@ outline, pins, clocks, constraints and abstracts' outlines are those of release
 from its commit 8d15e8c, as ``make release-1.1`` and ``make release-1.2`` do for
 those releases from their own commits.
 
-The tile's core chains hold 989 or 990 flops and its ring chain 97, so the
-block's chains 8 *t* + *c* hold 989 or 990 flops and chain 68 holds 895.
+Release 1.3's tile ring chain held 97 flops and the block's chain 68 held 895,
+nine fewer than `Test`_ gives, since LANDED added a flop to each of the nine
+ring nodes in release 1.4.
 
 Spare cells
 ~~~~~~~~~~~
@@ -351,7 +351,9 @@ Test
 
 The block is full scan, with 69 chains between ``scan_in[68:0]`` and
 ``scan_out[68:0]``. All registers except the four flops of the two reset
-synchronizers are on a chain.
+synchronizers are on a chain. The lengths below are release 1.5's, as ``make
+check-scan`` traces them in its layouts, and a tester programs them from this
+table.
 
 .. list-table::
    :header-rows: 1
@@ -361,17 +363,21 @@ synchronizers are on a chain.
      - Clock
      - Flops each
      - Registers
-   * - 0 to 63
+   * - 8 *t* + *c*, *c* = 0 or 4
      - ``core_clk``
-     - 988
-     - Core chain *c* of tile *t* is chain 8 *t* + *c*
+     - 989
+     - Core chain *c* of tile *t*
+   * - 8 *t* + *c*, *c* = 1 to 3 or 5 to 7
+     - ``core_clk``
+     - 990
+     - Core chain *c* of tile *t*
    * - 64 to 67
      - ``core_clk``
      - 700
      - The top's own registers
    * - 68
      - ``ring_clk``
-     - 839
+     - 904
      - The ring nodes of tiles 0 to 7 and the top's ring registers
 
 .. list-table::
@@ -420,21 +426,21 @@ drop in the bumps and the package is the chip's.
      - Top with eight tiles
      - Run
    * - Power in ``test=peak``, TT
-     - 3.16 mW (2.94 mW in release 1.2)
-     - 31.10 mW (29.29 mW in release 1.2)
-     - base-1.3, sign-off ``power``
+     - 3.02 mW
+     - 29.78 mW
+     - release-1.5, sign-off ``power``
    * - Static drop at 1.25 times peak, VDD
-     - 0.127%
-     - 0.284% in the top grid, 0.412% from bump to cell
-     - base-1.3, ``make ir``
+     - 0.123%
+     - 0.412% in the top grid, 0.535% from bump to cell
+     - release-1.5, ``make ir``
    * - Static drop at 1.25 times peak, VSS
-     - 0.109%
-     - 0.265% in the top grid, 0.374% from bump to cell
-     - base-1.3, ``make ir``
+     - 0.136%
+     - 0.388% in the top grid, 0.523% from bump to cell
+     - release-1.5, ``make ir``
    * - Leakage of the spare clusters, TT
      - 52.0 nW
      - 97.5 nW of the top's own, 513 nW with eight tiles
-     - base-1.3, ``make clock-report``
+     - notes-1.5, ``make clock-report``
 
 The peak is the bench run ``test=peak``, in which all eight ports issue every cycle and every
 lookup matches. The drops are shares of the 0.70 V supply at TT, at which power is taken. The

@@ -335,33 +335,28 @@ a synchronizer.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 24 14 30 16 16
+   :widths: 28 16 36 20
 
    * - Chains
      - Clock
      - Registers
      - Length (first estimate)
-     - Length (measured)
    * - Eight in each tile
      - ``core_clk``
      - The tile's core registers
      - about 750
-     - 988 (tile-final)
    * - Four in the top
      - ``core_clk``
      - The top's core registers (2,800 flops)
      - about 700
-     - 700 (top-final-a)
    * - One ring chain
      - ``ring_clk``
      - Tiles 0 to 7 in ring order, then the top ring node and registers
      - about 900
-     - 839 (top-final-a)
 
 The tile's chains are longer than first estimated because the tile has 43
-entries instead of 32. The top's chains were last traced in run top-final-a, whose
-tiles had 48 entries. A tile's ring chain has 90 flops at either size, so the
-top's chain lengths stand.
+entries instead of 32. The lengths of the delivered release are given once, in
+*Test* of *Keitele-TSA integration notes*.
 
 Each tile's core chains run straight to top-level pins
 (``scan_in[8t+c]`` and ``scan_out[8t+c]``), so the tile's chains are stitched once
@@ -1022,11 +1017,12 @@ order with new cells, as release 1.2 was.
 
 A spare flop that a change uses becomes a register of the design, so it joins a
 scan chain of its clock by metal: its scan input takes the previous flop's
-output and its output the next flop's scan input, and its scan enable moves
-from the tie net to the chain's enable. The tile's core chains hold 989 or 990
-flops and its ring chain 97, so each core chain can take ten more. Its clock
-pin moves from the tie net to the nearest leaf net of the same clock, which
-adds one load to a leaf buffer.
+output and its output the next flop's scan input, and its scan enable moves from
+the tie net to the chain's enable. Each of the tile's core chains can take at
+least ten more flops within the limit of 1,000 (*Test* in *Keitele-TSA
+integration notes* gives the lengths). Its clock pin moves from the tie net to
+the nearest leaf net of the same clock, which adds one load to a leaf buffer.
+
 
 Cells are placed row by row from the cluster centre outward, within 4 um of it in
 x, on free sites whose span keeps 20 nm clear of the level's vertical straps (M5 in

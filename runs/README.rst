@@ -571,6 +571,28 @@ excluded.
      - 0
      - 17,596
      - 2,633.8
+   * - notes-1.5 (``home_slice``)
+     - 72ec0cb
+     - final rebuilt by ``make views``, DEF byte for byte release-1.5's; ``make check-scan``,
+       ``make ir`` and ``make clock-report`` for the integration notes' chain lengths, drops and
+       spares' leakage
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+     - 20,336
+     - 4,477.1
+   * - notes-1.5 (``keitele_tsa``)
+     - 72ec0cb
+     - final rebuilt by ``make views``, DEF byte for byte release-1.5's; the same reports
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+     - 17,596
+     - not taken
    * - release-1.4-rebuild (``home_slice-eco``)
      - 3241fcd
      - ``make release-1.4`` from 678cfc5's checkout, sign-off with release bars and the lock
