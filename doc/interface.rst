@@ -823,9 +823,10 @@ them back. When they arrive, the node's snapshot registers all change in one
 ring clock cycle and SNAPSHOT bit 0 returns to 1. Software writes SNAPSHOT, reads
 it until bit 0 is 1, and then reads the snapshot registers. The values of one
 snapshot are consistent with each other. Snapshots of different nodes are taken
-at different times. With both clocks at their rated frequencies, a snapshot
-lands at the third ``ring_clk`` edge after the node sends its request, and a
-waiting request is sent at the edge after the previous snapshot lands.
+at different times. The node sends its request at the ``ring_clk`` edge that
+takes the SNAPSHOT write, or for a waiting request at the edge after the
+previous snapshot lands. With both clocks at their rated frequencies, a snapshot
+lands at the third ``ring_clk`` edge after the node sends its request.
 
 A read of a snapshot register while a snapshot is in flight returns the previous
 snapshot. A write to SNAPSHOT while a snapshot is in flight requests one more
@@ -885,13 +886,11 @@ Before the first capture after a core reset, the window starts at the end of the
 reset, as below.
 
 The capture cycle is not tied to a port. It begins two to three ``core_clk``
-edges after the ``ring_clk`` edge at which the node sends the request, which is
-the edge that takes the SNAPSHOT write from the ring, or for a waiting request
-an edge after the previous snapshot lands. Exact values are
-therefore known from the ports only while the table holds still around the
-capture. At any time these hold: ENTRIES is at most PEAK_ENTRIES, which is at
-most 43, and with no reset between two snapshots of a node, the second one's
-PEAK_ENTRIES is at least the first one's ENTRIES.
+edges after the ``ring_clk`` edge at which the node sends the request
+(*Snapshots*). Exact values are therefore known from the ports only while the
+table holds still around the capture. At any time these hold: ENTRIES is at most
+PEAK_ENTRIES, which is at most 43, and with no reset between two snapshots of a
+node, the second one's PEAK_ENTRIES is at least the first one's ENTRIES.
 
 So a snapshot's PEAK_ENTRIES is never below its ENTRIES and never above 43, the
 size of the table. An entry counts in every cycle in which it is in use, so an
