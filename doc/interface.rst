@@ -412,7 +412,6 @@ in the same slice. Other breaches go undetected. The arbiter still answers each
 request once, but the core cannot tell the responses apart.
 
 
-
 Order
 -----
 
@@ -839,7 +838,6 @@ ACCEPTED clears one cycle later, with the ports, so a top-node capture in the
 first two cycles of the reset still shows the number of requests taken before
 the reset. A ring reset abandons a snapshot in flight, and the snapshot
 registers then read zero until the next snapshot lands.
-
 
 A snapshot whose counts are zero reads like no snapshot at all, so SNAPSHOT bit
 1, LANDED, tells them apart. A ring reset clears LANDED. It is set at the
